@@ -1,0 +1,125 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their coverage
+.. ===========================================================================
+
+#########################
+Grapnel-EDH design review
+#########################
+
+1 Findings
+==========
+
+The architecture plan was reviewed twice against the requirements by working
+concrete cases through it. Every finding below was accepted, and the plan and
+the Grapnel-EDH specification carry its fix. The following table gives each
+finding, its severity, the fix, and the test or run that covers it. Bench runs
+are named by their plusargs; ``lane-compare`` is the cycle-by-cycle comparison
+of the restructured lane with the frozen plain-loop lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The read of word ``w`` at column ``6w+1`` comes after columns
+       ``6w-1`` to ``6w+1`` need its errors, so every word after the first
+       gets wrong pre-sums.
+     - High
+     - Word ``w+1`` is read when pre-sum holds column ``6w+1``, words 0 and 1
+       as the line starts. Reads win over writes, which are held.
+     - ``test=workload``, ``test=random``, ``test=vectors`` against the
+       model on full lines
+   * - R2
+     - The ink limit is written between K's and C's resolve of one pixel.
+       Speculated caps use the old limit and the plain loop the new one.
+     - High
+     - Speculated candidates read the volume table, ink limit and late-change
+       register as they stand in the next cycle, with the write forwarded.
+     - ``lane-compare`` with random table writes in every cycle phase
+   * - R3
+     - Back-to-back lines of 6 or 12 columns read word 0 or 1 of the line
+       above before it is written.
+     - Medium
+     - ``s_tready`` is held low after a short line until its writes are done
+       (limit raised from 14 to 16 columns by S4).
+     - ``test=random`` (lines of 1, 5, 6, 7, 12 to 17 back to back)
+   * - R4
+     - A line whose length is not a multiple of six never writes its last
+       word.
+     - Medium
+     - The last word is written when the ``s_tlast`` pixel leaves resolve,
+       with unused slots zero.
+     - ``test=residues``
+   * - R5
+     - Ports transfer for up to two cycles after a reset asserts, before the
+       synchronous resets act.
+     - Medium
+     - The asynchronously asserted synchronizer output gates ``s_tready``,
+       ``m_tvalid`` and ``reg_ack``.
+     - ``test=resets``
+   * - R6
+     - A core reset during a register read clears the held read data, and the
+       read completes with zero data and no error.
+     - Medium
+     - The held read data has no reset.
+     - ``test=resets`` (core reset in each cycle of a read)
+   * - R7
+     - Four chains of 600 cannot hold the 3,000 flip-flops of a lane.
+     - Medium
+     - Six chains per lane of at most 550, one per clock at the top, 32 in
+       all.
+     - Floorplan and scan check in CI, scan shift simulation
+   * - R8
+     - Late-change registers on a gate that opens only for pixels are never
+       reset and lose writes while idle.
+     - Medium
+     - The new registers sit on a gate that opens for their write and for
+       reset, with one compare beside yellow's cap.
+     - The late change's own bench runs and sign-off
+   * - R9
+     - An ICGx1 driving a 24-bit row exceeds the 60 ps clock-pin slew limit.
+     - Medium
+     - Wide groups take a stronger gate or a buffered gated net.
+     - Sign-off ``clocks`` check at both levels
+   * - R10
+     - C's threshold rows 8 to 15 can never be selected.
+     - Low
+     - C has eight rows.
+     - Coverage from RTL freeze
+   * - R11
+     - A 1,600-column line wraps the line-buffer address, so the next line
+       reads its own errors.
+     - Low
+     - The recorded length saturates at 1,536.
+     - ``test=overlong``
+   * - S1
+     - Rounding all four shares down loses 1.9 levels a pixel, so a flat
+       K = 3 page with a lowest threshold of 43 prints blank.
+     - High
+     - The share below takes the remainder, so the shares sum to the error.
+     - Model tests, ``test=vectors`` (flat tone page)
+   * - S2
+     - An asynchronous reset assertion reaches synchronous-reset flip-flops
+       at different times, so a crossing request can load with a partial
+       address or data.
+     - Medium
+     - The assertion passes two more flip-flops before it drives any
+       synchronous reset. Only the port gating uses the asynchronous copy.
+     - ``test=resets``, ``top-smoke``
+   * - S3
+     - Lines of ``6k+1`` or ``6k+2`` columns back to back need two held
+       writes at a line change, and one holding register loses a word.
+     - Medium
+     - A write queue of two entries for each SRAM.
+     - ``test=residues`` (lines of 1,532 and 1,533 back to back)
+   * - S4
+     - With read priority, a 14- or 15-column line is followed by reads of
+       words 0 and 1 before their writes.
+     - Medium
+     - The stall applies after every line shorter than 16 columns.
+     - ``test=random`` and ``lane-compare`` (lengths 13 to 17 back to back)

@@ -1,0 +1,210 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and reset behaviour
+.. ===========================================================================
+
+#####################
+Grapnel-EDH interface
+#####################
+
+1 Ports of ``grapnel_edh``
+==========================
+
+The block has one contone stream and one drop-code stream for each lane, one
+register port, two clocks with their resets, and the scan ports. ``LANES`` is
+5. The streams follow AXI4-Stream: a transfer takes place in a cycle in which
+valid and ready are both high, and valid, once high, is held with its data
+until that transfer. The following table gives every port.
+
+====================  =====  ============  ==========  ===================================================
+Port                  Dir    Width         Clock       Function
+====================  =====  ============  ==========  ===================================================
+``core_clk``          in     1                         Pixel clock, 850 MHz
+``reg_clk``           in     1                         Register clock, 100 MHz, asynchronous to core_clk
+``core_rst_n``        in     1             async       Reset of the core_clk domain, active low
+``reg_rst_n``         in     1             async       Reset of the reg_clk domain, active low
+``s_tvalid``          in     LANES         core_clk    Contone pixel valid, one bit per lane
+``s_tready``          out    LANES         core_clk    Lane accepts a pixel
+``s_tdata``           in     32 x LANES    core_clk    Lane ``n`` in bits ``[32n+31:32n]``: Y, M, C, K
+``s_tlast``           in     LANES         core_clk    Last pixel of a line
+``s_tuser``           in     LANES         core_clk    First pixel of a page
+``m_tvalid``          out    LANES         core_clk    Drop codes valid
+``m_tready``          in     LANES         core_clk    Formatter accepts the drop codes
+``m_tdata``           out    8 x LANES     core_clk    Lane ``n`` in bits ``[8n+7:8n]``: K, C, M, Y levels
+``m_tlast``           out    LANES         core_clk    Copy of the pixel's ``s_tlast``
+``m_tuser``           out    LANES         core_clk    Copy of the pixel's ``s_tuser``
+``reg_req``           in     1             reg_clk     Access request
+``reg_we``            in     1             reg_clk     1 for a write, 0 for a read
+``reg_addr``          in     16            reg_clk     Register address (section 3)
+``reg_wdata``         in     32            reg_clk     Write data
+``reg_ack``           out    1             reg_clk     Access complete, one cycle
+``reg_rdata``         out    32            reg_clk     Read data, valid with ``reg_ack``
+``reg_err``           out    1             reg_clk     Access refused, valid with ``reg_ack``
+``scan_en``           in     1             both        Scan shift enable, 0 in the func mode
+``scan_in``           in     32            both        Scan chain inputs
+``scan_out``          out    32            both        Scan chain outputs
+====================  =====  ============  ==========  ===================================================
+
+Chains 0 to 29 run on ``core_clk`` (six for each lane, lane ``n`` on chains
+``6n`` to ``6n+5``). Chain 30 runs on ``core_clk`` through the top's own
+registers and chain 31 on ``reg_clk``. No chain is longer than 550
+flip-flops.
+
+2 Streams
+=========
+
+2.1 Contone stream
+------------------
+
+A line is the run of pixels of one lane up to and including a pixel with
+``s_tlast`` high, and holds 1 to 1,536 columns. ``s_tuser`` is read on the
+first pixel of a line only, and marks the first line of a page. The first line
+after a reset is treated as the first line of a page whether or not
+``s_tuser`` is high. Columns beyond 1,536 are processed as the Grapnel-EDH
+specification describes in its section 4.4 and set the lane's ``OVERLONG``
+status bit.
+
+Each lane's ``s_tready`` is low:
+
+* while the core domain is in reset, from the cycle in which ``core_rst_n``
+  falls (it falls asynchronously),
+* while the output queue and the pixels in flight could fill the queue,
+* for a few cycles after a line of fewer than 16 columns.
+
+With ``m_tready`` held high and lines of 16 columns or more, every lane
+accepts one pixel in every cycle.
+
+2.2 Drop-code stream
+--------------------
+
+A pixel accepted in cycle ``t`` is offered on ``m_tdata`` in cycle ``t + 7``
+when that lane's output queue is empty, and in the same order as accepted
+otherwise. Lanes are independent: each lane's ``m_tready`` holds only that
+lane's queue. ``m_tvalid`` is low while the core domain is in reset, from the
+cycle in which ``core_rst_n`` falls.
+
+3 Register port
+===============
+
+3.1 Access
+----------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+and holds all four until it samples ``reg_ack`` high. ``reg_ack`` is high for
+one cycle, with ``reg_rdata`` and ``reg_err`` valid in that cycle. If
+``reg_req`` is still high in the next cycle, that is a new access. Accesses
+complete one at a time in the order issued. A write returns ``reg_rdata`` of
+zero.
+
+3.2 Address map
+---------------
+
+Registers are 32 bits wide and each takes one address. ``reg_addr[15:12]``
+names a lane, ``reg_addr[11:8]`` must be zero, and ``reg_addr[7:0]`` is the
+offset of the register in the lane. A write goes to every lane, whatever the
+lane field. A read returns the named lane's register. The following table
+gives the offsets.
+
+=============  ====================  ======  ==================================================
+Offset         Register              Access  Fields
+=============  ====================  ======  ==================================================
+0x00           ``THRESH_K``          RW      ``[7:0]`` t1, ``[15:8]`` t2, ``[23:16]`` t3
+0x08 to 0x0F   ``THRESH_C[0..7]``    RW      As ``THRESH_K``, one row each
+0x10 to 0x1F   ``THRESH_M[0..15]``   RW      As ``THRESH_K``, one row each
+0x20 to 0x2F   ``THRESH_Y[0..15]``   RW      As ``THRESH_K``, one row each
+0x30 to 0x33   ``VOLUME_K..Y``       RW      ``[7:0]`` small, ``[15:8]`` medium, ``[23:16]`` large
+0x34           ``INK_LIMIT``         RW      ``[9:0]`` total-ink limit
+0x35           ``LATE_CHANGE``       RW      Reserved: reads zero, writes ignored
+0x36           ``STATUS``            RW1C    ``[0]`` ``OVERLONG``: a line had over 1,536 columns
+=============  ====================  ======  ==================================================
+
+Bits that no field names read as zero and are ignored on write. The reset
+values are those of the Grapnel-EDH specification, section 5.
+
+3.3 Outcomes
+------------
+
+The following table gives the outcome of every kind of access.
+
+=================================================  ==========  ==========  ==================================
+Access                                             ``reg_err``  Read data   Effect
+=================================================  ==========  ==========  ==================================
+Read or write of a register in the map             0           Register    Write: every lane
+Read with a lane field of ``LANES`` or more        1           0           None
+Any offset not in the map, or ``[11:8]`` not 0     1           0           None
+Any access while the core domain is in reset       1           0           None
+=================================================  ==========  ==========  ==================================
+
+Requests that meet on one register are settled as follows.
+
+* A table write and a pixel's resolve in the same lane: a resolve in or after
+  the second ``core_clk`` cycle after the engine presents the write reads the
+  new value (Grapnel-EDH specification, section 3.1). The host cannot place a write on a
+  given pixel, so it should write tables between pages.
+* A write of 1 to ``OVERLONG`` and an overlong column in the same cycle: the
+  bit stays set.
+* Two accesses never overlap, because the port takes one at a time.
+
+4 Resets
+========
+
+The following table gives what each reset does, alone, at the ports.
+
+===============  ==================================================================================
+Reset            Behaviour
+===============  ==================================================================================
+``core_rst_n``   ``s_tready`` and ``m_tvalid`` fall in the cycle it falls. Pixels in flight and in
+                 the output queues are dropped, the tables return to their reset values, and the
+                 next line is the first of a page. A register access that has not completed
+                 completes with ``reg_err`` high and no effect, or with its true result if the
+                 acknowledge crossed first. While the core domain is in reset, and for up to
+                 40 ns after ``core_rst_n`` rises, every access completes with ``reg_err``
+                 high, because the register side sees the release through a synchronizer.
+``reg_rst_n``    ``reg_ack`` falls in the cycle it falls, and an access that has not completed is
+                 dropped with no acknowledge. A write that was dropped is done whole or not at
+                 all, and the host must write again. The core domain and its streams run on.
+===============  ==================================================================================
+
+The minimum lengths are given below. A shorter reset may leave a handshake
+between the domains unfinished.
+
+===============  ==============================================================
+Reset            Minimum time low, with both clocks running
+===============  ==============================================================
+``core_rst_n``   16 ``core_clk`` cycles and 4 ``reg_clk`` cycles (40 ns at
+                 the nominal clocks)
+``reg_rst_n``    4 ``reg_clk`` cycles and 16 ``core_clk`` cycles (40 ns)
+===============  ==============================================================
+
+After ``core_rst_n`` rises, ``s_tready`` rises within 8 ``core_clk`` cycles.
+After ``reg_rst_n`` rises, an access raised in the first ``reg_clk`` cycle is
+served as usual.
+
+5 Ports of ``edh_lane``
+=======================
+
+The lane's ports carry the same prefixes as the top's. All run on ``clk``,
+which is ``core_clk``. The following table gives them.
+
+==================  =====  =====  ==========================================================
+Port                Dir    Width  Function
+==================  =====  =====  ==========================================================
+``clk``             in     1      ``core_clk``
+``rst``             in     1      Synchronous reset, active high, registered once inside
+``s_tvalid``        in     1      As the top, one lane
+``s_tready``        out    1      Register output
+``s_tdata``         in     32
+``s_tlast``         in     1
+``s_tuser``         in     1
+``m_tvalid``        out    1
+``m_tready``        in     1
+``m_tdata``         out    8
+``m_tlast``         out    1
+``m_tuser``         out    1
+``cfg_we``          in     1      Table write, one cycle
+``cfg_addr``        in     8      Register offset, for writes and reads
+``cfg_wdata``       in     32     Write data
+``cfg_rdata``       out    32     Register at ``cfg_addr``, two cycles after it is presented
+``scan_en``         in     1      Scan shift enable, and test enable of the clock gates
+``scan_in``         in     6      Chain inputs
+``scan_out``        out    6      Chain outputs
+==================  =====  =====  ==========================================================

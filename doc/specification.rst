@@ -1,0 +1,314 @@
+.. ===========================================================================
+.. specification.rst : Grapnel-EDH functional and physical specification
+.. ===========================================================================
+
+###################################
+Grapnel-EDH halftoner specification
+###################################
+
+1 Design
+========
+
+Grapnel-EDH is a correlated error-diffusion halftoner. Each lane takes one
+contone pixel per ``core_clk`` cycle, with one 8-bit value for each of the
+inks K, C, M and Y, and returns a 2-bit drop code for each ink: none, small,
+medium or large. The inks are resolved in the order K, C, M, Y. Each ink's
+thresholds are taken from a table row chosen by the ink volume that the
+earlier inks have already placed on the same pixel, and a total-ink limit caps
+the drop. The quantization error of every pixel is carried to the next pixel
+and to the next line in the Floyd-Steinberg pattern.
+
+The block holds ``LANES`` identical lanes and one register port. Each lane
+halftones one strip of up to 1,536 columns. The following table gives the
+levels of the design.
+
+============  ==============  =================================================
+Level         Module          Contents
+============  ==============  =================================================
+Partition     ``edh_lane``    One lane, four 256x64 SRAMs (one per ink)
+Top           ``grapnel_edh`` ``LANES`` lanes, register port, clock crossing,
+                              configuration engine, reset synchronizers
+============  ==============  =================================================
+
+``LANES`` is a parameter of ``grapnel_edh`` only, and is 5. The lane has no
+parameter that the top sets. At 850 MHz the block delivers
+5 x 850 = 4,250 Mpixel/s.
+
+2 Pixel arithmetic
+==================
+
+2.1 Formats
+-----------
+
+A contone pixel carries K in ``s_tdata[7:0]``, C in ``[15:8]``, M in
+``[23:16]`` and Y in ``[31:24]``, each an unsigned value from 0 to 255. A drop
+code is a level from 0 (none) to 3 (large). ``m_tdata`` carries K's level in
+bits ``[7:6]``, C's in ``[5:4]``, M's in ``[3:2]`` and Y's in ``[1:0]``.
+
+Errors are 10-bit two's-complement values from -512 to 511. All divisions by
+16 below round toward minus infinity, which is an arithmetic shift right by 4:
+
+.. math::
+
+   f_n(e) = \lfloor n \cdot e / 16 \rfloor
+
+2.2 Error shares
+----------------
+
+The error ``e`` of the pixel at column ``x`` is shared as follows.
+
+=====================  =================  ========================================
+Receiving pixel        Share              Value
+=====================  =================  ========================================
+Same line, ``x+1``     right              ``f7(e)``
+Next line, ``x-1``     below left         ``f3(e)``
+Next line, ``x``       below              ``e - f7(e) - f3(e) - f1(e)``
+Next line, ``x+1``     below right        ``f1(e)``
+=====================  =================  ========================================
+
+The share below takes the remainder, so the four shares add up to ``e``
+exactly. Rounding each share down on its own would lose 1.9 levels per pixel
+on average, and a flat tone of 3 with a lowest threshold of 43 would never
+fire a drop.
+
+2.3 Pre-sum
+-----------
+
+The line above is the previous line of the same lane, as long as no start of
+page came between them. ``U[x]`` is the error that the line above left at
+column ``x``. It reads as zero where ``x < 0``, where ``x`` is at or beyond
+the recorded length of the line above, on the first line of a page, and on
+the first line after a reset. The recorded length is the number of columns of
+that line, saturated at 1,536.
+
+For a pixel at column ``x`` with contone value ``p`` the pre-sum is
+
+.. math::
+
+   s = p + f_3(U[x+1]) + (U[x] - f_7(U[x]) - f_3(U[x]) - f_1(U[x])) + f_1(U[x-1])
+
+A column at or beyond 1,536 takes all three line-above terms as zero. The
+pre-sum lies between -288 and 543 and is held in 11 bits.
+
+2.4 Resolve
+-----------
+
+The value is ``v = s + c``, where ``c`` is ``f7`` of the previous pixel's
+error on the same line and 0 for the first pixel of a line. The value lies
+between -512 and 766 (11 bits, signed).
+
+For ink ``i`` the coverage ``cov`` is the sum of the drop volumes that inks
+before ``i`` chose on the same pixel (0 for K, at most 765 for Y). The
+threshold row is ``r = min(cov >> 5, 15)``. K has one row, C eight rows (its
+coverage is one volume, at most 255), and M and Y sixteen rows each.
+
+The level is found in three steps.
+
+1. ``n`` is the number of the row's thresholds ``t1``, ``t2``, ``t3`` that
+   the value reaches (``v >= t``), counted one by one, so the thresholds need
+   not be in order.
+2. The level ``L`` is the largest ``l <= n`` for which ``l = 0`` or
+   ``cov + V[i][l] <= LIMIT``, where ``V[i][l]`` is the ink's volume for
+   level ``l`` (``V[i][0] = 0``) and ``LIMIT`` is the total-ink limit.
+3. The error is ``e = v - V[i][L]``, saturated to the range -512 to 511.
+
+The drop code of the ink is ``L``. The late change (section 9) adds one rule
+between steps 1 and 2 for Y.
+
+3 Lane pipeline
+===============
+
+The pipeline has no stall inside it. Every stage holds a valid bit, and a
+stage without a valid pixel changes no loop or line-buffer state.
+
+=====  ==================  =========  =========  =========
+Stage  K                   C          M          Y
+=====  ==================  =========  =========  =========
+S0     Input register      Input      Input      Input
+S1     Pre-sum             Skew       Skew       Skew
+S2     Resolve             Pre-sum    Skew       Skew
+S3     Deskew              Resolve    Pre-sum    Skew
+S4     Deskew              Deskew     Resolve    Pre-sum
+S5     Deskew              Deskew     Deskew     Resolve
+S6     Output register     Output     Output     Output
+=====  ==================  =========  =========  =========
+
+A pixel accepted in cycle ``t`` (``s_tvalid`` and ``s_tready`` both high)
+appears on ``m_tdata`` with ``m_tvalid`` high in cycle ``t + 7`` when the
+output queue is empty. ``m_tlast`` and ``m_tuser`` carry the pixel's own
+``s_tlast`` and ``s_tuser``.
+
+The resolve stage of each ink is a loop of one cycle: the carried error of
+one pixel enters the value of the next pixel in the next cycle. Coverage, the
+threshold row and the cap depend on the previous ink's level, which is
+resolved one cycle earlier. The implementation computes the four candidate
+rows and caps in the previous ink's resolve cycle, one for each level that
+ink may choose, and registers them. The resolve cycle then selects one with
+the previous ink's registered level. Those candidates read the volume table,
+the ink limit and the late-change register as they will stand in the next
+cycle, with a configuration write of the current cycle forwarded, so that the
+outputs equal those of a plain loop in every cycle, while the tables are
+written too.
+
+3.1 Configuration timing
+------------------------
+
+A table write that the configuration engine presents on ``cfg_*`` in cycle
+``t`` is registered at the lane's input in cycle ``t + 1`` and is held in the
+table from cycle ``t + 2``. A resolve stage in cycle ``t + 2`` or later reads
+the new value, and one in cycle ``t + 1`` or earlier the old one.
+
+3.2 Output queue and flow control
+---------------------------------
+
+Each lane has an output queue of 8 entries behind its pipeline. ``m_tready``
+drives only this queue. An empty queue adds no cycle: the pixel leaving S5
+loads the output register directly. The lane counts the pixels in S0 to S5
+and in the queue, and holds ``s_tready`` low when one more pixel could
+overflow the queue. With ``m_tready`` held high a lane accepts one pixel in
+every cycle, apart from the line-turnaround stall of section 4.3.
+
+4 Line buffer
+=============
+
+4.1 Word format
+---------------
+
+Each ink of each lane has one 256x64 single-port SRAM holding the errors of
+the line above. Word ``w`` holds the errors of columns ``6w`` to ``6w+5``;
+column ``6w+k`` lies in bits ``[10k+9:10k]``. Bits ``[63:60]`` are written as
+zero. The SRAM gives read data one cycle after the address is presented.
+
+4.2 Access schedule
+-------------------
+
+Every word is read once and written once per line, so the single port is
+busy in two of every six cycles. The unpack logic keeps a window of the
+previous, current and next words, so that columns ``6w-1`` and ``6w+6`` are
+at hand for the pixels of word ``w``.
+
+* Word ``w+1`` is read when the pre-sum stage of the ink holds column
+  ``6w+1``. Its data is in the window from column ``6w+3`` on, ahead of
+  column ``6w+5``, the first that needs it.
+* Words 0 and 1 of a line are read in the cycle in which the line's first
+  pixel reaches S0 and in the next cycle.
+* A word is written when its sixth error leaves resolve, or when the error
+  of the line's last pixel does. Unused slots of the last word are written as
+  zero.
+* A read and a write in the same cycle give the read priority. Writes wait in
+  a queue of two entries for each SRAM and go out in order in the next free
+  cycles. Two entries are needed at a line change, where the last two words
+  of one line wait behind the first two reads of the next.
+
+4.3 Line turnaround
+-------------------
+
+A read of a word for the next line must come after the write of that word by
+the line before. At full rate this holds for every line of 16 columns or
+more. After a line of fewer than 16 columns the lane holds ``s_tready`` low
+until that line's writes are done, so that every line length from 1 to 1,536
+gives the result of section 2. The pre-sum of a word ``w`` whose write is
+still queued never takes stale data from the SRAM.
+
+4.4 Overlong lines
+------------------
+
+A column at or beyond 1,536 is resolved with zero line-above terms, its error
+is not written, and it sets the sticky ``OVERLONG`` bit of the lane's status
+register. The recorded length of that line is 1,536, so the next line reads
+no column beyond 1,535.
+
+5 Tables
+========
+
+Every lane holds its own copy of every table, and a write reaches every lane
+at once. The following table gives their contents and reset values.
+
+=================  ==========================================  ======  ==================
+Table              Contents                                    Bits    Reset value
+=================  ==========================================  ======  ==================
+Threshold, K       1 row of ``t1``, ``t2``, ``t3``, 8 bits     24      43, 128, 213
+Threshold, C       8 rows                                      192     43, 128, 213
+Threshold, M       16 rows                                     384     43, 128, 213
+Threshold, Y       16 rows                                     384     43, 128, 213
+Volume             4 inks x 3 levels x 8 bits                  96      85, 170, 255
+Ink limit          10 bits                                     10      1,023
+Status             ``OVERLONG`` sticky bit                     1       0
+=================  ==========================================  ======  ==================
+
+The table registers are written through clock gates, one for each row. A
+gate opens in the cycle of its row's write and while the lane's reset is
+asserted. In the shift mode every gate is open.
+
+6 Register port and configuration engine
+========================================
+
+The register port runs on ``reg_clk``. An access is a request held until it
+is acknowledged, as the Grapnel-EDH interface describes in its section 3. A write to a lane
+register crosses to ``core_clk`` through a four-phase request and
+acknowledge handshake with two-stage synchronizers on both sides. The
+address and data are held stable in ``reg_clk`` registers while the request
+is up. The configuration engine in the ``core_clk`` domain then presents the
+write to every lane through one register stage (``cfg_we``, ``cfg_addr``,
+``cfg_wdata``).
+
+A read names one lane in its address. The engine presents the address to all
+lanes, captures the named lane's ``cfg_rdata`` after its fixed read latency,
+and holds it while its acknowledge is up. The held read data has no reset, so
+a core reset during a read cannot change it while the register side samples
+it.
+
+7 Resets
+========
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous, active-low resets, one for
+each clock domain. Each passes through a synchronizer of two flip-flops that
+asserts asynchronously and releases on the second clock edge. That output
+gates the ports at once (``s_tready`` and ``m_tvalid`` for the core reset,
+``reg_ack`` for the register reset), so no transfer completes from the cycle
+in which a reset asserts. Its assertion then passes through two more
+flip-flops of the same domain, and only that copy drives the synchronous
+resets, so that no register can load a partial value from an asynchronous
+edge. Each lane registers the core reset once more before use.
+
+Logic behind the synchronizers uses synchronous reset, because no ASAP7 scan
+flip-flop has an asynchronous reset. The reset synchronizer flip-flops are
+the only flip-flops outside the scan chains.
+
+The behaviour of each reset at the ports, and each reset's minimum length,
+are given in the Grapnel-EDH interface, section 4.
+
+8 Clocks and modes
+==================
+
+The following table gives the clocks in each mode.
+
+============  ==========  ============  ===========  ===========================================
+Clock         Port        ``func``      ``shift``    Domain
+============  ==========  ============  ===========  ===========================================
+``core_clk``  core_clk    1.176 ns      10 ns        Lanes, configuration engine, core side of
+                                                     the crossing
+``reg_clk``   reg_clk     10 ns         10 ns        Register port, register side of the
+                                                     crossing
+============  ==========  ============  ===========  ===========================================
+
+The clocks are asynchronous in both modes. The setup uncertainty is 35 ps and
+the hold uncertainty 8 ps. Timing is signed off at SS, 0.63 V, 100 C for
+setup and at SS and FF for hold, with 5% on-chip variation early and late.
+The SRAM has only a typical model, so its arcs carry a derate of 10%. In
+``shift`` ``scan_en`` is 1. Scan chains never mix the two domains.
+
+9 Late change
+=============
+
+The late change adds two fields to the late-change control register of each
+lane: an enable bit and a 4-bit level. When the enable is set, Y may not fire
+a large drop on a pixel whose threshold row ``r`` (from K, C and M coverage)
+is above the level. In step 1 of section 2.4, ``n`` is then limited to 2 for
+Y before the cap is applied, and the error is that of the level chosen. The
+base revision reads the register as zero and ignores writes to it.
+
+10 Floorplan and budgets
+========================
+
+This section is completed from the first synthesis.

@@ -1,0 +1,25 @@
+# Grapnel-EDH lane partition: limits of the specification
+kind = "block"
+kit = "asap7"
+cells = 18800
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x64 = 1.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
