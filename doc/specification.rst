@@ -156,7 +156,11 @@ written too.
 A table write that the configuration engine presents on ``cfg_*`` in cycle
 ``t`` is registered at the lane's input in cycle ``t + 1`` and is held in the
 table from cycle ``t + 2``. A resolve stage in cycle ``t + 2`` or later reads
-the new value, and one in cycle ``t + 1`` or earlier the old one.
+the new value, and one in cycle ``t + 1`` or earlier the old one. Every table
+value that a resolve uses is read in that resolve's own cycle. This includes
+the coverage: ink ``i`` takes the coverage that ink ``i-1`` used, plus ink
+``i-1``'s volume for its chosen level as the volume table stands in ink
+``i``'s resolve cycle.
 
 3.2 Output queue and flow control
 ---------------------------------
@@ -188,13 +192,17 @@ previous, current and next words, so that columns ``6w-1`` and ``6w+6`` are
 at hand for the pixels of word ``w``.
 
 * Word ``w+1`` is read when the pre-sum stage of the ink holds column
-  ``6w+1``. Its data is in the window from column ``6w+3`` on, ahead of
-  column ``6w+5``, the first that needs it.
-* Words 0 and 1 of a line are read in the cycle in which the line's first
-  pixel reaches S0 and in the next cycle.
-* A word is written when its sixth error leaves resolve, or when the error
-  of the line's last pixel does. Unused slots of the last word are written as
-  zero.
+  ``6w+1``. Its data is registered and is in the window ahead of column
+  ``6w+5``, the first that needs it.
+* Word 0 is read when the line's first pixel enters the ink's pre-sum stage.
+  The errors of columns 0 to 3 of every line are also kept in registers as
+  they are resolved, so the first pixels of the next line need no SRAM data.
+* The line-above terms are selected, masked beyond the recorded length and
+  registered one stage ahead of pre-sum.
+* No read is issued beyond word 255, or for a pixel that ends its line.
+* A word enters the write queue in the cycle after its sixth error leaves
+  resolve, or after the error of the line's last pixel does. Unused slots of
+  the last word are written as zero.
 * A read and a write in the same cycle give the read priority. Writes wait in
   a queue of two entries for each SRAM and go out in order in the next free
   cycles. Two entries are needed at a line change, where the last two words

@@ -1,0 +1,144 @@
+# ============================================================================
+# place.tcl : lane placement, scan chains and timing repair
+# ============================================================================
+
+source flow/common/views.tcl
+source flow/common/scan.tcl
+source $::env(TARGETS)
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count 4
+
+set sram_lib $platform_dir/lib/NLDM/fakeram_256x64.lib
+read_db $build/2_scan.odb
+read_asap7_libs {L R SL} [dict create ss [list $sram_lib] ff [list $sram_lib]]
+read_sdc_strict constraints/edh_lane.func.sdc
+set_asap7_parasitics
+
+# The flow leaves scan_en free, so that its tree and the shift paths are
+# repaired with the rest. The reports below hold it at 0 again.
+unset_case_analysis [get_ports scan_en]
+
+# Scan flip-flops may be resized here, unlike in synthesis.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+remove_buffers
+buffer_ports -inputs -outputs
+
+# The target density follows the share of the rows that cells fill, with
+# room for repair buffers.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set density [expr {min(0.85, max(0.60, $cell_area / $row_area + 0.15))}]
+puts [format "place: cells fill %.1f%% of the rows, target density %.2f" \
+    [expr {100.0 * $cell_area / $row_area}] $density]
+
+global_placement -timing_driven -routability_driven -density $density
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+set chains [scan_stitch $target(chains) $target(chain_length) scan_in scan_out $build/scan_chains.txt]
+puts "place: $chains scan chains stitched"
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Port, repair and scan buffers join the supply nets
+global_connect
+
+write_db $build/3_place.odb
+write_verilog $build/3_place.v
+
+# ============================================================================
+# Reports
+# ============================================================================
+set_case_analysis 0 [get_ports scan_en]
+require_constrained
+
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+set summary [open $reports/3_place_summary.rpt w]
+puts $summary [format "%-30s %8.1f ps" "worst setup slack, ss" [expr {1e12 * [sta::worst_slack_scene $ss max]}]]
+puts $summary [format "%-30s %8.1f ps" "total negative slack, ss" [expr {1e12 * [sta::total_negative_slack_scene_cmd $ss max]}]]
+puts $summary [format "%-30s %8.1f ps" "worst hold slack, ff" [expr {1e12 * [sta::worst_slack_scene $ff min]}]]
+
+set counts [dict create cells 0 flops 0 slvt 0 macros 0]
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        dict incr counts macros
+        continue
+    }
+    if {[string match TAPCELL* $name]} {
+        continue
+    }
+    dict incr counts cells
+    if {[string match SDFH* $name]} {
+        dict incr counts flops
+    }
+    if {[string match *_ASAP7_75t_SL $name]} {
+        dict incr counts slvt
+    }
+}
+puts $summary [format "%-30s %8d" "standard cells, taps aside" [dict get $counts cells]]
+puts $summary [format "%-30s %8d" "scan flip-flops" [dict get $counts flops]]
+puts $summary [format "%-30s %8.1f %%" "SLVT share of cells" \
+    [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+puts $summary [format "%-30s %8d" "macros" [dict get $counts macros]]
+close $summary
+
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+# Resolve loops: between each ink's resolve registers, the candidates that
+# the previous ink's cycle prepares aside
+set loops [open $reports/3_place_loops.rpt w]
+puts $loops [format "%-4s %9s %10s  %s" ink registers "slack ps" "worst path"]
+foreach index {0 1 2 3} ink {K C M Y} {
+    set registers {}
+    foreach cell [all_registers -cells] {
+        set name [get_full_name $cell]
+        if {[string match "g_ink\\\[$index\\\].u_resolve.*" $name] && ![string match *.candidate_* $name]} {
+            lappend registers $cell
+        }
+    }
+    set path [find_timing_paths -from $registers -to $registers -path_delay max -scenes ss]
+    puts $loops [format "%-4s %9d %10.1f  %s -> %s" $ink [llength $registers] [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set loop_path($ink) $registers
+}
+close $loops
+foreach ink {K C M Y} {
+    report_checks -from $loop_path($ink) -to $loop_path($ink) -path_delay max -scenes ss \
+        -fields {slew cap fanout} -digits 1 >> $reports/3_place_loops.rpt
+}

@@ -1,0 +1,125 @@
+# ============================================================================
+# scan.tcl : scan flip-flops and chains 30 and 31 of the top
+# ============================================================================
+
+source flow/grapnel_edh/setup.tcl
+source flow/common/scan.tcl
+read_db $build/2_2_pdn.odb
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Scan twins
+# ============================================================================
+
+# The reset synchronizers' release stages (release_stage in edh_reset_sync)
+# assert asynchronously, have no scan twin and stay out of the chains.
+set swapped [scan_swap_flops scan_en {*release_stage*}]
+puts "scan: $swapped flip-flops swapped"
+global_connect
+
+# ============================================================================
+# Provisional placement
+# ============================================================================
+
+# The chains follow the cells' places, so the cells get a first, untimed
+# global placement here. place.tcl then places them for good.
+global_placement -density 0.6
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# First stages of the synchronizers, edh_sync2's meta and the assertion
+# copy's first register in edh_reset_sync. A chain must not end on one,
+# since scan_out would then load a node that can go metastable.
+set first_stage {\.meta\$|\.assert_stage\\?\[0\\?\]}
+
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set order_file [open $build/scan_chains.txt w]
+puts $order_file "# Scan chains of grapnel_edh, written by flow/grapnel_edh/scan.tcl"
+puts $order_file "# SDFH has only QN, so every flip-flop inverts: a bit shifted in at"
+puts $order_file "# scan_in\[n\] is held inverted p times at position p, and leaves at"
+puts $order_file "# scan_out\[n\] inverted once for every flip-flop of the chain."
+puts $order_file "# chain position instance"
+
+set report [open $report_dir/2_3_scan.rpt w]
+puts $report [format "%-6s %-9s %7s  %-44s %s" Chain Clock Length First Last]
+
+foreach {clock chain} {core_clk 30 reg_clk 31} {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] &&
+        [[[$inst findITerm CLK] getNet] getName] eq $clock} {
+      lappend members $inst
+    }
+  }
+
+  # Nearest neighbour, from the scan_in pin on
+  set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set here  [centre [lindex [$scan_in getBPins] 0]]
+  set order {}
+  while {[llength $members] > 0} {
+    set best 0
+    set best_distance inf
+    for {set i 0} {$i < [llength $members]} {incr i} {
+      set d [distance $here [centre [lindex $members $i]]]
+      if {$d < $best_distance} {
+        set best $i
+        set best_distance $d
+      }
+    }
+    set next [lindex $members $best]
+    lappend order $next
+    set members [lreplace $members $best $best]
+    set here [centre $next]
+  }
+
+  # A first stage at the end makes way for the last plain register
+  if {[regexp $first_stage [[lindex $order end] getName]]} {
+    for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
+      if {![regexp $first_stage [[lindex $order $i] getName]]} {
+        set order [linsert [lreplace $order $i $i] end [lindex $order $i]]
+        break
+      }
+    }
+  }
+
+  # scan_in to the first SI, each QN to the next SI, the last QN to
+  # scan_out, which the RTL ties low until now. Port buffers follow in
+  # place.tcl.
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  set position 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      $output connect $previous
+    }
+    puts $order_file "$chain $position [$inst getName]"
+    incr position
+  }
+  connect_output_port $scan_out $previous
+
+  puts $report [format "%-6d %-9s %7d  %-44s %s" $chain $clock [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $order_file
+close $report
+
+write_db $build/2_3_scan.odb

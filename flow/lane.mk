@@ -1,0 +1,76 @@
+# ============================================================================
+# lane.mk : edh_lane synthesis, floorplan, power grid and placement
+# ============================================================================
+
+LANE_BUILD    ?= build/edh_lane
+LANE_TOP_RTL  := rtl/grapnel_edh.sv rtl/edh_reg_% rtl/edh_cfg_% rtl/edh_cdc_% rtl/edh_reset_% rtl/edh_sync2.sv
+LANE_RTL      ?= $(sort $(filter-out $(LANE_TOP_RTL),$(wildcard rtl/edh_*.sv)))
+LANE_STAGE    := flow/common/run_stage.sh
+LANE_TARGETS  ?= flow/edh_lane/targets.tcl
+LANE_OPENROAD := env BUILD_DIR=$(LANE_BUILD) TARGETS=$(LANE_TARGETS) openroad -no_init -exit -threads 4
+LANE_COMMON   := flow/common/views.tcl flow/common/pins.tcl flow/common/scan.tcl
+LANE_SDC      := constraints/edh_lane.func.sdc
+
+CHECK_OPENROAD := openroad -no_init -exit tests/floorplan_check/check_floorplan.tcl
+CHECK_BUILD    := build/floorplan_check
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place floorplan-check-lane floorplan-check-selftest
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+lane-synth:
+	$(LANE_STAGE) synth $(LANE_BUILD) \
+	    --in $(LANE_RTL) $(LANE_SDC) flow/edh_lane/config.mk flow/edh_lane/synth.sh \
+	    --out $(LANE_BUILD)/1_synth.v \
+	    -- env BUILD_DIR=$(LANE_BUILD) LANE_RTL="$(LANE_RTL)" flow/edh_lane/synth.sh
+
+lane-floorplan: lane-synth
+	$(LANE_STAGE) floorplan $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/1_synth.v flow/edh_lane/floorplan.tcl $(LANE_TARGETS) \
+	         $(LANE_COMMON) $(LANE_SDC) \
+	    --out $(LANE_BUILD)/2_floorplan.odb \
+	    -- $(LANE_OPENROAD) flow/edh_lane/floorplan.tcl
+
+lane-pdn: lane-floorplan
+	$(LANE_STAGE) pdn $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/2_floorplan.odb flow/edh_lane/pdn.tcl $(LANE_COMMON) \
+	    --out $(LANE_BUILD)/2_pdn.odb \
+	    -- $(LANE_OPENROAD) flow/edh_lane/pdn.tcl
+
+lane-place: lane-pdn
+	$(LANE_STAGE) scan $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/2_pdn.odb flow/edh_lane/scan.tcl $(LANE_COMMON) \
+	    --out $(LANE_BUILD)/2_scan.odb \
+	    -- $(LANE_OPENROAD) flow/edh_lane/scan.tcl
+	$(LANE_STAGE) place $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/2_scan.odb flow/edh_lane/place.tcl $(LANE_TARGETS) \
+	         $(LANE_COMMON) $(LANE_SDC) \
+	    --out $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/scan_chains.txt \
+	    -- $(LANE_OPENROAD) flow/edh_lane/place.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+floorplan-check-lane: lane-place
+	env CHECK_ODB=$(LANE_BUILD)/3_place.odb CHECK_LEVEL=edh_lane \
+	    CHECK_TARGETS=$(LANE_TARGETS) $(CHECK_OPENROAD)
+
+# Each bad input must fail on its own item: a targets file asking for seven
+# chains, and a database with one contone pin moved to the east edge.
+floorplan-check-selftest: lane-place
+	mkdir -p $(CHECK_BUILD)
+	sed 's/^set target(chains) .*/set target(chains)              7/' $(LANE_TARGETS) \
+	    > $(CHECK_BUILD)/targets_7_chains.tcl
+	grep -q '^set target(chains) *7$$' $(CHECK_BUILD)/targets_7_chains.tcl
+	! env CHECK_ODB=$(LANE_BUILD)/3_place.odb CHECK_LEVEL=edh_lane \
+	    CHECK_TARGETS=$(CHECK_BUILD)/targets_7_chains.tcl $(CHECK_OPENROAD) \
+	    > $(CHECK_BUILD)/chains.log 2>&1
+	grep -q '^FAIL chains ' $(CHECK_BUILD)/chains.log
+	env CHECK_ODB=$(LANE_BUILD)/3_place.odb MOVED_ODB=$(CHECK_BUILD)/moved_pin.odb \
+	    openroad -no_init -exit tests/floorplan_check/move_pin.tcl > $(CHECK_BUILD)/move_pin.log 2>&1
+	! env CHECK_ODB=$(CHECK_BUILD)/moved_pin.odb CHECK_LEVEL=edh_lane \
+	    CHECK_TARGETS=$(LANE_TARGETS) $(CHECK_OPENROAD) \
+	    > $(CHECK_BUILD)/moved_pin.log 2>&1
+	grep -q '^FAIL pin sides .*s_tdata\[0\] (not west)' $(CHECK_BUILD)/moved_pin.log
+	@echo "floorplan check selftest: both bad inputs failed as expected"

@@ -1,0 +1,340 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against its floorplan targets
+# ============================================================================
+#
+# openroad -no_init -exit tests/floorplan_check/check_floorplan.tcl, with
+# CHECK_ODB, CHECK_LEVEL and CHECK_TARGETS in the environment.
+
+foreach name {CHECK_ODB CHECK_LEVEL CHECK_TARGETS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "floorplan check: $name is not set"
+        exit 2
+    }
+}
+set level $::env(CHECK_LEVEL)
+source $::env(CHECK_TARGETS)
+read_db $::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set passed 0
+set failed 0
+
+proc result {ok item detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts [format "PASS %-28s %s" $item $detail]
+    } else {
+        incr failed
+        puts [format "FAIL %-28s %s" $item $detail]
+    }
+}
+
+# Target patterns take * and ? only, so that brackets match themselves.
+proc matches {pattern name} {
+    return [string match [string map {[ \\[ ] \\]} $pattern] [string map {\\ {}} $name]]
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+# Cells, taps and macros over the core, less the hard placement blockages
+# (an outline notch, for one) that lie on it.
+set core [$block getCoreArea]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set xs [list [$core xMin] [$core xMax]]
+set ys [list [$core yMin] [$core yMax]]
+set hard {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0 || [$blockage getInstance] ne "NULL"} {
+        continue
+    }
+    set box [$blockage getBBox]
+    set x1 [expr {max([$box xMin], [$core xMin])}]
+    set y1 [expr {max([$box yMin], [$core yMin])}]
+    set x2 [expr {min([$box xMax], [$core xMax])}]
+    set y2 [expr {min([$box yMax], [$core yMax])}]
+    if {$x1 < $x2 && $y1 < $y2} {
+        lappend hard [list $x1 $y1 $x2 $y2]
+        lappend xs $x1 $x2
+        lappend ys $y1 $y2
+    }
+}
+set xs [lsort -integer -unique $xs]
+set ys [lsort -integer -unique $ys]
+set blocked 0.0
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set x [lindex $xs $i]
+        set y [lindex $ys $j]
+        foreach box $hard {
+            lassign $box x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                set blocked [expr {$blocked + [um [expr {[lindex $xs $i+1] - $x}]] * [um [expr {[lindex $ys $j+1] - $y}]]}]
+                break
+            }
+        }
+    }
+}
+set free_area [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+result [expr {abs($utilization - $target(utilization_pct)) <= $target(utilization_margin)}] utilization \
+    [format "%.1f %% of %.0f um2 (target %.1f +- %.1f)" $utilization $free_area \
+        $target(utilization_pct) $target(utilization_margin)]
+
+# ============================================================================
+# Macros
+# ============================================================================
+set grid [$tech getManufacturingGrid]
+set halo [expr {round($target(macro_halo_um) * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+foreach entry $target(macros) {
+    lassign $entry pattern orient
+    set found [lmap inst $macros {
+        if {![matches $pattern [$inst getName]]} continue
+        set inst
+    }]
+    if {[llength $found] != 1} {
+        result 0 "macro $pattern" "[llength $found] instances match"
+        continue
+    }
+    set inst [lindex $found 0]
+    set name [string map {\\ {}} [$inst getName]]
+    result [expr {[$inst getOrient] eq $orient}] "orientation $name" "[$inst getOrient] (target $orient)"
+}
+
+foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set on_grid [expr {$x % $grid == 0 && $y % $grid == 0 && [$inst isFixed]}]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] &&
+                      [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    result [expr {$on_grid && $inside}] "placement $name" \
+        [format "(%.3f, %.3f) fixed on the %.3f um grid, inside the die" [um $x] [um $y] [um $grid]]
+
+    # Keep-out: no row may come nearer than the halo.
+    set near 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [$box xMax] + $halo && [$row_box xMax] > [$box xMin] - $halo &&
+            [$row_box yMin] < [$box yMax] + $halo && [$row_box yMax] > [$box yMin] - $halo} {
+            incr near
+        }
+    }
+    result [expr {$near == 0}] "keep-out $name" \
+        [format "%d rows within %.2f um" $near $target(macro_halo_um)]
+}
+
+# ============================================================================
+# Supply
+# ============================================================================
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set sig [$iterm getSigType]
+        if {($sig eq "POWER" || $sig eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            lappend loose "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+result [expr {![llength $loose]}] "supply pins" \
+    [expr {[llength $loose] ? "[llength $loose] unconnected: [join [lrange $loose 0 4] {, }]" : "every one on a supply net"}]
+
+# ============================================================================
+# Pins and routing layers
+# ============================================================================
+set min_level [[$tech findLayer $target(min_routing_layer)] getRoutingLevel]
+set max_level [[$tech findLayer $target(max_routing_layer)] getRoutingLevel]
+result [expr {[$block getMinRoutingLayer] == $min_level && [$block getMaxRoutingLayer] == $max_level}] \
+    "routing layers" [format "levels %d to %d (target %s to %s)" [$block getMinRoutingLayer] \
+        [$block getMaxRoutingLayer] $target(min_routing_layer) $target(max_routing_layer)]
+
+# A side is an edge of the die or a segment {x1 y1 x2 y2} in um.
+proc on_side {box side} {
+    global die dbu
+    switch $side {
+        west  { return [expr {[$box xMin] == [$die xMin]}] }
+        east  { return [expr {[$box xMax] == [$die xMax]}] }
+        south { return [expr {[$box yMin] == [$die yMin]}] }
+        north { return [expr {[$box yMax] == [$die yMax]}] }
+    }
+    lassign [lmap value $side { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    return [expr {[$box xMin] <= max($x1, $x2) && [$box xMax] >= min($x1, $x2) &&
+                  [$box yMin] <= max($y1, $y2) && [$box yMax] >= min($y1, $y2)}]
+}
+
+set misplaced {}
+set unmatched {}
+set layer_misses {}
+set ports 0
+foreach bterm [$block getBTerms] {
+    set sig [$bterm getSigType]
+    if {$sig eq "POWER" || $sig eq "GROUND"} {
+        continue
+    }
+    incr ports
+    set name [$bterm getName]
+    set side ""
+    foreach entry $target(pins) {
+        if {[matches [lindex $entry 0] $name]} {
+            set side [lindex $entry 1]
+            break
+        }
+    }
+    if {$side eq ""} {
+        lappend unmatched $name
+        continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+    }
+    if {![llength $boxes]} {
+        lappend misplaced "$name (unplaced)"
+        continue
+    }
+    foreach box $boxes {
+        if {![on_side $box $side]} {
+            lappend misplaced "$name (not $side)"
+        }
+        set pin_level [[$box getTechLayer] getRoutingLevel]
+        if {$pin_level < $min_level || $pin_level > $max_level} {
+            lappend layer_misses "$name on [[$box getTechLayer] getName]"
+        }
+    }
+}
+result [expr {![llength $unmatched]}] "pin sides listed" \
+    [expr {[llength $unmatched] ? "no side for [join [lrange $unmatched 0 9] {, }]" : "$ports signal ports"}]
+result [expr {![llength $misplaced]}] "pin sides" \
+    [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] {, }] : "every pin on its side"}]
+result [expr {![llength $layer_misses]}] "pin layers" \
+    [expr {[llength $layer_misses] ? [join [lrange $layer_misses 0 9] {, }] : "every pin within the routing layers"}]
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# A chain is traced from scan_in[n] through buffers, one SI pin at a time,
+# to scan_out[n]. A scan input that reaches a hardened block passes through
+# it and is not a chain of this level.
+proc next_links {net} {
+    set links {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        if {[dict exists $seen $current]} {
+            continue
+        }
+        dict set seen $current 1
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend links [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock]} {
+                lappend links [list block [$inst getName]]
+            } elseif {[string match SDF* [$master getName]] && $pin eq "SI"} {
+                lappend links [list flop $inst]
+            } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $links
+}
+
+set chain_count 0
+set chained {}
+set longest 0
+set broken {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set end ""
+    while {$net ne "NULL" && $end eq ""} {
+        set links [next_links $net]
+        if {[llength $links] != 1} {
+            set end "[llength $links] branches after $length flip-flops"
+            break
+        }
+        lassign [lindex $links 0] kind object
+        switch $kind {
+            port  { set end $object }
+            block { set end "block" }
+            flop {
+                if {[dict exists $chained $object]} {
+                    set end "a loop"
+                    break
+                }
+                dict set chained $object $index
+                incr length
+                set net [[$object findITerm QN] getNet]
+            }
+        }
+    }
+    if {$end eq "block" && $length == 0} {
+        continue
+    }
+    if {$end eq "scan_out\[$index\]"} {
+        incr chain_count
+        set longest [expr {max($longest, $length)}]
+        puts [format "     chain %-2d %5d flip-flops" $index $length]
+    } else {
+        lappend broken "scan_in\[$index\] ends at $end"
+    }
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set loose [expr {$scan_flops - [dict size $chained]}]
+
+result [expr {![llength $broken]}] "chain ends" \
+    [expr {[llength $broken] ? [join $broken {, }] : "every chain from scan_in\[n\] to scan_out\[n\]"}]
+result [expr {$chain_count == $target(chains)}] chains "$chain_count (target $target(chains))"
+result [expr {$longest <= $target(chain_length)}] "chain length" \
+    "longest $longest (target at most $target(chain_length))"
+result [expr {$loose == 0}] "flip-flops in chains" "[dict size $chained] of $scan_flops"
+
+puts "floorplan check $level: $passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
