@@ -54,7 +54,8 @@
       "+test=registers",
       "+test=resets",
       "+test=overlong",
-      "+test=residues"
+      "+test=residues",
+      "+test=tables"
     ]
   },
   "spec": "doc/specification.rst",

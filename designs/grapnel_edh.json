@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=resets",
       "+test=overlong",
-      "+test=residues"
+      "+test=residues",
+      "+test=tables"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,7 +68,8 @@ Each lane's ``s_tready`` is low:
 * while the core domain is in reset, from the cycle in which ``core_rst_n``
   falls (it falls asynchronously),
 * while the output queue and the pixels in flight could fill the queue,
-* for a few cycles after a line of fewer than 16 columns.
+* for at most 16 cycles after the last pixel of a line of fewer than 16
+  columns is accepted.
 
 With ``m_tready`` held high and lines of 16 columns or more, every lane
 accepts one pixel in every cycle.
@@ -113,7 +114,7 @@ Offset         Register              Access  Fields
 0x20 to 0x2F   ``THRESH_Y[0..15]``   RW      As ``THRESH_K``, one row each
 0x30 to 0x33   ``VOLUME_K..Y``       RW      ``[7:0]`` small, ``[15:8]`` medium, ``[23:16]`` large
 0x34           ``INK_LIMIT``         RW      ``[9:0]`` total-ink limit
-0x35           ``LATE_CHANGE``       RW      Reserved: reads zero, writes ignored
+0x35           ``LATE_CHANGE``       RW      Reserved for ``[0]`` enable and ``[7:4]`` level: reads zero
 0x36           ``STATUS``            RW1C    ``[0]`` ``OVERLONG``: a line had over 1,536 columns
 =============  ====================  ======  ==================================================
 
@@ -143,6 +144,9 @@ Requests that meet on one register are settled as follows.
 * A write of 1 to ``OVERLONG`` and an overlong column in the same cycle: the
   bit stays set.
 * Two accesses never overlap, because the port takes one at a time.
+* A write reaches every lane in the same ``core_clk`` cycle, before its
+  acknowledge is raised, so a read that follows the acknowledge returns the
+  new value.
 
 4 Resets
 ========

@@ -165,7 +165,8 @@ the coverage: ink ``i`` takes the coverage that ink ``i-1`` used, plus ink
 3.2 Output queue and flow control
 ---------------------------------
 
-Each lane has an output queue of 8 entries behind its pipeline. ``m_tready``
+Each lane has an output queue of 8 entries behind its pipeline, the output
+register included. ``m_tready``
 drives only this queue. An empty queue adds no cycle: the pixel leaving S5
 loads the output register directly. The lane counts the pixels in S0 to S5
 and in the queue, and holds ``s_tready`` low when one more pixel could
@@ -310,7 +311,7 @@ The SRAM has only a typical model, so its arcs carry a derate of 10%. In
 =============
 
 The late change adds two fields to the late-change control register of each
-lane: an enable bit and a 4-bit level. When the enable is set, Y may not fire
+lane: an enable bit (bit 0) and a 4-bit level (bits 7 to 4). When the enable is set, Y may not fire
 a large drop on a pixel whose threshold row ``r`` (from K, C and M coverage)
 is above the level. In step 1 of section 2.4, ``n`` is then limited to 2 for
 Y before the cap is applied, and the error is that of the level chosen. The

@@ -10,7 +10,7 @@ import random
 import edh_model as model
 
 LANES = 5
-SEED = 20240611
+SEED = 7411
 END_OF_LIST = 0xFF
 MAX_ENTRIES = 8192
 
@@ -139,6 +139,9 @@ def build_cases():
 # Files
 # ============================================================================
 
+# Setup entries hold page, offset and data (8, 8 and 32 bits). Lane entries hold
+# page, flags (user in bit 1, last in bit 0), pixel and expected code (8, 4, 32
+# and 8 bits). A page of 0xFF ends each file.
 def write_cases(directory):
     setup_entries, lane_entries = build_cases()
     directory.mkdir(parents=True, exist_ok=True)

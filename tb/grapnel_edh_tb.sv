@@ -14,6 +14,7 @@ module grapnel_edh_tb;
   localparam int  READY_CYCLES    = 8;
   localparam int  LATENCY         = 7;
   localparam int  SHORT_LINE      = 16;
+  localparam int  QUEUE_DEPTH     = 8;
   localparam int  REG_TIMEOUT     = 200;
   localparam int  ERROR_LIMIT     = 10;
   localparam int  MAX_VECTORS     = 8192;
@@ -115,6 +116,7 @@ module grapnel_edh_tb;
   longint        window_pixels;
   longint        window_first;
   longint        window_last;
+  int            most_outstanding;
 
   // Register host
   int            register_accesses;
@@ -137,8 +139,8 @@ module grapnel_edh_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("checked %0d pixels and %0d register accesses (%0d table writes in mid-stream)", pixels_checked,
-             register_accesses, stream_writes);
+    $display("checked %0d pixels, %0d outstanding at most, %0d register accesses, %0d table writes in mid-stream",
+             pixels_checked, most_outstanding, register_accesses, stream_writes);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -195,26 +197,21 @@ module grapnel_edh_tb;
     return 0;
   endfunction
 
-  // Pixel patterns: 0 noise, 1 image, 2 flat K=3, 3 full coverage
+  // Pattern 0 is noise, pattern 1 an image of ramps, bands and blocks
   function automatic logic [31:0] pattern_pixel(int pattern, int lane, int line, int x);
     int k;
     int c;
     int m;
     int y;
-    case (pattern)
-      0: return random.next();
-      1: begin
-        k = (x * 255) / (MAX_COLUMNS - 1);
-        c = (x + 3 * line + 40 * lane) % 512;
-        c = (c > 255) ? 511 - c : c;
-        m = ((x / 64 + line / 8) % 2 == 0) ? 48 : 200;
-        m = m + random.range(0, 15);
-        y = (line * 5 + lane * 50) % 256;
-        return pack_pixel(k, c, m, y);
-      end
-      2: return pack_pixel(3, 0, 0, 0);
-      default: return 32'hFFFF_FFFF;
-    endcase
+    if (pattern == 0)
+      return random.next();
+    k = (x * 255) / (MAX_COLUMNS - 1);
+    c = (x + 3 * line + 40 * lane) % 512;
+    c = (c > 255) ? 511 - c : c;
+    m = ((x / 64 + line / 8) % 2 == 0) ? 48 : 200;
+    m = m + random.range(0, 15);
+    y = (line * 5 + lane * 50) % 256;
+    return pack_pixel(k, c, m, y);
   endfunction
 
   task automatic queue_line(int lane, int columns, bit user, int pattern, int gap_percent, int max_gap,
@@ -375,14 +372,24 @@ module grapnel_edh_tb;
   endtask
 
   task automatic check_flow(int lane);
+    int outstanding;
     if (!ready_seen[lane]) begin
       if (s_tready[lane])
         ready_seen[lane] = 1'b1;
-      else if (since_release > READY_CYCLES + 1)
+      else if (since_release > READY_CYCLES)
         fail($sformatf("lane %0d: s_tready still low %0d cycles after core reset", lane, READY_CYCLES));
     end
     if (full_rate[lane] && s_tvalid[lane] && !s_tready[lane] && !short_line_stall[lane] && ready_seen[lane])
       fail($sformatf("lane %0d: s_tready low at full rate after a line of %0d or more columns", lane, SHORT_LINE));
+
+    // One more pixel cannot overflow the queue while fewer than QUEUE_DEPTH are outstanding
+    outstanding = queues[lane].expected.size();
+    if (outstanding > QUEUE_DEPTH + 1)
+      fail($sformatf("lane %0d: %0d pixels outstanding", lane, outstanding));
+    if (outstanding < QUEUE_DEPTH && !s_tready[lane] && !short_line_stall[lane] && ready_seen[lane])
+      fail($sformatf("lane %0d: s_tready low with %0d pixels outstanding", lane, outstanding));
+    if (outstanding > most_outstanding)
+      most_outstanding = outstanding;
   endtask
 
   always @(posedge core_clk) begin
@@ -690,8 +697,9 @@ module grapnel_edh_tb;
 
     if (reg_error != !legal)
       fail($sformatf("access to %04h (write %0d): reg_err %0d, expected %0d", addr, we, reg_error, !legal));
-    if (!we && reg_data != value_before && !(overlap && reg_data == value_after))
-      fail($sformatf("read of %04h returned %08h, expected %08h", addr, reg_data, value_before));
+    if (!we && reg_data != (raised_in_core_reset ? value_after : value_before))
+      fail($sformatf("read of %04h returned %08h, expected %08h", addr, reg_data,
+                     raised_in_core_reset ? value_after : value_before));
     if (we && reg_data != 0)
       fail($sformatf("write to %04h returned data %08h", addr, reg_data));
     if (we && legal && !reg_error && core_resets == resets_at_raise)
@@ -719,9 +727,10 @@ module grapnel_edh_tb;
 
   localparam int MAP_SIZE = 48;
 
+  // Back-to-back reads, with reg_req held high from one access to the next
   task automatic read_map(int lane);
     for (int index = 0; index < MAP_SIZE; index++)
-      reg_read(lane, map_offset(index));
+      reg_read(lane, map_offset(index), 0);
   endtask
 
   task automatic write_random_tables(int count);
@@ -988,7 +997,11 @@ module grapnel_edh_tb;
   task automatic test_random();
     int lengths [$];
     int residues [$];
+    int short_lines [$];
+    int insert;
     int gap_percent;
+
+    short_lines = '{1, 5, 6, 7, 12, 13, 14, 15, 16, 17};
 
     for (int page = 0; page < 3; page++) begin
       if (page > 0)
@@ -1001,13 +1014,15 @@ module grapnel_edh_tb;
 
       for (int lane = 0; lane < LANES; lane++) begin
         lengths.delete();
-        if (lane == (seed + page) % LANES)
-          lengths = '{1, 5, 6, 7, 12, 13, 14, 15, 16, 17};
         residues = '{0, 1, 2, 3, 4, 5};
         shuffle(residues);
         foreach (residues[index])
           lengths.push_back(line_length(residues[index], 1600));
-        shuffle(lengths);
+        if (lane == (seed + page) % LANES) begin
+          insert = random.range(0, lengths.size());
+          foreach (short_lines[index])
+            lengths.insert(insert + index, short_lines[index]);
+        end
         foreach (lengths[index])
           queue_line(lane, lengths[index], index == 0 || random.chance(10), random.chance(80) ? 0 : 1,
                      gap_percent, random.range(1, 6), index, 2);
@@ -1197,6 +1212,33 @@ module grapnel_edh_tb;
     end
   endtask
 
+  task automatic refused_in_reset(bit we);
+    bit          acked;
+    bit          refused;
+    bit          in_core_reset;
+    logic [31:0] data;
+
+    @(negedge reg_clk);
+    clear_core_edge();
+    core_rst_n = 1'b0;
+    repeat (2)
+      @(negedge reg_clk);
+    for (int index = 0; index < 3; index++) begin
+      reg_access(we, {4'(index), 4'h0, SPARE_ROW_CORE}, 32'h0055_AA55, acked, refused, data, in_core_reset);
+      if (!acked || !refused || !in_core_reset || data != 0)
+        fail($sformatf("access in core reset: acknowledged %0d in reset %0d, reg_err %0d, data %08h", acked,
+                       in_core_reset, refused, data));
+    end
+    repeat (RESET_REG)
+      @(negedge reg_clk);
+    clear_core_edge();
+    core_rst_n        = 1'b1;
+    core_release_time = $realtime;
+    repeat (2 * RESET_CORE)
+      @(posedge core_clk);
+    reg_read(0, SPARE_ROW_CORE);
+  endtask
+
   task automatic test_resets();
     traffic_gap_percent = 20;
     set_flow(85, 1'b0);
@@ -1237,7 +1279,8 @@ module grapnel_edh_tb;
     reset_during_access(2, 1'b1, 2);
     reset_during_access(2, 1'b1, access_cycles);
 
-    // Access raised while the core domain is in reset
+    // Accesses raised in the first reg_clk cycle of a core reset at minimum
+    // length may be served after it, so a long reset checks the refusal.
     @(negedge reg_clk);
     fork
       core_reset_pulse();
@@ -1246,6 +1289,8 @@ module grapnel_edh_tb;
         reg_checked(1'b0, {4'h1, 4'h0, OFFSET_INK_LIMIT}, 32'h0, 0);
       end
     join
+    refused_in_reset(1'b0);
+    refused_in_reset(1'b1);
 
     pause_traffic();
     read_map(0);
@@ -1282,11 +1327,24 @@ module grapnel_edh_tb;
 
   task automatic test_residues();
     int lengths [LANES][$];
+    int pairs [$];
+    int short_chain [$];
+    int long_chain [$];
     lengths[0] = '{1532, 1532, 1533, 1533};
     lengths[1] = '{MAX_COLUMNS, 13, 14, 15, 16, 17, 1534, 1535};
     lengths[2] = '{601, 601, 1000, 1000, 1, 5, 6, 7, 12, 13, 14, 15, 16, 17, 1002, 1002};
     lengths[3] = '{16, 17, 18, 19, 20, 21, 21, 20, 19, 18, 17, 16, 605, 604, 603, 602, 1531, 1531};
-    lengths[4] = '{1531, 1531, 6, 12, 18, 24, 30, 36, 1530, 1530, 599, 599};
+    lengths[4] = '{1531, 1531, 6, 12, 18, 24, 30, 36, 599, 599};
+
+    // Every ordered pair of residues back to back, for the two-entry write queue
+    pairs = '{0, 0, 1, 0, 2, 0, 3, 0, 4, 0, 5, 1, 1, 2, 1, 3, 1, 4, 1, 5, 2, 2, 3, 2, 4, 2, 5, 3, 3, 4, 3, 5, 4, 4,
+              5, 5, 0};
+    foreach (pairs[index]) begin
+      short_chain.push_back(18 + pairs[index]);
+      long_chain.push_back(30 + pairs[index]);
+    end
+    lengths[3] = {lengths[3], short_chain};
+    lengths[4] = {lengths[4], long_chain};
     set_flow(100, 1'b1);
     for (int lane = 0; lane < LANES; lane++)
       for (int index = 0; index < lengths[lane].size(); index++)
