@@ -115,7 +115,8 @@ of the restructured lane with the frozen plain-loop lane.
      - Lines of ``6k+1`` or ``6k+2`` columns back to back need two held
        writes at a line change, and one holding register loses a word.
      - Medium
-     - A write queue of two entries for each SRAM.
+     - Room for two complete words at each SRAM: the pack register and one
+       queue entry behind it.
      - ``test=residues`` (lines of 1,532 and 1,533 back to back)
    * - S4
      - With read priority, a 14- or 15-column line is followed by reads of

@@ -195,19 +195,21 @@ at hand for the pixels of word ``w``.
 * Word ``w+1`` is read when the pre-sum stage of the ink holds column
   ``6w+1``. Its data is registered and is in the window ahead of column
   ``6w+5``, the first that needs it.
-* Word 0 is read when the line's first pixel enters the ink's pre-sum stage.
-  The errors of columns 0 to 3 of every line are also kept in registers as
-  they are resolved, so the first pixels of the next line need no SRAM data.
+* Word 0 of every ink is read while the line's first pixel is in S0. K keeps
+  the errors of columns 0 to 2 of every line in registers, and C those of
+  columns 0 and 1, because their pre-sums come too soon after that read. M
+  and Y take every error from the SRAM.
 * The line-above terms are selected, masked beyond the recorded length and
   registered one stage ahead of pre-sum.
-* No read is issued beyond word 255, or for a pixel that ends its line.
-* A word enters the write queue in the cycle after its sixth error leaves
-  resolve, or after the error of the line's last pixel does. Unused slots of
-  the last word are written as zero.
-* A read and a write in the same cycle give the read priority. Writes wait in
-  a queue of two entries for each SRAM and go out in order in the next free
-  cycles. Two entries are needed at a line change, where the last two words
-  of one line wait behind the first two reads of the next.
+* No read is issued beyond word 255, or for a word that no column of the
+  line needs.
+* A word is complete when its sixth error leaves resolve, or when the error
+  of the line's last pixel does. Unused slots of the last word are written
+  as zero. Words are written in line order, so a counter gives the address.
+* A read and a write in the same cycle give the read priority. Up to two
+  complete words wait for the port: one in the pack register and one in a
+  queue entry behind it. Two are needed at a line change, where the last two
+  words of one line wait behind the first reads of the next.
 
 4.3 Line turnaround
 -------------------

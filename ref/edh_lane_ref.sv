@@ -44,14 +44,14 @@ module edh_lane_ref (
   logic            pop;
   logic [3:0]      write_busy;
   logic            overlong_set;
+  logic            line_start;
   logic [5:0]      stage_valid;
-  logic [5:0]      stage_first;
   logic [5:0]      stage_last;
   logic [5:0]      stage_user;
   logic [5:0]      stage_over;
-  logic [5:0][2:0] stage_mask;
-  logic [5:0][8:0] stage_word;
   logic [5:0][2:0] stage_slot;
+  logic [3:0][2:0] stage_mask;
+  logic [3:0][8:0] stage_word;
   logic [3:0][7:0] presum_contone;
 
   edh_lane_ctrl u_ctrl (
@@ -66,14 +66,14 @@ module edh_lane_ref (
     .pop            (pop),
     .write_busy     (write_busy),
     .overlong_set   (overlong_set),
+    .line_start     (line_start),
     .stage_valid    (stage_valid),
-    .stage_first    (stage_first),
     .stage_last     (stage_last),
     .stage_user     (stage_user),
     .stage_over     (stage_over),
+    .stage_slot     (stage_slot),
     .stage_mask     (stage_mask),
     .stage_word     (stage_word),
-    .stage_slot     (stage_slot),
     .presum_contone (presum_contone)
   );
 
@@ -132,26 +132,44 @@ module edh_lane_ref (
       assign previous_volumes  = volumes[ink-1];
     end
 
-    edh_linebuf u_linebuf (
-      .clk            (clk),
-      .rst            (rst_q),
-      .scan_en        (scan_en),
-      .select_valid   (stage_valid[ink]),
-      .select_first   (stage_first[ink]),
-      .select_last    (stage_last[ink]),
-      .select_word    (stage_word[ink]),
-      .select_slot    (stage_slot[ink]),
-      .select_mask    (stage_mask[ink]),
-      .above_previous (above_previous),
-      .above_current  (above_current),
-      .above_next     (above_next),
-      .resolve_valid  (stage_valid[ink+2]),
-      .resolve_last   (stage_last[ink+2]),
-      .resolve_over   (stage_over[ink+2]),
-      .resolve_word   (stage_word[ink+2]),
-      .resolve_slot   (stage_slot[ink+2]),
-      .error          (error[ink]),
-      .busy           (write_busy[ink])
+    // A line end between S0 and the select stage, and word 0 at resolve
+    logic ahead_last;
+    logic resolve_first_word;
+
+    always_comb begin
+      ahead_last = 1'b0;
+      for (int stage = 1; stage < ink; stage++)
+        ahead_last |= stage_valid[stage] & stage_last[stage];
+    end
+
+    if (ink < 2) begin : g_stored
+      assign resolve_first_word = stage_word[ink+2] == 9'd0;
+    end else begin : g_not_stored
+      assign resolve_first_word = 1'b0;
+    end
+
+    edh_linebuf #(.INK(ink)) u_linebuf (
+      .clk                (clk),
+      .rst                (rst_q),
+      .scan_en            (scan_en),
+      .start_valid        (line_start),
+      .start_last         (stage_last[0]),
+      .ahead_last         (ahead_last),
+      .select_valid       (stage_valid[ink]),
+      .select_last        (stage_last[ink]),
+      .select_word        (stage_word[ink]),
+      .select_slot        (stage_slot[ink]),
+      .select_mask        (stage_mask[ink]),
+      .above_previous     (above_previous),
+      .above_current      (above_current),
+      .above_next         (above_next),
+      .resolve_valid      (stage_valid[ink+2]),
+      .resolve_last       (stage_last[ink+2]),
+      .resolve_over       (stage_over[ink+2]),
+      .resolve_first_word (resolve_first_word),
+      .resolve_slot       (stage_slot[ink+2]),
+      .error              (error[ink]),
+      .busy               (write_busy[ink])
     );
 
     edh_presum_ref u_presum (
@@ -190,8 +208,6 @@ module edh_lane_ref (
     .clk      (clk),
     .rst      (rst_q),
     .scan_en  (scan_en),
-    .k_valid  (stage_valid[3]),
-    .c_valid  (stage_valid[4]),
     .y_valid  (stage_valid[5]),
     .y_last   (stage_last[5]),
     .y_user   (stage_user[5]),

@@ -17,14 +17,14 @@ module edh_lane_ctrl (
   input  logic [3:0]           write_busy,
   output logic                 overlong_set,
 
+  output logic                 line_start,
   output logic [5:0]           stage_valid,
-  output logic [5:0]           stage_first,
   output logic [5:0]           stage_last,
   output logic [5:0]           stage_user,
   output logic [5:0]           stage_over,
-  output logic [5:0][2:0]      stage_mask,
-  output logic [5:0][8:0]      stage_word,
   output logic [5:0][2:0]      stage_slot,
+  output logic [3:0][2:0]      stage_mask,
+  output logic [3:0][8:0]      stage_word,
   output logic [3:0][7:0]      presum_contone
 );
 
@@ -32,76 +32,84 @@ module edh_lane_ctrl (
   localparam logic [10:0] SHORT_LINE = 11'd16;
   localparam logic [3:0]  QUEUE_SIZE = 4'd8;
 
-  logic accept;
-
-  assign accept = s_tvalid & s_tready;
-
-  // ==========================================================================
-  // Column of the next accepted pixel
-  // ==========================================================================
-  logic [10:0] next_column;
-  logic [8:0]  next_word;
-  logic [2:0]  next_slot;
-
-  // The column count stops at LINE_MAX, which marks every overlong column
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      next_column <= '0;
-      next_word   <= '0;
-      next_slot   <= '0;
-    end else if (accept) begin
-      if (s_tlast) begin
-        next_column <= '0;
-        next_word   <= '0;
-        next_slot   <= '0;
-      end else if (next_column != LINE_MAX) begin
-        next_column <= next_column + 11'd1;
-        if (next_slot == 3'd5) begin
-          next_slot <= '0;
-          next_word <= next_word + 9'd1;
-        end else begin
-          next_slot <= next_slot + 3'd1;
-        end
-      end
-    end
-  end
-
   // ==========================================================================
   // S0 input register
   // ==========================================================================
+  // The stream inputs go straight to flip-flops, with only the accept gate
+  // on s_tvalid, because most of their budget is spent outside the lane.
+  logic        accept;
   logic        input_valid;
   logic [31:0] input_data;
   logic        input_last;
   logic        input_user;
-  logic [10:0] input_column;
-  logic [8:0]  input_word;
-  logic [2:0]  input_slot;
+
+  assign accept = s_tvalid & s_tready;
 
   always_ff @(posedge clk) begin
     if (rst)
       input_valid <= 1'b0;
     else
       input_valid <= accept;
-    input_data   <= s_tdata;
-    input_last   <= s_tlast;
-    input_user   <= s_tuser;
-    input_column <= next_column;
-    input_word   <= next_word;
-    input_slot   <= next_slot;
+    input_data <= s_tdata;
+    input_last <= s_tlast;
+    input_user <= s_tuser;
+  end
+
+  // ==========================================================================
+  // Column of the pixel in S0
+  // ==========================================================================
+  // The count stops at LINE_MAX, word 256 slot 0, so word bit 8 marks every
+  // overlong column.
+  logic [10:0] input_column;
+  logic [8:0]  input_word;
+  logic [2:0]  input_slot;
+  logic        input_first;
+  logic        input_over;
+  logic [10:0] column_after;
+  logic [10:0] column_next;
+
+  assign input_first  = input_column == 11'd0;
+  assign input_over   = input_word[8];
+  assign column_after = input_column + 11'd1;
+
+  always_comb begin
+    column_next = input_column;
+    if (input_valid) begin
+      if (input_last)
+        column_next = '0;
+      else if (!input_over)
+        column_next = column_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_column <= '0;
+      input_word   <= '0;
+      input_slot   <= '0;
+    end else begin
+      input_column <= column_next;
+      if (input_valid && input_last) begin
+        input_word <= '0;
+        input_slot <= '0;
+      end else if (input_valid && !input_over) begin
+        if (input_slot == 3'd5) begin
+          input_slot <= '0;
+          input_word <= input_word + 9'd1;
+        end else begin
+          input_slot <= input_slot + 3'd1;
+        end
+      end
+    end
   end
 
   // ==========================================================================
   // Line above
   // ==========================================================================
-  logic        input_first;
-  logic        input_over;
   logic [10:0] previous_length;
   logic [10:0] line_above_length;
   logic [10:0] above_length;
   logic [2:0]  input_mask;
-
-  assign input_first = input_column == 11'd0;
-  assign input_over  = input_column == LINE_MAX;
 
   assign above_length = !input_first ? line_above_length :
                         input_user   ? 11'd0             :
@@ -115,38 +123,39 @@ module edh_lane_ctrl (
       if (input_first)
         line_above_length <= above_length;
       if (input_last)
-        previous_length <= input_over ? LINE_MAX : input_column + 11'd1;
+        previous_length <= input_over ? LINE_MAX : column_after;
     end
   end
 
   // Mask bits 0, 1 and 2 enable the errors above-left, above and above-right
   assign input_mask[0] = !input_first && !input_over && input_column <= above_length;
   assign input_mask[1] = input_column < above_length;
-  assign input_mask[2] = input_column + 11'd1 < above_length;
+  assign input_mask[2] = column_after < above_length;
 
   assign overlong_set = input_valid & input_over;
 
   // ==========================================================================
   // Stages S1 to S5
   // ==========================================================================
-  logic [5:1]        valid_q;
-  logic [5:1]        first_q;
-  logic [5:1]        last_q;
-  logic [5:1]        user_q;
-  logic [5:1]        over_q;
-  logic [5:1][2:0]   mask_q;
-  logic [5:1][8:0]   word_q;
-  logic [5:1][2:0]   slot_q;
-  logic [4:1][31:0]  contone_q;
+  // Word and mask serve the line-buffer reads up to Y's select stage (S3).
+  // The later stages carry the overlong flag, which is word bit 8 before.
+  logic [5:1]       valid_q;
+  logic [5:1]       last_q;
+  logic [5:1]       user_q;
+  logic [5:4]       over_q;
+  logic [5:1][2:0]  slot_q;
+  logic [3:1][2:0]  mask_q;
+  logic [3:1][8:0]  word_q;
+  logic [4:1][31:0] contone_q;
 
-  assign stage_valid  = {valid_q, input_valid};
-  assign stage_first  = {first_q, input_first};
-  assign stage_last   = {last_q, input_last};
-  assign stage_user   = {user_q, input_user};
-  assign stage_over   = {over_q, input_over};
-  assign stage_mask   = {mask_q, input_mask};
-  assign stage_word   = {word_q, input_word};
-  assign stage_slot   = {slot_q, input_slot};
+  assign line_start  = input_valid & input_first;
+  assign stage_valid = {valid_q, input_valid};
+  assign stage_last  = {last_q, input_last};
+  assign stage_user  = {user_q, input_user};
+  assign stage_slot  = {slot_q, input_slot};
+  assign stage_over  = {over_q, word_q[3][8], word_q[2][8], word_q[1][8], input_over};
+  assign stage_mask  = {mask_q, input_mask};
+  assign stage_word  = {word_q, input_word};
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -155,15 +164,24 @@ module edh_lane_ctrl (
       valid_q <= stage_valid[4:0];
   end
 
-  for (genvar stage = 1; stage <= 5; stage++) begin : g_stage
-    edh_gated_register #(.WIDTH(19)) u_fields (
+  for (genvar stage = 1; stage <= 3; stage++) begin : g_select_stage
+    edh_gated_register #(.WIDTH(17)) u_fields (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (stage_valid[stage-1]),
-      .d       ({stage_first[stage-1], stage_last[stage-1], stage_user[stage-1], stage_over[stage-1],
-                 stage_mask[stage-1], stage_word[stage-1], stage_slot[stage-1]}),
-      .q       ({first_q[stage], last_q[stage], user_q[stage], over_q[stage],
-                 mask_q[stage], word_q[stage], slot_q[stage]})
+      .d       ({stage_last[stage-1], stage_user[stage-1], stage_mask[stage-1],
+                 stage_word[stage-1], stage_slot[stage-1]}),
+      .q       ({last_q[stage], user_q[stage], mask_q[stage], word_q[stage], slot_q[stage]})
+    );
+  end
+
+  for (genvar stage = 4; stage <= 5; stage++) begin : g_resolve_stage
+    edh_gated_register #(.WIDTH(6)) u_fields (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (stage_valid[stage-1]),
+      .d       ({stage_last[stage-1], stage_user[stage-1], stage_over[stage-1], stage_slot[stage-1]}),
+      .q       ({last_q[stage], user_q[stage], over_q[stage], slot_q[stage]})
     );
   end
 
@@ -194,21 +212,61 @@ module edh_lane_ctrl (
   // ==========================================================================
   // Flow control
   // ==========================================================================
+  // The occupancy counts the pixels in S1 to S5 and in the output queue, so
+  // it is computed from registers. s_tready still reflects an accept and a
+  // pop of the same cycle, which select between settled compares.
   logic [3:0] occupancy;
+  logic [3:0] occupancy_kept;
   logic [3:0] occupancy_next;
+  logic       room_one;
+  logic       room_two;
+  logic       short_column;
+  logic       short_after;
   logic       short_hold;
-  logic       short_hold_next;
+  logic       short_start;
+  logic       short_next;
+  logic       hold;
   logic       drained;
+  logic       ready_idle;
+  logic       ready_taken;
+  logic       ready_next;
 
-  // Pixels in S0 to S5 and in the output queue
-  assign occupancy_next = occupancy + {3'd0, accept} - {3'd0, pop};
+  // Pixels held when none leaves
+  assign occupancy_kept = occupancy + {3'd0, input_valid};
+  assign occupancy_next = occupancy_kept - {3'd0, pop};
+
+  // Room for one more pixel, and for two
+  assign room_one = pop ? occupancy_kept <= QUEUE_SIZE : occupancy_kept < QUEUE_SIZE;
+  assign room_two = pop ? occupancy_kept <  QUEUE_SIZE : occupancy_kept < QUEUE_SIZE - 4'd1;
+
+  // Columns below SHORT_LINE - 1 and SHORT_LINE - 2, kept beside the count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      short_column <= 1'b1;
+      short_after  <= 1'b1;
+    end else begin
+      short_column <= column_next < SHORT_LINE - 11'd1;
+      short_after  <= column_next < SHORT_LINE - 11'd2;
+    end
+  end
 
   // After a line of fewer than SHORT_LINE columns no pixel is taken until
-  // the pipeline is empty and every write of that line has gone out.
-  assign drained = stage_valid == '0 && write_busy == '0;
+  // the pipeline is empty and every write of that line has gone out. The
+  // hold starts with that line's last pixel in S0.
+  assign drained     = stage_valid == '0 && write_busy == '0;
+  assign short_start = input_valid && input_last && short_column;
+  assign short_next  = input_valid ? input_last || short_after : short_column;
+  assign hold        = short_hold | short_start;
 
-  assign short_hold_next = short_hold ? !drained :
-                           accept && s_tlast && next_column < SHORT_LINE - 11'd1;
+  assign ready_idle  = !(hold && !drained) && room_one;
+  assign ready_taken = room_two;
+
+  always_comb begin
+    if (accept)
+      ready_next = ready_taken && !(s_tlast && short_next);
+    else
+      ready_next = ready_idle;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -217,8 +275,8 @@ module edh_lane_ctrl (
       s_tready   <= 1'b0;
     end else begin
       occupancy  <= occupancy_next;
-      short_hold <= short_hold_next;
-      s_tready   <= occupancy_next < QUEUE_SIZE && !short_hold_next;
+      short_hold <= hold && !drained;
+      s_tready   <= ready_next;
     end
   end
 

@@ -2,13 +2,18 @@
 // edh_linebuf.sv : error line buffer of one ink
 // ============================================================================
 
-module edh_linebuf (
+module edh_linebuf #(
+  parameter int INK = 0
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
 
+  input  logic              start_valid,
+  input  logic              start_last,
+  input  logic              ahead_last,
+
   input  logic              select_valid,
-  input  logic              select_first,
   input  logic              select_last,
   input  logic [8:0]        select_word,
   input  logic [2:0]        select_slot,
@@ -20,38 +25,52 @@ module edh_linebuf (
   input  logic              resolve_valid,
   input  logic              resolve_last,
   input  logic              resolve_over,
-  input  logic [8:0]        resolve_word,
+  input  logic              resolve_first_word,
   input  logic [2:0]        resolve_slot,
   input  logic signed [9:0] error,
 
   output logic              busy
 );
 
+  // Word 0 of a line is read while its first pixel is in S0 and returns two
+  // cycles later. The columns that an ink can select before then are kept in
+  // registers: columns 0 to 2 of the line above for K, 0 and 1 for C.
+  localparam int STORED = INK == 0 ? 3 : INK == 1 ? 2 : 0;
+
   // ==========================================================================
   // Read issue
   // ==========================================================================
-  // A read reaches the SRAM while the selected pixel is in pre-sum: word 0
-  // for the first pixel of a line and word w+1 for column 6w+1. A pixel that
-  // ends its line issues no read.
+  // Word w+1 is read while the select stage holds column 6w+1. M and Y skip
+  // that read when the line ends between S0 and their select stage, where
+  // no column needs the word, because the next line's read of word 0 can
+  // fall in the same cycle.
   logic       read_first;
   logic       read_next;
   logic       read;
   logic [7:0] read_address;
 
-  assign read_first   = select_valid && select_first && !select_last;
-  assign read_next    = select_valid && select_slot == 3'd1 && !select_last && select_word < 9'd255;
+  // A one-column line needs no SRAM data where two columns are kept
+  if (STORED >= 2) begin : g_stored_start
+    assign read_first = start_valid && !start_last;
+  end else begin : g_read_start
+    assign read_first = start_valid;
+  end
+
+  assign read_next    = select_valid && select_slot == 3'd1 && !select_last && !ahead_last
+                        && select_word < 9'd255;
   assign read         = read_first | read_next;
   assign read_address = read_first ? 8'd0 : select_word[7:0] + 8'd1;
 
   // ==========================================================================
   // Pack
   // ==========================================================================
+  // Each error is written into its slot of the word. The last pixel of a
+  // line clears the slots after it, so the pack holds the finished word.
   logic            pack_valid;
   logic            pack_last;
   logic [2:0]      pack_slot;
-  logic [7:0]      pack_word;
-  logic [4:0][9:0] pack_errors;
-  logic [59:0]     word_data;
+  logic            pack_first_word;
+  logic [5:0][9:0] pack;
   logic            push;
 
   // Errors of overlong columns are not written
@@ -62,108 +81,104 @@ module edh_linebuf (
       pack_valid <= resolve_valid & ~resolve_over;
   end
 
-  edh_gated_register #(.WIDTH(12)) u_pack_control (
+  edh_gated_register #(.WIDTH(5)) u_pack_control (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (resolve_valid),
-    .d       ({resolve_last, resolve_slot, resolve_word[7:0]}),
-    .q       ({pack_last, pack_slot, pack_word})
+    .d       ({resolve_last, resolve_slot, resolve_first_word}),
+    .q       ({pack_last, pack_slot, pack_first_word})
   );
 
-  for (genvar slot = 0; slot < 5; slot++) begin : g_pack
+  for (genvar slot = 0; slot < 6; slot++) begin : g_pack
+    logic       hit;
+    logic       clear;
+    logic [9:0] value;
+
+    assign hit = pack_slot == 3'(slot);
+
+    if (slot == 0) begin : g_head
+      assign clear = 1'b0;
+      assign value = error;
+    end else begin : g_tail
+      assign clear = pack_last && pack_slot < 3'(slot);
+      assign value = hit ? error : 10'd0;
+    end
+
     edh_gated_register #(.WIDTH(10)) u_slot (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (pack_valid && pack_slot == 3'(slot)),
-      .d       (error),
-      .q       (pack_errors[slot])
+      .enable  (pack_valid && (hit || clear)),
+      .d       (value),
+      .q       (pack[slot])
     );
-  end
-
-  // Slots after the last column of a line are written as zero
-  always_comb begin
-    for (int slot = 0; slot < 5; slot++) begin
-      if (3'(slot) < pack_slot)
-        word_data[10*slot +: 10] = pack_errors[slot];
-      else if (3'(slot) == pack_slot)
-        word_data[10*slot +: 10] = error;
-      else
-        word_data[10*slot +: 10] = '0;
-    end
-    word_data[59:50] = pack_slot == 3'd5 ? error : 10'd0;
   end
 
   assign push = pack_valid && (pack_slot == 3'd5 || pack_last);
 
   // ==========================================================================
-  // Columns 0 to 3 of the line above
-  // ==========================================================================
-  // The first three columns of a line are selected before word 0 is back
-  // from the SRAM, so they take their errors above from these registers.
-  logic [3:0][9:0] first_errors;
-
-  edh_gated_register #(.WIDTH(40)) u_first_errors (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (push && pack_word == 8'd0),
-    .d       (word_data[39:0]),
-    .q       (first_errors)
-  );
-
-  // ==========================================================================
   // Write queue and SRAM port
   // ==========================================================================
-  // Entry 0 is the oldest write and drives the SRAM data pins. It leaves the
-  // queue at the end of the cycle in which the SRAM takes it.
-  logic [1:0][7:0]  queue_address;
-  logic [1:0][59:0] queue_data;
-  logic [1:0]       queue_count;
-  logic             queue_pop;
-  logic [1:0]       queue_kept;
-  logic             push_first;
-  logic             request_enable;
-  logic             request_write;
-  logic             request_first;
-  logic [7:0]       request_address;
-  logic             write_next;
-  logic [7:0]       write_address;
-  logic [63:0]      read_data;
+  // The queue is the entry register followed by the pack itself. A finished
+  // word stays in the pack (held) until it is written, or until the next
+  // error arrives, when it moves to the entry. The two places cover a line
+  // change, where the last two words of a line wait behind the first reads
+  // of the next. The SRAM writes the oldest word, the entry if it is valid,
+  // and a counter gives the address because words are written in line order.
+  logic        held;
+  logic        held_last;
+  logic        entry_valid;
+  logic        entry_last;
+  logic [59:0] entry;
+  logic        writing;
+  logic        held_kept;
+  logic        move;
+  logic        entry_valid_next;
+  logic        held_next;
+  logic        write_next;
+  logic        written_last;
+  logic [7:0]  write_word;
+  logic [7:0]  write_word_next;
+  logic        request_enable;
+  logic        request_write;
+  logic        request_first;
+  logic [7:0]  request_address;
+  logic [59:0] write_data;
+  logic [63:0] read_data;
 
-  assign queue_pop  = request_enable & request_write;
-  assign queue_kept = queue_count - {1'b0, queue_pop};
-  assign push_first = push && queue_kept == 2'd0;
-  assign write_next = !read && (queue_kept != 2'd0 || push);
+  assign writing          = request_enable & request_write;
+  assign held_kept        = held && !(writing && !entry_valid);
+  assign move             = pack_valid && held_kept;
+  assign entry_valid_next = move || (entry_valid && !writing);
+  assign held_next        = push || (held_kept && !move);
+  assign write_next       = !read && (entry_valid_next || held_next);
 
-  always_comb begin
-    if (queue_kept == 2'd0)
-      write_address = pack_word;
-    else if (queue_pop)
-      write_address = queue_address[1];
-    else
-      write_address = queue_address[0];
-  end
+  assign written_last    = entry_valid ? entry_last : held_last;
+  assign write_word_next = !writing    ? write_word :
+                           written_last ? 8'd0      :
+                                          write_word + 8'd1;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      queue_count <= '0;
-    else
-      queue_count <= queue_kept + {1'b0, push};
+    if (rst) begin
+      held        <= 1'b0;
+      entry_valid <= 1'b0;
+      write_word  <= '0;
+    end else begin
+      held        <= held_next;
+      entry_valid <= entry_valid_next;
+      write_word  <= write_word_next;
+    end
+    if (push)
+      held_last <= pack_last;
+    if (move)
+      entry_last <= held_last;
   end
 
-  edh_gated_register #(.WIDTH(68)) u_entry_0 (
+  edh_gated_register #(.WIDTH(60)) u_entry (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (queue_pop | push_first),
-    .d       (push_first ? {pack_word, word_data} : {queue_address[1], queue_data[1]}),
-    .q       ({queue_address[0], queue_data[0]})
-  );
-
-  edh_gated_register #(.WIDTH(68)) u_entry_1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (push && queue_kept == 2'd1),
-    .d       ({pack_word, word_data}),
-    .q       ({queue_address[1], queue_data[1]})
+    .enable  (move),
+    .d       (pack),
+    .q       (entry)
   );
 
   always_ff @(posedge clk) begin
@@ -178,15 +193,17 @@ module edh_linebuf (
     if (read)
       request_address <= read_address;
     else if (write_next)
-      request_address <= write_address;
+      request_address <= write_word_next;
   end
+
+  assign write_data = entry_valid ? entry : pack;
 
   edh_sram_256x64 u_sram (
     .clk   (clk),
     .ce    (request_enable),
     .we    (request_write),
     .addr  (request_address),
-    .wdata ({4'd0, queue_data[0]}),
+    .wdata ({4'd0, write_data}),
     .rdata (read_data)
   );
 
@@ -209,6 +226,8 @@ module edh_linebuf (
     return_first <= request_first;
   end
 
+  // Y can shift for the line before in the cycle that the next line's word 0
+  // returns, and the returning word wins
   assign load_current = return_valid && return_first;
   assign shift        = select_valid && select_slot == 3'd5;
 
@@ -239,66 +258,59 @@ module edh_linebuf (
   // ==========================================================================
   // Errors above the selected pixel
   // ==========================================================================
-  logic       select_early;
-  logic [9:0] select_previous;
-  logic [9:0] select_current;
-  logic [9:0] select_next;
+  logic [2:0][9:0] first_errors;
+  logic [5:0][9:0] current;
+  logic [9:0]      select_previous;
+  logic [9:0]      select_current;
+  logic [9:0]      select_next;
 
-  assign select_early = select_word == 9'd0 && select_slot < 3'd3;
+  // The first columns of a line are taken from the pack in the cycle after
+  // word 0 is finished, once every column of that word has been selected.
+  if (STORED > 0) begin : g_first_errors
+    logic first_push;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        first_push <= 1'b0;
+      else
+        first_push <= push & pack_first_word;
+    end
+
+    edh_gated_register #(.WIDTH(STORED * 10)) u_first_errors (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (first_push),
+      .d       (pack[STORED-1:0]),
+      .q       (first_errors[STORED-1:0])
+    );
+  end
+
+  if (STORED < 3) begin : g_no_first_errors
+    assign first_errors[2:STORED] = '0;
+  end
+
+  // In the cycle that word 0 returns, the select stage of K, C or M holds
+  // column 2, 1 or 0 at most, and takes slot 3, slot 2 or slots 0 and 1
+  // from the SRAM output. Y's select stage may still hold the line before.
+  always_comb begin
+    current = window_current;
+    for (int slot = 0; slot < 6; slot++) begin
+      if (INK < 3 && slot >= STORED && slot <= 3 - INK && load_current)
+        current[slot] = read_data[10*slot +: 10];
+      if (slot < STORED && select_word == 9'd0)
+        current[slot] = first_errors[slot];
+    end
+  end
 
   always_comb begin
-    if (select_early) begin
-      case (select_slot)
-        3'd0: begin
-          select_previous = '0;
-          select_current  = first_errors[0];
-          select_next     = first_errors[1];
-        end
-        3'd1: begin
-          select_previous = first_errors[0];
-          select_current  = first_errors[1];
-          select_next     = first_errors[2];
-        end
-        default: begin
-          select_previous = first_errors[1];
-          select_current  = first_errors[2];
-          select_next     = first_errors[3];
-        end
-      endcase
-    end else begin
-      case (select_slot)
-        3'd0: begin
-          select_previous = window_previous;
-          select_current  = window_current[0];
-          select_next     = window_current[1];
-        end
-        3'd1: begin
-          select_previous = window_current[0];
-          select_current  = window_current[1];
-          select_next     = window_current[2];
-        end
-        3'd2: begin
-          select_previous = window_current[1];
-          select_current  = window_current[2];
-          select_next     = window_current[3];
-        end
-        3'd3: begin
-          select_previous = window_current[2];
-          select_current  = window_current[3];
-          select_next     = window_current[4];
-        end
-        3'd4: begin
-          select_previous = window_current[3];
-          select_current  = window_current[4];
-          select_next     = window_current[5];
-        end
-        default: begin
-          select_previous = window_current[4];
-          select_current  = window_current[5];
-          select_next     = window_next[0];
-        end
-      endcase
-    end
+    case (select_slot)
+      3'd0:    {select_next, select_current, select_previous} = {current[1], current[0], window_previous};
+      3'd1:    {select_next, select_current, select_previous} = {current[2], current[1], current[0]};
+      3'd2:    {select_next, select_current, select_previous} = {current[3], current[2], current[1]};
+      3'd3:    {select_next, select_current, select_previous} = {current[4], current[3], current[2]};
+      3'd4:    {select_next, select_current, select_previous} = {current[5], current[4], current[3]};
+      default: {select_next, select_current, select_previous} = {window_next[0], current[5], current[4]};
+    endcase
   end
 
   edh_gated_register #(.WIDTH(30)) u_above (
@@ -314,6 +326,6 @@ module edh_linebuf (
   // ==========================================================================
   // Pending writes
   // ==========================================================================
-  assign busy = pack_valid || queue_count != 2'd0;
+  assign busy = pack_valid || held || entry_valid;
 
 endmodule

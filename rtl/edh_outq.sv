@@ -7,8 +7,6 @@ module edh_outq (
   input  logic       rst,
   input  logic       scan_en,
 
-  input  logic       k_valid,
-  input  logic       c_valid,
   input  logic       y_valid,
   input  logic       y_last,
   input  logic       y_user,
@@ -36,13 +34,11 @@ module edh_outq (
   logic [1:0] k_level_s5;
   logic [1:0] c_level_s5;
 
+  // The pipeline never stalls, so these follow their pixel without an enable
   always_ff @(posedge clk) begin
-    if (k_valid)
-      k_level_s4 <= k_level;
-    if (c_valid) begin
-      k_level_s5 <= k_level_s4;
-      c_level_s5 <= c_level;
-    end
+    k_level_s4 <= k_level;
+    k_level_s5 <= k_level_s4;
+    c_level_s5 <= c_level;
   end
 
   // Entry: last, user, then the levels of K, C, M and Y

@@ -76,6 +76,7 @@ module edh_resolve #(
   // 16s + 7e - 16t >= 0, and v - V equals floor((16(s - V) + 7e) / 16). Each
   // compare and each error is then one carry-save step and one adder.
   logic signed [9:0] loop_error;
+  logic              new_line;
   logic [23:0]       threshold_row;
   logic [3:1]        allowed;
   logic [3:1]        hit;
@@ -137,13 +138,13 @@ module edh_resolve #(
   // ==========================================================================
   // Loop registers
   // ==========================================================================
-  // A zero loop error after the last pixel of a line gives the next line
-  // its zero carry.
+  // The loop reuses the error register that feeds the line buffer, and a
+  // flag clears the carry into the first pixel of a line.
   always_ff @(posedge clk) begin
     if (rst)
-      loop_error <= '0;
+      new_line <= 1'b1;
     else if (valid)
-      loop_error <= last ? 10'sd0 : $signed(error_next);
+      new_line <= last;
   end
 
   edh_gated_register #(.WIDTH(12)) u_result (
@@ -153,5 +154,7 @@ module edh_resolve #(
     .d       ({level_next, error_next}),
     .q       ({level, error})
   );
+
+  assign loop_error = new_line ? 10'sd0 : error;
 
 endmodule

@@ -59,13 +59,41 @@ module edh_tables (
   assign write_data = cfg_wdata_q;
 
   // ==========================================================================
+  // Address decode
+  // ==========================================================================
+  // One decode of the registered offset serves every row write and the
+  // register read: a table hit from the upper bits and a row from the lower
+  // four. C's rows sit at offsets 0x08 to 0x0F, so row n is row_hit[n+8].
+  logic        hit_k;
+  logic        hit_c;
+  logic        hit_m;
+  logic        hit_y;
+  logic        hit_volume;
+  logic        hit_limit;
+  logic        hit_status;
+  logic [15:0] row_hit;
+
+  assign hit_k      = cfg_addr_q[7:4] == ADDR_THRESH_K[7:4] && cfg_addr_q[3:0] == 4'd0;
+  assign hit_c      = cfg_addr_q[7:3] == ADDR_THRESH_C[7:3];
+  assign hit_m      = cfg_addr_q[7:4] == ADDR_THRESH_M[7:4];
+  assign hit_y      = cfg_addr_q[7:4] == ADDR_THRESH_Y[7:4];
+  assign hit_volume = cfg_addr_q[7:2] == ADDR_VOLUME[7:2];
+  assign hit_limit  = cfg_addr_q == ADDR_LIMIT;
+  assign hit_status = cfg_addr_q == ADDR_STATUS;
+
+  always_comb begin
+    row_hit = '0;
+    row_hit[cfg_addr_q[3:0]] = 1'b1;
+  end
+
+  // ==========================================================================
   // Threshold rows
   // ==========================================================================
   edh_table_row #(.WIDTH(24), .RESET_VALUE(THRESH_RESET)) u_thresh_k (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
-    .write   (cfg_we_q && cfg_addr_q == ADDR_THRESH_K),
+    .write   (cfg_we_q && hit_k),
     .data    (cfg_wdata_q[23:0]),
     .value   (thresholds[0][0])
   );
@@ -77,7 +105,7 @@ module edh_tables (
       .clk     (clk),
       .rst     (rst),
       .scan_en (scan_en),
-      .write   (cfg_we_q && cfg_addr_q == ADDR_THRESH_C + 8'(row)),
+      .write   (cfg_we_q && hit_c && row_hit[row+8]),
       .data    (cfg_wdata_q[23:0]),
       .value   (thresholds[1][row])
     );
@@ -90,7 +118,7 @@ module edh_tables (
       .clk     (clk),
       .rst     (rst),
       .scan_en (scan_en),
-      .write   (cfg_we_q && cfg_addr_q == ADDR_THRESH_M + 8'(row)),
+      .write   (cfg_we_q && hit_m && row_hit[row]),
       .data    (cfg_wdata_q[23:0]),
       .value   (thresholds[2][row])
     );
@@ -101,7 +129,7 @@ module edh_tables (
       .clk     (clk),
       .rst     (rst),
       .scan_en (scan_en),
-      .write   (cfg_we_q && cfg_addr_q == ADDR_THRESH_Y + 8'(row)),
+      .write   (cfg_we_q && hit_y && row_hit[row]),
       .data    (cfg_wdata_q[23:0]),
       .value   (thresholds[3][row])
     );
@@ -141,7 +169,7 @@ module edh_tables (
       overlong <= 1'b0;
     else if (overlong_set)
       overlong <= 1'b1;
-    else if (cfg_we_q && cfg_addr_q == ADDR_STATUS && cfg_wdata_q[0])
+    else if (cfg_we_q && hit_status && cfg_wdata_q[0])
       overlong <= 1'b0;
   end
 
@@ -150,22 +178,20 @@ module edh_tables (
   // ==========================================================================
   logic [31:0] read_data;
 
+  // The hits are exclusive, so the read is an AND-OR of every register
   always_comb begin
     read_data = '0;
-    if (cfg_addr_q == ADDR_THRESH_K)
-      read_data[23:0] = thresholds[0][0];
-    else if (cfg_addr_q[7:3] == ADDR_THRESH_C[7:3])
-      read_data[23:0] = thresholds[1][cfg_addr_q[2:0]];
-    else if (cfg_addr_q[7:4] == ADDR_THRESH_M[7:4])
-      read_data[23:0] = thresholds[2][cfg_addr_q[3:0]];
-    else if (cfg_addr_q[7:4] == ADDR_THRESH_Y[7:4])
-      read_data[23:0] = thresholds[3][cfg_addr_q[3:0]];
-    else if (cfg_addr_q[7:2] == ADDR_VOLUME[7:2])
-      read_data[23:0] = volumes[cfg_addr_q[1:0]];
-    else if (cfg_addr_q == ADDR_LIMIT)
-      read_data[9:0] = ink_limit;
-    else if (cfg_addr_q == ADDR_STATUS)
-      read_data[0] = overlong;
+    for (int row = 0; row < 16; row++) begin
+      read_data[23:0] |= {24{hit_m && row_hit[row]}} & thresholds[2][row];
+      read_data[23:0] |= {24{hit_y && row_hit[row]}} & thresholds[3][row];
+      if (row >= 8)
+        read_data[23:0] |= {24{hit_c && row_hit[row]}} & thresholds[1][row-8];
+      if (row < 4)
+        read_data[23:0] |= {24{hit_volume && row_hit[row]}} & volumes[row];
+    end
+    read_data[23:0] |= {24{hit_k}} & thresholds[0][0];
+    read_data[9:0]  |= {10{hit_limit}} & ink_limit;
+    read_data[0]    |= hit_status & overlong;
   end
 
   always_ff @(posedge clk) begin

@@ -113,20 +113,30 @@ module edh_lane_compare_tb;
   // ==========================================================================
   // Line-buffer hazards
   // ==========================================================================
-  // A write queue must never overflow, and no SRAM read may be issued while
-  // a write of the same word is still queued. Both lanes share the line
-  // buffer, so one lane is watched.
+  // A finished word must never be overwritten in the pack before it has left,
+  // a read must never meet another in one cycle, and no SRAM read may be
+  // issued while a write of the same word is still queued. Both lanes share
+  // the line buffer, so one lane is watched.
   int hazards;
 
   for (genvar ink = 0; ink < 4; ink++) begin : g_hazard
     always @(posedge clk) begin
-      if (u_lane.g_ink[ink].u_linebuf.push && u_lane.g_ink[ink].u_linebuf.queue_kept == 2'd2)
+      logic [7:0] pending [2];
+      int         count;
+
+      if (u_lane.g_ink[ink].u_linebuf.move && u_lane.g_ink[ink].u_linebuf.entry_valid
+          && !u_lane.g_ink[ink].u_linebuf.writing)
         hazards++;
+      if (u_lane.g_ink[ink].u_linebuf.read_first && u_lane.g_ink[ink].u_linebuf.read_next)
+        hazards++;
+
+      // Queued words in write order: the entry, then the word held in the pack
+      count      = int'(u_lane.g_ink[ink].u_linebuf.entry_valid) + int'(u_lane.g_ink[ink].u_linebuf.held);
+      pending[0] = u_lane.g_ink[ink].u_linebuf.write_word;
+      pending[1] = u_lane.g_ink[ink].u_linebuf.entry_last ? 8'd0 : u_lane.g_ink[ink].u_linebuf.write_word + 8'd1;
       if (u_lane.g_ink[ink].u_linebuf.request_enable && !u_lane.g_ink[ink].u_linebuf.request_write) begin
-        for (int entry = 0; entry < 2; entry++) begin
-          if (u_lane.g_ink[ink].u_linebuf.queue_count > 2'(entry)
-              && u_lane.g_ink[ink].u_linebuf.queue_address[entry]
-                 == u_lane.g_ink[ink].u_linebuf.request_address)
+        for (int entry = 0; entry < count; entry++) begin
+          if (pending[entry] == u_lane.g_ink[ink].u_linebuf.request_address)
             hazards++;
         end
       end
@@ -199,7 +209,7 @@ module edh_lane_compare_tb;
     if (address == 8'h00)
       data[23:0] = model_thresh[0][0];
     else if (address[7:3] == 5'b00001)
-      data[23:0] = model_thresh[1][address[2:0]];
+      data[23:0] = model_thresh[1][{1'b0, address[2:0]}];
     else if (address[7:4] == 4'h1)
       data[23:0] = model_thresh[2][address[3:0]];
     else if (address[7:4] == 4'h2)
@@ -217,7 +227,7 @@ module edh_lane_compare_tb;
     if (address == 8'h00)
       model_thresh[0][0] = data[23:0];
     else if (address[7:3] == 5'b00001)
-      model_thresh[1][address[2:0]] = data[23:0];
+      model_thresh[1][{1'b0, address[2:0]}] = data[23:0];
     else if (address[7:4] == 4'h1)
       model_thresh[2][address[3:0]] = data[23:0];
     else if (address[7:4] == 4'h2)
@@ -562,7 +572,7 @@ module edh_lane_compare_tb;
 
       // Register port
       cfg_we   = !rst && drain == 0 && $urandom_range(99) < 3;
-      cfg_addr = $urandom();
+      cfg_addr = 8'($urandom());
       if (cfg_we || $urandom_range(3) == 0)
         random_write(cfg_addr, cfg_wdata);
 
@@ -572,7 +582,7 @@ module edh_lane_compare_tb;
     `CHECK(expected.size() == 0, $sformatf("%0d pixels never handed over", expected.size()))
     `CHECK(hazards == 0, $sformatf("%0d line-buffer hazards", hazards))
     `CHECK(cycle < CYCLE_LIMIT, "cycle limit reached")
-    $display("seed %0d: %0d lines in %0d cycles", seed, line_index, cycle);
+    $display("seed %0d: %0d lines in %0d cycles, %0d line-buffer hazards", seed, line_index, cycle, hazards);
     $display("%0d passed, %0d failed", passed, failed);
     running = 1'b0;
   end

@@ -6,7 +6,7 @@ LANE_COMPARE_DIR  := build/lane_compare
 LANE_COMPARE_BIN  := $(LANE_COMPARE_DIR)/obj/Vedh_lane_compare_tb
 LANE_COMPARE_SEED ?= 1
 
-LANE_RTL := \
+LANE_COMPARE_RTL := \
 	rtl/edh_lane.sv \
 	rtl/edh_lane_ctrl.sv \
 	rtl/edh_tables.sv \
@@ -20,9 +20,9 @@ LANE_RTL := \
 	rtl/edh_sram_256x64.sv \
 	rtl/edh_clock_gate.sv
 
-LANE_REF := $(wildcard ref/*.sv)
+LANE_COMPARE_REF := $(wildcard ref/*.sv)
 
-LANE_SIM := \
+LANE_COMPARE_SIM := \
 	sim/fakeram_256x64.sv \
 	sim/asap7_icg.sv
 
@@ -30,11 +30,11 @@ LANE_COMPARE_TB := tests/lane_compare/edh_lane_compare_tb.sv
 
 .PHONY: lane-compare
 
-$(LANE_COMPARE_BIN): $(LANE_RTL) $(LANE_REF) $(LANE_SIM) $(LANE_COMPARE_TB)
+$(LANE_COMPARE_BIN): $(LANE_COMPARE_RTL) $(LANE_COMPARE_REF) $(LANE_COMPARE_SIM) $(LANE_COMPARE_TB)
 	mkdir -p $(LANE_COMPARE_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 4 --timescale 1ps/1ps \
 		--top-module edh_lane_compare_tb -Mdir $(LANE_COMPARE_DIR)/obj \
-		$(LANE_RTL) $(LANE_REF) $(LANE_SIM) $(LANE_COMPARE_TB) \
+		$(LANE_COMPARE_RTL) $(LANE_COMPARE_REF) $(LANE_COMPARE_SIM) $(LANE_COMPARE_TB) \
 		> $(LANE_COMPARE_DIR)/build.log 2>&1 || { cat $(LANE_COMPARE_DIR)/build.log; exit 1; }
 
 # The run fails unless its last line reports no failure
