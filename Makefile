@@ -10,6 +10,8 @@ include flow/top.mk
 include tb/bench.mk
 include tests/lane_compare/lane_compare.mk
 include tests/top_smoke/top_smoke.mk
+include tests/xprop/xprop.mk
+include tests/scan_shift/scan_shift.mk
 
 SIGNOFF      := signoff run
 SIGNOFF_JOBS ?= 8
@@ -19,10 +21,12 @@ SIGNOFF_JOBS ?= 8
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: own-tests function-top function-lane floorplan-check-lane floorplan-check-selftest early-lane early-top
+ci: own-tests function-top function-lane floorplan-check-lane floorplan-check-selftest scan-shift-lane scan-shift-selftest early-lane early-top
 	@echo "ci: every step passed"
 
-own-tests: model-test lane-compare top-smoke
+own-tests: model-test lane-compare top-smoke xprop xprop-selftest
+
+scan-shift-lane scan-shift-selftest: lane-place
 
 # ----------------------------------------------------------------------------
 # Sign-off, function group
@@ -30,10 +34,10 @@ own-tests: model-test lane-compare top-smoke
 # The lane is tested where it stands, by the top's bench, so both levels run
 # the same bench and each draws mutants in its own RTL.
 function-top:
-	$(SIGNOFF) signoff/grapnel_edh.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/function_top
+	$(SIGNOFF) signoff/grapnel_edh.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/function_top
 
 function-lane:
-	$(SIGNOFF) signoff/edh_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/function_lane
+	$(SIGNOFF) signoff/edh_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/function_lane
 
 # ----------------------------------------------------------------------------
 # Sign-off, constraints before routing

@@ -87,3 +87,15 @@ load_ff   = 4
 [[timing.port]]
 name   = "clk"
 driver = "BUFx2_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------------
+# Lane comparison bench
+# ----------------------------------------------------------------------------
+# The restructured lane against the frozen plain-loop lane and a model, with
+# table writes in every cycle phase. Only this bench can place a write on a
+# given pixel, so it catches faults in the resolve loops and the forwarding.
+[[extra_bench]]
+top       = "edh_lane_bench_tb"
+files     = ["ref/edh_presum_ref.sv", "ref/edh_resolve_ref.sv", "ref/edh_lane_ref.sv", "tests/lane_compare/edh_lane_bench_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2", "+seed=3 +write_percent=25", "+seed=4 +write_percent=25"]
