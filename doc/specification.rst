@@ -319,7 +319,95 @@ is above the level. In step 1 of section 2.4, ``n`` is then limited to 2 for
 Y before the cap is applied, and the error is that of the level chosen. The
 base revision reads the register as zero and ignores writes to it.
 
-10 Floorplan and budgets
-========================
+10 Size, floorplan and budgets
+=============================
 
-This section is completed from the first synthesis.
+10.1 Size and lane count
+------------------------
+
+The first full synthesis counted each lane and set the lane count. The
+following table gives the counts of the current RTL from the flow's own
+synthesis at the slow corner, with the four SRAMs apart.
+
+==========================  ================  ================
+Item                        Per lane          Block, 5 lanes
+==========================  ================  ================
+Cells at synthesis          16,023            about 81,000
+Flip-flops                  3,105             15,702 (177 at top)
+Standard-cell area          2,492 um2         12,460 um2
+SRAMs                       4 (2,809 um2)     20 (14,045 um2)
+==========================  ================  ================
+
+Every permitted lane count lies above the planned estimate of 48,000
+cells: four lanes would give about 65,000, which is the nearest. The block
+keeps five lanes, because four deliver 4 x 850 = 3,400 Mpixel/s, below the
+4,250 Mpixel/s that the block must sustain. Most of the excess over the
+plan's 9,400 cells per lane comes from the line buffers' read windows and
+write queue, the speculated candidates of the resolve loops, and the
+buffering that synthesis adds at this clock.
+
+10.2 Outline
+------------
+
+The block's starting utilization is 54% over the L: the lanes' cells and
+SRAMs and the top's own cells, over the area of the L. The top's channel,
+gaps and margins take about a fifth of the L, so each lane is sized at 68%
+of its own core. The lane's width is 1.07 times its height, so that three
+lanes, two 5 um gaps and the 13 um channel give the box's 1.6:1. Widths are
+multiples of 0.432 um and heights of 2.16 um. The following table gives the
+outline.
+
+===============================  ===========================================
+Item                             Value
+===============================  ===========================================
+Lane die                         91.584 x 86.400 um
+Lane utilization, own core       67.2 % at the floorplan
+Top bounding box                 306.720 x 190.080 um (1.61:1)
+Notch                            107.352 x 76.140 um (35.0 % x 40.1 %)
+Area of the L                    50,128 um2
+Utilization over the L           53.6 % after placement
+===============================  ===========================================
+
+The clock tree and the hold buffers add to the cell area after placement,
+and are not part of the starting utilization.
+
+10.3 Lane port budgets
+----------------------
+
+Each lane port carries the top's budget at its port plus the top-level wire
+and gating between that port and the farthest lane, counted from the mean
+clock arrival at the registers. The first top placement measured 156 ps of
+wire from the west edge to lane 2. The following table gives the budgets in
+ps.
+
+=====================================  ===  ==========  ==============  ===========
+Ports                                  Dir  Top budget  Wire and gate   Lane budget
+=====================================  ===  ==========  ==============  ===========
+``s_tvalid``, ``s_tdata``, ...         in   470         170             640
+``s_tready``                           out  470         170             640
+``m_tready``                           in   410         170             580
+``m_tvalid``, ``m_tdata``, ...         out  410         190             600
+``rst``, ``cfg_we``, ``cfg_addr``,     in   register    half period     588
+``cfg_wdata``
+``cfg_rdata``                          out  register    half period     588
+``scan_en``, ``scan_in`` (func)        in   idle        half period     588
+``scan_out`` (func)                    out  idle        half period     588
+=====================================  ===  ==========  ==============  ===========
+
+The configuration ports and ``rst`` run between registers of the top's
+channel and registers at the lane's edge, so each side takes half the
+period. In the shift mode the scan ports take 5,000 ps each way at both
+levels, half the 10 ns period, and the stream ports keep their functional
+budgets. Every minimum delay is 0. Every input is driven by
+``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
+
+10.4 Scan
+---------
+
+Every flip-flop of the block is a scan flip-flop except the four that assert
+the reset synchronizers asynchronously. Each lane has six chains of at most
+550 flip-flops, stitched by location after global placement, and the top
+has chain 30 on ``core_clk`` and chain 31 on ``reg_clk``. ``scan_en`` drives
+every scan enable and the test enable of every clock gate. The kit's scan
+flip-flop has only an inverting output, so every flip-flop of a chain
+inverts the data it shifts.

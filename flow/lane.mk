@@ -1,5 +1,5 @@
 # ============================================================================
-# lane.mk : edh_lane synthesis, floorplan, power grid and placement
+# lane.mk : edh_lane from synthesis to GDS
 # ============================================================================
 
 LANE_BUILD    ?= build/edh_lane
@@ -7,14 +7,20 @@ LANE_TOP_RTL  := rtl/grapnel_edh.sv rtl/edh_reg_% rtl/edh_cfg_% rtl/edh_cdc_% rt
 LANE_RTL      ?= $(sort $(filter-out $(LANE_TOP_RTL),$(wildcard rtl/edh_*.sv)))
 LANE_STAGE    := flow/common/run_stage.sh
 LANE_TARGETS  ?= flow/edh_lane/targets.tcl
-LANE_OPENROAD := env BUILD_DIR=$(LANE_BUILD) TARGETS=$(LANE_TARGETS) openroad -no_init -exit -threads 4
+LANE_OPENROAD := env BUILD_DIR=$(LANE_BUILD) TARGETS=$(LANE_TARGETS) QT_QPA_PLATFORM=offscreen \
+                 openroad -no_init -exit -threads 4
 LANE_COMMON   := flow/common/views.tcl flow/common/pins.tcl flow/common/scan.tcl
 LANE_SDC      := constraints/edh_lane.func.sdc
+LANE_REPORT   := flow/common/report.tcl
+LANE_KIT      := $(FLOW_HOME)/platforms/asap7
+LANE_KIT_LEFS := $(foreach vt,L R SL,$(LANE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_KIT_GDS  := $(foreach vt,L R SL,$(LANE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 CHECK_OPENROAD := openroad -no_init -exit tests/floorplan_check/check_floorplan.tcl
 CHECK_BUILD    := build/floorplan_check
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place floorplan-check-lane floorplan-check-selftest
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-route lane-final
+.PHONY: floorplan-check-lane floorplan-check-selftest
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -45,9 +51,51 @@ lane-place: lane-pdn
 	    -- $(LANE_OPENROAD) flow/edh_lane/scan.tcl
 	$(LANE_STAGE) place $(LANE_BUILD) \
 	    --in $(LANE_BUILD)/2_scan.odb flow/edh_lane/place.tcl $(LANE_TARGETS) \
-	         $(LANE_COMMON) $(LANE_SDC) \
+	         $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
 	    --out $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/scan_chains.txt \
 	    -- $(LANE_OPENROAD) flow/edh_lane/place.tcl
+
+lane-cts: lane-place
+	$(LANE_STAGE) cts $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/3_place.odb flow/edh_lane/cts.tcl $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
+	    --out $(LANE_BUILD)/4_cts.odb \
+	    -- $(LANE_OPENROAD) flow/edh_lane/cts.tcl
+
+lane-grt: lane-cts
+	$(LANE_STAGE) grt $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/4_cts.odb flow/edh_lane/global_route.tcl $(LANE_TARGETS) \
+	         $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
+	    --out $(LANE_BUILD)/5_1_grt.odb \
+	    -- $(LANE_OPENROAD) flow/edh_lane/global_route.tcl
+
+lane-route: lane-grt
+	$(LANE_STAGE) route $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/5_1_grt.odb flow/edh_lane/detail_route.tcl $(LANE_TARGETS) $(LANE_COMMON) \
+	    --out $(LANE_BUILD)/5_2_route.odb \
+	    -- $(LANE_OPENROAD) flow/edh_lane/detail_route.tcl
+
+# The clock-pin slew is read at the typical corner, in a session of its own
+lane-final: lane-route
+	$(LANE_STAGE) final $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/5_2_route.odb flow/edh_lane/final.tcl $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
+	    --out $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v \
+	          $(LANE_BUILD)/6_final.spef \
+	    -- $(LANE_OPENROAD) flow/edh_lane/final.tcl
+	$(LANE_STAGE) clock_slew $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef flow/common/clock_slew.tcl \
+	         $(LANE_COMMON) $(LANE_SDC) \
+	    --out $(LANE_BUILD)/reports/6_final_clock_slew.rpt \
+	    -- env SLEW_ODB=$(LANE_BUILD)/6_final.odb SLEW_SPEF=$(LANE_BUILD)/6_final.spef \
+	       SLEW_SDC=$(LANE_SDC) SLEW_FLAVOURS="L R SL" SLEW_CORNER=tt SLEW_LIMIT_PS=60 \
+	       SLEW_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+	       SLEW_REPORT=$(LANE_BUILD)/reports/6_final_clock_slew.rpt \
+	       openroad -no_init -exit -threads 4 flow/common/clock_slew.tcl
+	$(LANE_STAGE) gds $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/6_final.def flow/common/stream_gds.sh \
+	    --out $(LANE_BUILD)/6_final.gds \
+	    -- flow/common/stream_gds.sh edh_lane $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds \
+	       --lef $(LANE_KIT_LEFS) $(LANE_KIT)/lef/fakeram_256x64.lef \
+	       --gds $(LANE_KIT_GDS)
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -1,15 +1,35 @@
 # ============================================================================
-# top.mk : lane views and grapnel_edh synthesis to placement
+# top.mk : lane views and grapnel_edh from synthesis to GDS
 # ============================================================================
 
 TOP_BUILD    ?= build/grapnel_edh
 LANE_VIEWS   ?= build/lane_views
-LANE_PLACED  ?= build/edh_lane/3_place.odb
-LANE_SPEF    ?=
+
+# The top is placed on views of the placed lane, which is as far as CI
+# takes the lane. The top's clock tree and routing need the routed lane's
+# views, with its clock tree and parasitics, so any goal past top-place
+# takes the views from the routed lane, and so does LANE_VIEW_FROM=final.
+TOP_LATE_GOALS := top-cts top-grt top-route top-final top-views
+ifneq ($(filter $(TOP_LATE_GOALS),$(MAKECMDGOALS)),)
+LANE_VIEW_FROM := final
+endif
+LANE_VIEW_FROM ?= place
+ifeq ($(LANE_VIEW_FROM),final)
+LANE_PLACED  := build/edh_lane/6_final.odb
+LANE_SPEF    := build/edh_lane/6_final.spef
+LANE_READY   := lane-final
+else
+LANE_PLACED  := build/edh_lane/3_place.odb
+LANE_SPEF    :=
+LANE_READY   := lane-place
+endif
 TOP_STAGE    := flow/common/run_stage.sh
-TOP_OPENROAD := env BUILD_DIR=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) openroad -no_init -exit -threads 4
+TOP_OPENROAD := env BUILD_DIR=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) QT_QPA_PLATFORM=offscreen \
+                openroad -no_init -exit -threads 4
 TOP_COMMON   := flow/common/views.tcl flow/grapnel_edh/setup.tcl flow/grapnel_edh/targets.tcl
 TOP_SDC      := constraints/grapnel_edh.func.sdc
+TOP_REPORT   := flow/common/report.tcl flow/grapnel_edh/lane_clock.tcl
+TOP_LANE_LIB := $(LANE_VIEWS)/edh_lane_ss.lib $(LANE_VIEWS)/edh_lane_ff.lib
 
 # The lane's sources stay out of the top's synthesis. yosys-slang gives a
 # black-boxed module's cells the parameters of generate blocks inside it,
@@ -20,15 +40,15 @@ TOP_RTL      ?= rtl/grapnel_edh.sv rtl/edh_reg_port.sv rtl/edh_cfg_engine.sv \
 LANE_VIEW_SCRIPTS := flow/abstract/lane_views.tcl flow/abstract/edh_lane.view.sdc
 LANE_VIEW_RUN     := openroad -no_init -exit -threads 4 flow/abstract/lane_views.tcl
 
-.PHONY: lane-views top-synth top-floorplan top-pdn top-place
+.PHONY: lane-views top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final
+.PHONY: top-views floorplan-check-top
 
 # ----------------------------------------------------------------------------
 # Lane views
 # ----------------------------------------------------------------------------
 # One openroad session for each corner, so that no view takes another
-# corner's clock-to-output. A routed lane is named by LANE_PLACED and
-# LANE_SPEF together.
-lane-views: lane-place
+# corner's clock-to-output.
+lane-views: $(LANE_READY)
 	$(TOP_STAGE) lane_view_ss $(LANE_VIEWS) \
 	    --in $(LANE_PLACED) $(LANE_SPEF) $(LANE_VIEW_SCRIPTS) \
 	    --out $(LANE_VIEWS)/edh_lane_ss.lib $(LANE_VIEWS)/edh_lane.lef $(LANE_VIEWS)/edh_lane.area.tcl \
@@ -80,3 +100,89 @@ top-place: top-pdn
 	         $(LANE_VIEWS)/edh_lane.area.tcl \
 	    --out $(TOP_BUILD)/3_place.odb \
 	    -- $(TOP_OPENROAD) flow/grapnel_edh/place.tcl
+
+top-cts: top-place
+	$(TOP_STAGE) cts $(TOP_BUILD) \
+	    --in $(TOP_BUILD)/3_place.odb flow/grapnel_edh/cts.tcl $(TOP_COMMON) $(TOP_REPORT) $(TOP_SDC) \
+	         $(TOP_LANE_LIB) \
+	    --out $(TOP_BUILD)/4_cts.odb \
+	    -- $(TOP_OPENROAD) flow/grapnel_edh/cts.tcl
+
+top-grt: top-cts
+	$(TOP_STAGE) grt $(TOP_BUILD) \
+	    --in $(TOP_BUILD)/4_cts.odb flow/grapnel_edh/global_route.tcl $(TOP_COMMON) $(TOP_REPORT) \
+	         $(TOP_SDC) $(TOP_LANE_LIB) \
+	    --out $(TOP_BUILD)/5_1_grt.odb \
+	    -- $(TOP_OPENROAD) flow/grapnel_edh/global_route.tcl
+
+top-route: top-grt
+	$(TOP_STAGE) route $(TOP_BUILD) \
+	    --in $(TOP_BUILD)/5_1_grt.odb flow/grapnel_edh/detail_route.tcl flow/grapnel_edh/targets.tcl \
+	    --out $(TOP_BUILD)/5_2_route.odb \
+	    -- $(TOP_OPENROAD) flow/grapnel_edh/detail_route.tcl
+
+# The lane's GDS is merged into the top's. The clock-pin slew is read at
+# the typical corner, in a session of its own.
+top-final: top-route
+	$(TOP_STAGE) final $(TOP_BUILD) \
+	    --in $(TOP_BUILD)/5_2_route.odb flow/grapnel_edh/final.tcl $(TOP_COMMON) $(TOP_REPORT) \
+	         $(TOP_SDC) $(TOP_LANE_LIB) \
+	    --out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
+	          $(TOP_BUILD)/6_final.spef \
+	    -- $(TOP_OPENROAD) flow/grapnel_edh/final.tcl
+	$(TOP_STAGE) clock_slew $(TOP_BUILD) \
+	    --in $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/common/clock_slew.tcl \
+	         flow/common/views.tcl $(TOP_SDC) $(LANE_VIEWS)/edh_lane_tt.lib \
+	    --out $(TOP_BUILD)/reports/6_final_clock_slew.rpt \
+	    -- env SLEW_ODB=$(TOP_BUILD)/6_final.odb SLEW_SPEF=$(TOP_BUILD)/6_final.spef \
+	       SLEW_SDC=$(TOP_SDC) SLEW_FLAVOURS="L R" SLEW_CORNER=tt SLEW_LIMIT_PS=60 \
+	       SLEW_LIBS=$(LANE_VIEWS)/edh_lane_tt.lib \
+	       SLEW_REPORT=$(TOP_BUILD)/reports/6_final_clock_slew.rpt \
+	       openroad -no_init -exit -threads 4 flow/common/clock_slew.tcl
+	$(TOP_STAGE) gds $(TOP_BUILD) \
+	    --in $(TOP_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds $(LANE_VIEWS)/edh_lane.lef \
+	         flow/common/stream_gds.sh \
+	    --out $(TOP_BUILD)/6_final.gds \
+	    -- flow/common/stream_gds.sh grapnel_edh $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds \
+	       --lef $(filter-out %_SL_1x_220121a.lef,$(LANE_KIT_LEFS)) $(LANE_VIEWS)/edh_lane.lef \
+	       --gds $(filter-out %_SL_220121a.gds,$(LANE_KIT_GDS)) $(LANE_BUILD)/6_final.gds
+
+# Hand-off views of the routed top, one openroad session for each corner
+TOP_VIEWS     := $(TOP_BUILD)/views
+TOP_VIEW_RUN  := env BUILD_DIR=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) VIEW_DIR=$(TOP_VIEWS) \
+                 openroad -no_init -exit -threads 4 flow/abstract/top_views.tcl
+TOP_VIEW_IN   := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/abstract/top_views.tcl \
+                 flow/abstract/grapnel_edh.view.sdc
+
+top-views: top-final
+	$(TOP_STAGE) top_view_ss $(TOP_BUILD) \
+	    --in $(TOP_VIEW_IN) $(LANE_VIEWS)/edh_lane_ss.lib \
+	    --out $(TOP_VIEWS)/grapnel_edh_ss.lib $(TOP_VIEWS)/grapnel_edh.lef \
+	    -- env VIEW_CORNER=ss $(TOP_VIEW_RUN)
+	$(TOP_STAGE) top_view_ff $(TOP_BUILD) \
+	    --in $(TOP_VIEW_IN) $(LANE_VIEWS)/edh_lane_ff.lib \
+	    --out $(TOP_VIEWS)/grapnel_edh_ff.lib \
+	    -- env VIEW_CORNER=ff $(TOP_VIEW_RUN)
+	$(TOP_STAGE) top_view_tt $(TOP_BUILD) \
+	    --in $(TOP_VIEW_IN) $(LANE_VIEWS)/edh_lane_tt.lib \
+	    --out $(TOP_VIEWS)/grapnel_edh_tt.lib \
+	    -- env VIEW_CORNER=tt $(TOP_VIEW_RUN)
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+# The lanes count with their own cells and SRAMs. The bad input counts
+# each lane as its whole outline, which must fail utilization.
+floorplan-check-top: top-place
+	env CHECK_ODB=$(TOP_BUILD)/3_place.odb CHECK_LEVEL=grapnel_edh \
+	    CHECK_TARGETS=flow/grapnel_edh/targets.tcl CHECK_BLOCK_AREA=$(LANE_VIEWS)/edh_lane.area.tcl \
+	    $(CHECK_OPENROAD)
+	mkdir -p $(CHECK_BUILD)
+	awk '$$1 == "SIZE" { printf "set content_area(edh_lane) %.3f\n", $$2 * $$4 }' $(LANE_VIEWS)/edh_lane.lef \
+	    > $(CHECK_BUILD)/lane_outline_area.tcl
+	grep -q '^set content_area(edh_lane) [0-9]' $(CHECK_BUILD)/lane_outline_area.tcl
+	! env CHECK_ODB=$(TOP_BUILD)/3_place.odb CHECK_LEVEL=grapnel_edh \
+	    CHECK_TARGETS=flow/grapnel_edh/targets.tcl CHECK_BLOCK_AREA=$(CHECK_BUILD)/lane_outline_area.tcl \
+	    $(CHECK_OPENROAD) > $(CHECK_BUILD)/lane_outlines.log 2>&1
+	grep -q '^FAIL utilization ' $(CHECK_BUILD)/lane_outlines.log
+	@echo "floorplan check top: lane outlines failed utilization as expected"

@@ -56,7 +56,8 @@ write_timing_model -library_name edh_lane_$corner -cell_name edh_lane \
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/edh_lane.lef
 
-  # Cell and SRAM area, for the top's utilization over the L
+  # Cell and SRAM area, for the top's utilization over the L. Filler and
+  # decap cells are left out.
   set cell_area  0
   set macro_area 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -64,7 +65,7 @@ if {$corner eq "ss"} {
     set area   [expr {[$master getWidth] * [$master getHeight]}]
     if {[$master isBlock]} {
       incr macro_area $area
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
       incr cell_area $area
     }
   }
@@ -73,5 +74,6 @@ if {$corner eq "ss"} {
   puts $output "# Written by flow/abstract/lane_views.tcl from $lane_odb"
   puts $output [format "set lane_cell_area  %.3f" [expr {$cell_area / $dbu2}]]
   puts $output [format "set lane_macro_area %.3f" [expr {$macro_area / $dbu2}]]
+  puts $output [format "set content_area(edh_lane) %.3f" [expr {($cell_area + $macro_area) / $dbu2}]]
   close $output
 }

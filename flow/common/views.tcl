@@ -19,14 +19,14 @@ proc read_asap7_lefs {flavours macro_lefs} {
     }
 }
 
-# Liberty of the same flavours in two corners, ss for setup and ff for
-# hold. Macros give one list of Liberty files for each corner.
-proc read_asap7_libs {flavours macro_libs} {
+# Liberty of the same flavours, by default in two corners, ss for setup
+# and ff for hold. Macros give one list of Liberty files for each corner.
+proc read_asap7_libs {flavours macro_libs {corners {ss ff}}} {
     global platform_dir
     set lib_dir $platform_dir/lib/NLDM
     source $platform_dir/liberty_suppressions.tcl
-    define_corners ss ff
-    foreach corner {ss ff} {
+    define_corners {*}$corners
+    foreach corner $corners {
         set kit_corner [string toupper $corner]
         foreach flavour $flavours {
             set vt [dict get {L LVT R RVT SL SLVT} $flavour]

@@ -4,6 +4,7 @@
 
 source flow/common/views.tcl
 source flow/common/scan.tcl
+source flow/common/report.tcl
 source $::env(TARGETS)
 
 set build $::env(BUILD_DIR)
@@ -142,3 +143,5 @@ foreach ink {K C M Y} {
     report_checks -from $loop_path($ink) -to $loop_path($ink) -path_delay max -scenes ss \
         -fields {slew cap fanout} -digits 1 >> $reports/3_place_loops.rpt
 }
+
+save_layout_image $reports/3_place.png 0.08

@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-set target(utilization_pct)       54.0
+set target(utilization_pct)       68.0
 set target(utilization_margin)     4.0
 set target(macro_halo_um)          1.08
 

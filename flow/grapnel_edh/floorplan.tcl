@@ -86,27 +86,23 @@ foreach inst [$block getInsts] {
 }
 set content [expr {5 * ($lane_cell_area + $lane_macro_area) + $top_cell_area}]
 
-# Every margin grows in steps of 8 rows until the L holds the lanes' and
-# the top's cells at no more than the target utilization. The box is also
-# wide enough to keep the notch clear of lane 4.
-set edge $y_step
-while {1} {
-  set west        [snap [expr {$edge + $buffer_strip}] $x_step up]
-  set south_row_w [expr {$west + 3 * $lane_w + 2 * $gap + $edge}]
-  set north_row_w [expr {$west + 2 * $lane_w + $gap + $notch_clear}]
-  set box_w [expr {max($south_row_w, $north_row_w / (1.0 - $notch_w_frac))}]
-  set box_w [snap $box_w $x_step up]
-  set box_h [snap [expr {2 * $edge + 2 * $lane_h + $channel}] $row_h up]
+# The box follows from the lane's outline alone, with margins of 8 rows,
+# and is wide enough to keep the notch clear of lane 4. The lane is sized
+# so that the L comes to the target utilization at the start. The figure
+# below uses the lane's own cells as its views give them, which include
+# the clock tree and repair buffers once the lane is routed.
+set edge        $y_step
+set west        [snap [expr {$edge + $buffer_strip}] $x_step up]
+set south_row_w [expr {$west + 3 * $lane_w + 2 * $gap + $edge}]
+set north_row_w [expr {$west + 2 * $lane_w + $gap + $notch_clear}]
+set box_w [expr {max($south_row_w, $north_row_w / (1.0 - $notch_w_frac))}]
+set box_w [snap $box_w $x_step up]
+set box_h [snap [expr {2 * $edge + 2 * $lane_h + $channel}] $row_h up]
 
-  set notch_x0 [snap [expr {$box_w * (1.0 - $notch_w_frac)}] $site_w down]
-  set notch_y0 [snap [expr {$box_h * (1.0 - $notch_h_frac)}] $row_h nearest]
-  set l_area   [expr {$box_w * $box_h - ($box_w - $notch_x0) * ($box_h - $notch_y0)}]
-  set util     [expr {$content / $l_area}]
-  if {100.0 * $util <= $target(utilization_pct) + 0.5} {
-    break
-  }
-  set edge [expr {$edge + $y_step}]
-}
+set notch_x0 [snap [expr {$box_w * (1.0 - $notch_w_frac)}] $site_w down]
+set notch_y0 [snap [expr {$box_h * (1.0 - $notch_h_frac)}] $row_h nearest]
+set l_area   [expr {$box_w * $box_h - ($box_w - $notch_x0) * ($box_h - $notch_y0)}]
+set util     [expr {$content / $l_area}]
 
 set south_y   $edge
 set channel_y [expr {$south_y + $lane_h}]

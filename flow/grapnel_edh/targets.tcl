@@ -8,7 +8,7 @@
 # Utilization over the L counts the lanes' own cells and SRAMs, not their
 # outlines.
 set target(utilization_pct)     54.0
-set target(utilization_margin)   4.0
+set target(utilization_margin)   2.0
 set target(macro_halo_um)        1.08
 set target(notch_width_pct)     35.0
 set target(notch_height_pct)    40.0
@@ -18,7 +18,7 @@ set target(notch_clearance_um)   5.0
 
 # Bounding box and notch corner in um (width height notch_x notch_y), as
 # floorplan.tcl derives them from the lane's size. Fixed at RTL freeze.
-set target(outline_um) {352.944 216.000 229.392 129.600}
+set target(outline_um) {306.720 190.080 199.368 113.940}
 
 # ----------------------------------------------------------------------------
 # Lanes

@@ -46,30 +46,47 @@ proc um {value} {
 # ============================================================================
 # Utilization
 # ============================================================================
-# Cells, taps and macros over the core, less the hard placement blockages
-# (an outline notch, for one) that lie on it.
-set core [$block getCoreArea]
+# Cells, taps and macros over the die, less the hard placement blockages
+# (an outline notch, for one) that lie on it. A hardened block counts with
+# the cells and SRAMs inside it, which its views record in an area file
+# (CHECK_BLOCK_AREA), and not with its outline. With that file given,
+# every macro must be such a block.
+set block_content {}
+set by_content [expr {[info exists ::env(CHECK_BLOCK_AREA)] && $::env(CHECK_BLOCK_AREA) ne ""}]
+if {$by_content} {
+    source $::env(CHECK_BLOCK_AREA)
+    set block_content [array get content_area]
+}
+set missing {}
+
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} {
         continue
     }
+    if {[dict exists $block_content [$master getName]]} {
+        set cell_area [expr {$cell_area + [dict get $block_content [$master getName]]}]
+        continue
+    }
+    if {$by_content && [$master isBlock]} {
+        lappend missing [$master getName]
+    }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-set xs [list [$core xMin] [$core xMax]]
-set ys [list [$core yMin] [$core yMax]]
+set xs [list [$die xMin] [$die xMax]]
+set ys [list [$die yMin] [$die yMax]]
 set hard {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft] || [$blockage getMaxDensity] > 0 || [$blockage getInstance] ne "NULL"} {
         continue
     }
     set box [$blockage getBBox]
-    set x1 [expr {max([$box xMin], [$core xMin])}]
-    set y1 [expr {max([$box yMin], [$core yMin])}]
-    set x2 [expr {min([$box xMax], [$core xMax])}]
-    set y2 [expr {min([$box yMax], [$core yMax])}]
+    set x1 [expr {max([$box xMin], [$die xMin])}]
+    set y1 [expr {max([$box yMin], [$die yMin])}]
+    set x2 [expr {min([$box xMax], [$die xMax])}]
+    set y2 [expr {min([$box yMax], [$die yMax])}]
     if {$x1 < $x2 && $y1 < $y2} {
         lappend hard [list $x1 $y1 $x2 $y2]
         lappend xs $x1 $x2
@@ -92,7 +109,12 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
         }
     }
 }
-set free_area [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
+if {$by_content} {
+    set missing [lsort -unique $missing]
+    result [expr {![llength $missing]}] "block contents" \
+        [expr {[llength $missing] ? "no area recorded for [join $missing {, }]" : "every block from its area file"}]
+}
+set free_area [expr {[um [$die dx]] * [um [$die dy]] - $blocked}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 result [expr {abs($utilization - $target(utilization_pct)) <= $target(utilization_margin)}] utilization \
     [format "%.1f %% of %.0f um2 (target %.1f +- %.1f)" $utilization $free_area \
