@@ -40,7 +40,8 @@ of the restructured lane with the frozen plain-loop lane.
      - High
      - Speculated candidates read the volume table, ink limit and late-change
        register as they stand in the next cycle, with the write forwarded.
-     - ``lane-compare`` with random table writes in every cycle phase
+     - ``lane-compare`` and the lane's extra sign-off bench with random
+       table writes in every cycle phase, ``test=tables``
    * - R3
      - Back-to-back lines of 6 or 12 columns read word 0 or 1 of the line
        above before it is written.
@@ -73,14 +74,15 @@ of the restructured lane with the frozen plain-loop lane.
      - Medium
      - Six chains per lane of at most 550, one per clock at the top, 32 in
        all.
-     - Floorplan and scan check in CI, scan shift simulation
+     - Floorplan and scan check in CI, ``scan-shift``
    * - R8
      - Late-change registers on a gate that opens only for pixels are never
        reset and lose writes while idle.
      - Medium
      - The new registers sit on a gate that opens for their write and for
        reset, with one compare beside yellow's cap.
-     - The late change's own bench runs and sign-off
+     - Not built yet: the late change's bench runs (write while idle, reset
+       with no traffic) and its sign-off run
    * - R9
      - An ICGx1 driving a 24-bit row exceeds the 60 ps clock-pin slew limit.
      - Medium
@@ -90,7 +92,7 @@ of the restructured lane with the frozen plain-loop lane.
      - C's threshold rows 8 to 15 can never be selected.
      - Low
      - C has eight rows.
-     - Coverage from RTL freeze
+     - Coverage in CI, with no exclusion for the threshold table
    * - R11
      - A 1,600-column line wraps the line-buffer address, so the next line
        reads its own errors.
@@ -110,7 +112,8 @@ of the restructured lane with the frozen plain-loop lane.
      - Medium
      - The assertion passes two more flip-flops before it drives any
        synchronous reset. Only the port gating uses the asynchronous copy.
-     - ``test=resets``, ``top-smoke``
+     - ``test=resets``, ``top-smoke`` (each reset swept across an access in
+       0.7 ns steps)
    * - S3
      - Lines of ``6k+1`` or ``6k+2`` columns back to back need two held
        writes at a line change, and one holding register loses a word.
@@ -124,3 +127,44 @@ of the restructured lane with the frozen plain-loop lane.
      - Medium
      - The stall applies after every line shorter than 16 columns.
      - ``test=random`` and ``lane-compare`` (lengths 13 to 17 back to back)
+
+2 Changes after the plan
+========================
+
+The first synthesis and placement led to three changes of the architecture.
+Each was worked through the same way, against the case that it could break,
+and the following table gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Case worked
+     - Severity
+     - Change
+     - Cover
+   * - A1
+     - The lane held 3,550 flip-flops, so six chains of 550 could not hold
+       it and the stitcher built chains of 592.
+     - Medium
+     - The pack register serves as the write queue's tail, a counter gives
+       the write address, and only K and C keep first-column errors. The
+       lane holds 3,105 flip-flops.
+     - Floorplan and scan check in CI (chain count and length), scan shift
+       simulation
+   * - A2
+     - With the pack register as the queue's tail, lines of 1,532 and 1,533
+       columns back to back must still hold the last two words of a line
+       behind the next line's first reads.
+     - Medium
+     - The pack register and the one entry behind it hold two complete
+       words. The entry is loaded when the next error arrives.
+     - ``test=residues``, ``lane-compare`` with its hazard monitor
+   * - A3
+     - Every lane count from 4 to 6 exceeds the estimate of 48,000 cells,
+       and 4 lanes give only 3,400 Mpixel/s.
+     - Low
+     - Five lanes are kept and the outline follows from the measured size
+       (Grapnel-EDH specification, section 10).
+     - ``test=workload`` (4,251.7 Mpixel/s), sign-off ``size`` at each level

@@ -126,14 +126,14 @@ values are those of the Grapnel-EDH specification, section 5.
 
 The following table gives the outcome of every kind of access.
 
-=================================================  ==========  ==========  ==================================
+=================================================  ===========  ==========  ==================================
 Access                                             ``reg_err``  Read data   Effect
-=================================================  ==========  ==========  ==================================
-Read or write of a register in the map             0           Register    Write: every lane
-Read with a lane field of ``LANES`` or more        1           0           None
-Any offset not in the map, or ``[11:8]`` not 0     1           0           None
-Any access while the core domain is in reset       1           0           None
-=================================================  ==========  ==========  ==================================
+=================================================  ===========  ==========  ==================================
+Read or write of a register in the map             0            Register    Write: every lane
+Read with a lane field of ``LANES`` or more        1            0           None
+Any offset not in the map, or ``[11:8]`` not 0     1            0           None
+Any access while the core domain is in reset       1            0           None
+=================================================  ===========  ==========  ==================================
 
 Requests that meet on one register are settled as follows.
 

@@ -22,13 +22,13 @@ The block holds ``LANES`` identical lanes and one register port. Each lane
 halftones one strip of up to 1,536 columns. The following table gives the
 levels of the design.
 
-============  ==============  =================================================
-Level         Module          Contents
-============  ==============  =================================================
-Partition     ``edh_lane``    One lane, four 256x64 SRAMs (one per ink)
-Top           ``grapnel_edh`` ``LANES`` lanes, register port, clock crossing,
-                              configuration engine, reset synchronizers
-============  ==============  =================================================
+============  ================  =================================================
+Level         Module            Contents
+============  ================  =================================================
+Partition     ``edh_lane``      One lane, four 256x64 SRAMs (one per ink)
+Top           ``grapnel_edh``   ``LANES`` lanes, register port, clock crossing,
+                                configuration engine, reset synchronizers
+============  ================  =================================================
 
 ``LANES`` is a parameter of ``grapnel_edh`` only, and is 5. The lane has no
 parameter that the top sets. At 850 MHz the block delivers
@@ -320,7 +320,7 @@ Y before the cap is applied, and the error is that of the level chosen. The
 base revision reads the register as zero and ignores writes to it.
 
 10 Size, floorplan and budgets
-=============================
+==============================
 
 10.1 Size and lane count
 ------------------------

@@ -9,22 +9,15 @@ proc draw_picture {} {
   gui::clear_selections
   gui::fit
 
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Misc/Instances/*" visible false
-  gui::set_display_controls "Misc/Instances/Blockages" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "*" visible true
+  gui::set_display_controls "Heat Maps/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
 
-  # Placement view: cells and macros, no wires
+  # Placement view: cells, macros, rows and blockages, no wires
   if { $::env(PICTURE_VIEW) == "placement" } {
+    gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Shape Types/Routing/*" visible false
-    gui::set_display_controls "Instances/Physical/*" visible false
-  } else {
-    gui::set_display_controls "Nets/*" visible true
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
   }
 
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]

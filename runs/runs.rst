@@ -1,0 +1,89 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs
+.. ===========================================================================
+
+################
+Grapnel-EDH runs
+################
+
+1 Runs
+======
+
+The following table gives every run that decided something, in order. Slack
+is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty. Before the clock tree, clocks are ideal and hold is read at the
+fast corner for information only. Area is the die or bounding box. The
+commit names the sources of the run, where they were committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 10 9 9 9 8 7 14
+
+   * - Run
+     - Level
+     - Sources
+     - Stage
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area
+   * - L1
+     - edh_lane
+     - plain-loop RTL, before ``aa4d0f6``
+     - placement
+     - -54.1
+     - -184.0
+     - -9.4
+     - not run
+     - not run
+     - 22,581 cells
+   * - L2
+     - edh_lane
+     - ``aa4d0f6``
+     - placement
+     - +22.2
+     - 0
+     - -9.1
+     - not run
+     - not run
+     - 106.704 x 99.360 um
+   * - T1
+     - grapnel_edh
+     - ``c2fc2d5``
+     - placement
+     - +19.7
+     - 0
+     - +14.0
+     - not run
+     - not run
+     - 352.944 x 216.000 um, L at 44.1%
+   * - L3
+     - edh_lane
+     - ``ae723e9``
+     - placement
+     - +149.5
+     - 0
+     - -4.4
+     - not run
+     - not run
+     - 91.584 x 86.400 um
+   * - T2
+     - grapnel_edh
+     - ``ae723e9``
+     - placement
+     - +199.5
+     - 0
+     - not read
+     - not run
+     - not run
+     - 306.720 x 190.080 um, L at 53.6%
+
+2 Records
+=========
+
+The records below give the cause and the fix behind each change of course.
+
+* Lane placement, first RTL and restructure (L1 to L3): ``lane_place_first.rst``
+* Top placement and the outline (T1, T2): ``top_place_outline.rst``
