@@ -20,12 +20,12 @@ figure measured so far, with the run that gave it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, `core_clk` | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | placed lane +130.6 ps, top TBD | `runs/runs.rst` |
-| Throughput | at least 4,250 Mpixel/s | 4,251.7 Mpixel/s | bench `test=workload` |
+| Clock, `core_clk` | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | worst setup slack after placement: lane +149.5 ps, top +199.5 ps | L3, T2 at `ae723e9` |
+| Throughput | at least 4,250 Mpixel/s | 4,251.7 Mpixel/s | bench `test=workload` at `e790c79` |
 | Latency | at most 8 cycles | 7 cycles, checked on every pixel | bench |
 | Cells | about 48,000 | about 81,000 (16,023 per lane) | lane synthesis |
-| Utilization | 54% over the L | 53.6% | top placement |
-| SLVT share | at most 35% of instances | lane 20.8% at synthesis | lane synthesis |
+| Utilization | 54% over the L | 53.6% | T2 |
+| SLVT share | at most 35% of instances | lane 20.8% at synthesis, 16.0% placed | L3 |
 | Scan | full scan, 32 chains | 6 chains of at most 518 per lane, 2 at the top | floorplan check, scan shift |
 | Static IR drop | 1.5% per level | not measured yet | |
 | Hold at FF | no violation | not measured after the clock tree yet | |
