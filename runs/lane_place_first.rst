@@ -42,5 +42,20 @@ Worst setup slack, SS          -54.1 ps      +22.2 ps      +149.5 ps
 Worst path starts at           core          ``s_tlast``   core
 =============================  ============  ============  ============
 
-The reworked RTL's figures come from a placement at the older 54% outline
-in a separate build folder, and are not those of the final flow.
+The reworked RTL's figures are those of run L3, at the lane outline of
+91.584 x 86.400 um (68% of its own core).
+
+The resolve loops were read in every placement. The following lines give the
+worst path of each ink's loop in L3, from the flow's loop report, with the
+loop registers counted per ink.
+
+.. code-block:: text
+
+   ink  registers   slack ps  worst path
+   K           16      252.5  g_ink[0].u_resolve.new_line -> g_ink[0].u_resolve.u_result.q[0]
+   C           58      273.4  g_ink[1].u_resolve.u_candidates.q[18] -> g_ink[1].u_resolve.u_result.q[0]
+   M           72      262.6  g_ink[2].u_resolve.u_result.q[9] -> g_ink[2].u_resolve.u_result.q[1]
+   Y           39      219.2  g_ink[3].u_resolve.u_result.q[4] -> g_ink[3].u_resolve.u_result.q[1]
+
+Every loop path has at least 219 ps of setup slack at SS after placement,
+which leaves room for the clock tree and routing.
