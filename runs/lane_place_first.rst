@@ -59,3 +59,7 @@ loop registers counted per ink.
 
 Every loop path has at least 219 ps of setup slack at SS after placement,
 which leaves room for the clock tree and routing.
+
+The picture ``lane_place.png`` shows L3: the four SRAMs along the south edge
+in ink order, with the pin channels between K and C and between M and Y held
+free for buffers, and the logic in the northern half.

@@ -43,6 +43,9 @@ Worst path                      ``s_tlast`` into    ``m_tready`` into
                                 lane 2              lane 0
 ==============================  ==================  ==================
 
+The picture ``top_place.png`` shows T2, with the notch's blockage at the
+north-east corner and the top's cells in the channel.
+
 Both runs place the top against the lane's Liberty view written from its
 placed database with ideal clocks, so the lane's own clock tree and routing
 are not part of these figures.
