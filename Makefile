@@ -12,11 +12,12 @@ include tests/lane_compare/lane_compare.mk
 include tests/top_smoke/top_smoke.mk
 include tests/xprop/xprop.mk
 include tests/scan_shift/scan_shift.mk
+include tests/signoff_own.mk
 
 SIGNOFF      := signoff run
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci own-tests function-lane function-top early-lane early-top
+.PHONY: ci own-tests function-lane function-top early-lane early-top signoff signoff-lane signoff-top own-signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -47,3 +48,24 @@ early-lane: lane-place
 
 early-top: top-place
 	$(SIGNOFF) signoff/grapnel_edh.toml --early $(TOP_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/ci/early_top
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, the whole sign-off run of the lane
+# and then of the top, and the project's own scripts on the final files.
+signoff: signoff-lane signoff-top own-signoff
+
+signoff-lane: lane-final
+	$(SIGNOFF) signoff/edh_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: top-final signoff-lane
+	$(SIGNOFF) signoff/grapnel_edh.toml -j $(SIGNOFF_JOBS)
+
+own-signoff: signoff-top
+	$(MAKE) -k flat-timing targets-check
+	$(MAKE) flat-timing-selftest targets-check-selftest
+	$(MAKE) scan-shift SCAN_DIR=build/scan_shift_final \
+	    SCAN_LANE_NETLIST=build/edh_lane/6_final.v SCAN_TOP_NETLIST=build/grapnel_edh/6_final.v
+	$(MAKE) xprop XPROP_DIR=build/xprop_final \
+	    XPROP_NETLIST="build/grapnel_edh/6_final.v build/edh_lane/6_final.v" XPROP_RTL=

@@ -1,0 +1,135 @@
+# ============================================================================
+# signoff_own.mk : flat timing and block targets beyond sign-off
+# ============================================================================
+
+OWN_DIR     ?= build/own
+SIGNOFF_DIR ?= build/signoff
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Final netlists of both levels and the parasitics that sign-off extracts.
+# Empty SPEF variables time the netlists without parasitics, which fails
+# unless ALLOW_NO_SPEF=1.
+TOP_NETLIST   ?= build/grapnel_edh/6_final.v
+LANE_NETLIST  ?= build/edh_lane/6_final.v
+TOP_SPEF_SS   ?= $(SIGNOFF_DIR)/grapnel_edh/parasitics/SS.spef
+TOP_SPEF_FF   ?= $(SIGNOFF_DIR)/grapnel_edh/parasitics/FF.spef
+LANE_SPEF_SS  ?= $(SIGNOFF_DIR)/edh_lane/parasitics/SS.spef
+LANE_SPEF_FF  ?= $(SIGNOFF_DIR)/edh_lane/parasitics/FF.spef
+ALLOW_NO_SPEF ?= 0
+FLAT_DIR      ?= $(OWN_DIR)/flat_timing
+
+TOP_FLOORPLAN_ODB   ?= build/grapnel_edh/2_1_floorplan.odb
+LANE_PLACED_ODB     ?= build/edh_lane/3_place.odb
+TOP_FINAL_ODB       ?= build/grapnel_edh/6_final.odb
+LANE_FINAL_ODB      ?= build/edh_lane/6_final.odb
+TOP_SIGNOFF_REPORT  ?= $(SIGNOFF_DIR)/grapnel_edh/report.json
+LANE_SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/edh_lane/report.json
+TARGETS_DIR         ?= $(OWN_DIR)/targets
+LANE_VIEWS          ?= build/lane_views
+
+FLAT_RUN := env TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) ALLOW_NO_SPEF=$(ALLOW_NO_SPEF) \
+            TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) \
+            LANE_SPEF_SS=$(LANE_SPEF_SS) LANE_SPEF_FF=$(LANE_SPEF_FF)
+
+TARGETS_ENV := TOP_FLOORPLAN_ODB=$(TOP_FLOORPLAN_ODB) LANE_PLACED_ODB=$(LANE_PLACED_ODB) \
+               TOP_FINAL_ODB=$(TOP_FINAL_ODB) LANE_FINAL_ODB=$(LANE_FINAL_ODB) FLAT_DIR=$(FLAT_DIR) \
+               TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) LANE_SIGNOFF_REPORT=$(LANE_SIGNOFF_REPORT) \
+               CONSTRAINTS_DIR=constraints TARGETS_OUT=$(TARGETS_DIR)
+TARGETS_RUN := openroad -python -no_splash -exit tests/targets/check_targets.py
+
+.PHONY: flat-timing flat-timing-selftest targets-check targets-check-selftest
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+flat-timing:
+	$(FLAT_RUN) FLAT_DIR=$(FLAT_DIR) tests/flat_timing/run_flat_timing.sh
+
+# Each bad input must fail on its own item, in the functional mode at SS: a
+# top netlist whose third lane names a module that no netlist holds, an SDC
+# with the core_clk period cut to 600 ps, a lane SPEF with one net left, a
+# missing netlist, and a run without parasitics.
+FLAT_SELF     := $(OWN_DIR)/flat_timing_selftest
+FLAT_SELF_RUN := FLAT_MODES=func FLAT_CORNERS=SS tests/flat_timing/run_flat_timing.sh
+
+flat-timing-selftest:
+	mkdir -p $(FLAT_SELF)
+	sed 's/^\( *\)edh_lane \(\\g_lane\[2\]\.u_lane \)/\1edh_lane_absent \2/' $(TOP_NETLIST) > $(FLAT_SELF)/top_lane_absent.v
+	grep -q 'edh_lane_absent \\g_lane\[2\]' $(FLAT_SELF)/top_lane_absent.v
+	! $(FLAT_RUN) TOP_NETLIST=$(FLAT_SELF)/top_lane_absent.v FLAT_DIR=$(FLAT_SELF)/lane_absent \
+	    $(FLAT_SELF_RUN) > $(FLAT_SELF)/lane_absent.log 2>&1
+	grep -q '^FAIL link .*g_lane\[2\]\.u_lane (edh_lane_absent)' $(FLAT_SELF)/lane_absent.log
+	grep -q '^FAIL lanes .* 4 edh_lane instances' $(FLAT_SELF)/lane_absent.log
+
+	sed 's/-period 1176 /-period 600 /' constraints/grapnel_edh.func.sdc > $(FLAT_SELF)/period_600.sdc
+	grep -q 'core_clk -period 600 ' $(FLAT_SELF)/period_600.sdc
+	! $(FLAT_RUN) FLAT_SDC=$(FLAT_SELF)/period_600.sdc FLAT_DIR=$(FLAT_SELF)/period_600 \
+	    $(FLAT_SELF_RUN) > $(FLAT_SELF)/period_600.log 2>&1
+	grep -q '^FAIL setup ' $(FLAT_SELF)/period_600.log
+
+	awk '/^\*D_NET/ { nets++ } nets <= 1' $(LANE_SPEF_SS) > $(FLAT_SELF)/lane_one_net.spef
+	test "$$(grep -c '^\*D_NET' $(FLAT_SELF)/lane_one_net.spef)" -eq 1
+	! $(FLAT_RUN) LANE_SPEF_SS=$(FLAT_SELF)/lane_one_net.spef FLAT_DIR=$(FLAT_SELF)/one_net \
+	    $(FLAT_SELF_RUN) > $(FLAT_SELF)/one_net.log 2>&1
+	grep -Eq '^FAIL parasitics +[1-9][0-9]* loaded drivers without parasitics' $(FLAT_SELF)/one_net.log
+
+	! $(FLAT_RUN) LANE_NETLIST=$(FLAT_SELF)/absent.v FLAT_DIR=$(FLAT_SELF)/absent \
+	    $(FLAT_SELF_RUN) > $(FLAT_SELF)/absent.log 2>&1
+	grep -q '^FAIL inputs .*absent\.v' $(FLAT_SELF)/absent.log
+
+	! $(FLAT_RUN) TOP_SPEF_SS= LANE_SPEF_SS= ALLOW_NO_SPEF=0 FLAT_DIR=$(FLAT_SELF)/no_spef \
+	    $(FLAT_SELF_RUN) > $(FLAT_SELF)/no_spef.log 2>&1
+	grep -q '^FAIL parasitics .*no SPEF given' $(FLAT_SELF)/no_spef.log
+	@echo "flat timing selftest: every bad input failed on its own item"
+
+# ----------------------------------------------------------------------------
+# Block targets
+# ----------------------------------------------------------------------------
+# The port-register item reads the arrivals that flat-timing writes, so
+# flat-timing runs first.
+targets-check:
+	env $(TARGETS_ENV) $(TARGETS_RUN)
+
+# One run with a bad input for every item: lanes counted by their outline,
+# a lane with every cell in SLVT, a port register 1 ns late in the shift
+# mode, a lane drop of 1.7%, and an SDC with a clock-path slew limit.
+TARGETS_SELF := $(OWN_DIR)/targets_selftest
+
+targets-check-selftest:
+	rm -rf $(TARGETS_SELF)
+	mkdir -p $(TARGETS_SELF)/flat $(TARGETS_SELF)/constraints
+
+	awk '$$1 == "SIZE" { printf "set content_area(edh_lane) %.3f\n", $$2 * $$4 }' $(LANE_VIEWS)/edh_lane.lef \
+	    > $(TARGETS_SELF)/lane_outline_area.tcl
+	grep -q '^set content_area(edh_lane) [0-9]' $(TARGETS_SELF)/lane_outline_area.tcl
+
+	env SWAP_IN_ODB=$(LANE_FINAL_ODB) SWAP_OUT_ODB=$(TARGETS_SELF)/lane_slvt.odb \
+	    openroad -python -no_splash -exit tests/targets/swap_to_slvt.py
+
+	cp $(FLAT_DIR)/*_port_clock.tsv $(TARGETS_SELF)/flat/
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR == 2 { $$8 += 1000 } { print }' $(FLAT_DIR)/shift_SS_port_clock.tsv \
+	    > $(TARGETS_SELF)/flat/shift_SS_port_clock.tsv
+	! cmp -s $(FLAT_DIR)/shift_SS_port_clock.tsv $(TARGETS_SELF)/flat/shift_SS_port_clock.tsv
+
+	printf '{"figures": {"ir_drop_pct": 1.7}}\n' > $(TARGETS_SELF)/lane_report.json
+	printf '{"figures": {"ir_drop_pct": 1.4}}\n' > $(TARGETS_SELF)/top_report.json
+
+	cp constraints/*.sdc $(TARGETS_SELF)/constraints/
+	echo 'set_max_transition 60 -clock_path [all_clocks]' >> $(TARGETS_SELF)/constraints/grapnel_edh.func.sdc
+
+	! env $(TARGETS_ENV) TARGETS_OUT=$(TARGETS_SELF)/out LANE_AREA_FILE=$(TARGETS_SELF)/lane_outline_area.tcl \
+	    LANE_FINAL_ODB=$(TARGETS_SELF)/lane_slvt.odb FLAT_DIR=$(TARGETS_SELF)/flat \
+	    LANE_SIGNOFF_REPORT=$(TARGETS_SELF)/lane_report.json TOP_SIGNOFF_REPORT=$(TARGETS_SELF)/top_report.json \
+	    CONSTRAINTS_DIR=$(TARGETS_SELF)/constraints \
+	    $(TARGETS_RUN) > $(TARGETS_SELF)/selftest.log 2>&1
+	grep -q '^FAIL utilization ' $(TARGETS_SELF)/selftest.log
+	grep -q '^FAIL slvt edh_lane ' $(TARGETS_SELF)/selftest.log
+	grep -q '^FAIL slvt block ' $(TARGETS_SELF)/selftest.log
+	grep -q '^FAIL port skew shift SS ' $(TARGETS_SELF)/selftest.log
+	grep -q '^FAIL ir drop edh_lane ' $(TARGETS_SELF)/selftest.log
+	grep -q '^PASS ir drop grapnel_edh ' $(TARGETS_SELF)/selftest.log
+	grep -q '^FAIL ir drop lane and top ' $(TARGETS_SELF)/selftest.log
+	grep -q '^FAIL clock-path slew .*grapnel_edh.func.sdc' $(TARGETS_SELF)/selftest.log
+	@echo "targets check selftest: every bad input failed on its own item"
