@@ -17,12 +17,12 @@ include tests/signoff_own.mk
 SIGNOFF      := signoff run
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci own-tests function-lane function-top early-lane early-top signoff signoff-lane signoff-top own-signoff
+.PHONY: ci own-tests function-lane function-top early-lane early-top signoff signoff-lane signoff-top own-signoff views
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: own-tests function-top function-lane floorplan-check-lane floorplan-check-selftest scan-shift-lane scan-shift-selftest early-lane early-top
+ci: own-tests function-top function-lane floorplan-check-lane floorplan-check-selftest floorplan-check-top scan-shift-lane scan-shift-selftest early-lane early-top
 	@echo "ci: every step passed"
 
 own-tests: model-test lane-compare top-smoke xprop xprop-selftest
@@ -69,3 +69,11 @@ own-signoff: signoff-top
 	    SCAN_LANE_NETLIST=build/edh_lane/6_final.v SCAN_TOP_NETLIST=build/grapnel_edh/6_final.v
 	$(MAKE) xprop XPROP_DIR=build/xprop_final \
 	    XPROP_NETLIST="build/grapnel_edh/6_final.v build/edh_lane/6_final.v" XPROP_RTL=
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty per corner, netlist and SPEF of both levels land in
+# build/edh_lane, build/lane_views, build/grapnel_edh and its views folder;
+# the SDC of each mode is constraints/.
+views: top-views

@@ -86,6 +86,7 @@ synchronizers that assert asynchronously are outside the chains.
 7 Views
 =======
 
-``make views`` writes the hand-off views of each level into ``build/``: GDS,
-LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF
-and the SDC of each mode.
+``make views`` builds both levels to GDS and writes the hand-off views: GDS,
+LEF, Liberty at the slow, typical and fast corners, the final netlist and
+SPEF of each level, under ``build/``. The SDC of each level and mode is
+kept in ``constraints/``.

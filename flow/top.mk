@@ -6,10 +6,10 @@ TOP_BUILD    ?= build/grapnel_edh
 LANE_VIEWS   ?= build/lane_views
 
 # The top is placed on views of the placed lane, which is as far as CI
-# takes the lane. The top's clock tree and routing need the routed lane's
-# views, with its clock tree and parasitics, so any goal past top-place
-# takes the views from the routed lane, and so does LANE_VIEW_FROM=final.
-TOP_LATE_GOALS := top-cts top-grt top-route top-final top-views
+# takes the lane. The top's clock tree, routing and sign-off need the
+# routed lane's views, with its clock tree and parasitics, so those goals
+# take the views from the routed lane, and so does LANE_VIEW_FROM=final.
+TOP_LATE_GOALS := top-cts top-grt top-route top-final top-views signoff signoff-top own-signoff
 ifneq ($(filter $(TOP_LATE_GOALS),$(MAKECMDGOALS)),)
 LANE_VIEW_FROM := final
 endif

@@ -2,24 +2,6 @@
 # lane_clock.tcl : lane clock pins against the top's registers
 # ============================================================================
 
-# Insertion delay of a hardened block at one corner, in ps, midway between
-# the shortest and longest clock-tree paths that its view gives
-proc view_insertion {lib_file} {
-    set input [open $lib_file]
-    set text [read $input]
-    close $input
-    set delays {}
-    foreach type {min max} {
-        set pattern [string map [list TYPE $type] \
-            {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)}]
-        if {![regexp $pattern $text -> delay]} {
-            error "$lib_file gives no $type clock-tree path"
-        }
-        lappend delays $delay
-    }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
-}
-
 # The lanes' internal clock arrival, their pin's arrival plus their own
 # insertion delay, against the mean arrival at the top's own registers
 proc report_lane_clock {clock file} {

@@ -10,8 +10,10 @@ its error line buffer, and placed five times in the L-shaped top
 ![Placed top level: five lanes in two rows around the channel, notch at north-east](runs/top_place.png)
 
 The design is **not signed off**. Both levels are synthesized, placed and
-checked before routing. Routing, GDS and the full sign-off runs are the
-next work, and the late change is not built yet.
+checked before routing, and the function checks of sign-off pass at both
+levels. The clock tree, routing and GDS stages exist for both levels but
+have not yet produced a final database, so no full sign-off run has been
+made. The late change is not built yet.
 
 ## Targets and results
 
@@ -29,6 +31,7 @@ figure measured so far, with the run that gave it (records in `runs/`).
 | Scan | full scan, 32 chains | 6 chains of at most 518 per lane, 2 at the top | floorplan check, scan shift |
 | Static IR drop | 1.5% per level | not measured yet | |
 | Hold at FF | no violation | not measured after the clock tree yet | |
+| Gate-level simulation | every bench run on both netlists | passes on the synthesized netlists of both levels; final netlists not built | `signoff --only gatesim` at `af56b0c` |
 
 ## Tools
 
@@ -62,3 +65,24 @@ their self-tests, the scan shift simulation of the placed lane, and
 | `doc/integration.rst` | Notes for chip integration |
 | `doc/design_review.rst` | Review findings and the test or run that covers each |
 | `runs/runs.rst` | The runs table and their records |
+
+## Status
+
+The following table gives what is closed and what is open.
+
+| Item | Status |
+|---|---|
+| Specification, interface, integration notes, review table | Closed |
+| RTL at full size, frozen plain-loop lane, lane comparison | Closed |
+| Bench, coverage (99.7% lines, 99.4% branches at the top), mutants | Closed: top 30 of 30 and 20 of 20; lane 28 of 30 and 20 of 20 |
+| Both levels placed at 1.176 ns within 5% of the period | Closed (L3, T2) |
+| Early sign-off of constraints and taps at both levels | Closed |
+| Clock trees, routing, GDS, views | Open: stages written, lane detailed routing converging |
+| Full sign-off runs, flat timing, IR drop | Open: scripts written and self-tested, no final files yet |
+| RTL freeze and coverage bar from freeze | Open |
+| Late change (ECO) | Open |
+
+Two lane mutants survive: both change only the zero fill of a partial last
+word, which no read ever uses because reads beyond the recorded length are
+masked, so no port can show them. They are listed here as a weakness of
+the bench rather than removed.
