@@ -80,6 +80,47 @@ commit names the sources of the run, where they were committed.
      - not run
      - 306.720 x 190.080 um, L at 53.6%
 
+   * - L4
+     - edh_lane
+     - ``82b4516``
+     - clock tree
+     - +68.3
+     - 0
+     - +2.9
+     - not run
+     - not run
+     - 22,630 cells
+   * - L5
+     - edh_lane
+     - ``82b4516``
+     - global route
+     - +44.7
+     - 0
+     - -1.6
+     - 0
+     - not run
+     - 22,630 cells
+   * - L6
+     - edh_lane
+     - ``82b4516``
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 21
+     - 91.584 x 86.400 um
+   * - T3
+     - grapnel_edh
+     - scratch trial
+     - final, on post-tree lane views
+     - +72.3
+     - 0
+     - -60.1
+     - 0
+     - 0
+     - 306.720 x 190.080 um
+
 2 Records
 =========
 
@@ -87,3 +128,4 @@ The records below give the cause and the fix behind each change of course.
 
 * Lane placement, first RTL and restructure (L1 to L3): ``lane_place_first.rst``
 * Top placement and the outline (T1, T2): ``top_place_outline.rst``
+* First clock tree and routing (L4 to L6, T3): ``back_end_first.rst``
