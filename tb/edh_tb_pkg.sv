@@ -1,5 +1,5 @@
 // ============================================================================
-// edh_tb_pkg.sv : lane model and helpers for the top-level testbench
+// edh_tb_pkg.sv : lane model and tasks for the top-level testbench
 // ============================================================================
 
 package edh_tb_pkg;
