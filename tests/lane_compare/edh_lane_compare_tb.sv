@@ -1,114 +1,12 @@
 // ============================================================================
-// edh_lane_compare_tb.sv : restructured lane against the frozen reference
+// edh_lane_compare_tb.sv : lane bench with line-buffer hazard monitors
 // ============================================================================
 
 module edh_lane_compare_tb;
 
-  timeunit 1ps;
-  timeprecision 1ps;
-
-  localparam int HALF_PERIOD = 588;
-  localparam int LINE_MAX    = 1536;
-  localparam int CYCLE_LIMIT = 2_000_000;
-
-  // ==========================================================================
-  // Lanes
-  // ==========================================================================
-  logic        clk       = 1'b0;
-  logic        rst       = 1'b1;
-  logic        s_tvalid  = 1'b0;
-  logic [31:0] s_tdata   = '0;
-  logic        s_tlast   = 1'b0;
-  logic        s_tuser   = 1'b0;
-  logic        m_tready  = 1'b0;
-  logic        cfg_we    = 1'b0;
-  logic [7:0]  cfg_addr  = '0;
-  logic [31:0] cfg_wdata = '0;
-  logic        scan_en   = 1'b0;
-  logic [5:0]  scan_in   = '0;
-
-  typedef struct packed {
-    logic        s_tready;
-    logic        m_tvalid;
-    logic [7:0]  m_tdata;
-    logic        m_tlast;
-    logic        m_tuser;
-    logic [31:0] cfg_rdata;
-    logic [5:0]  scan_out;
-  } ports_t;
-
-  ports_t lane;
-  ports_t reference;
-
-  edh_lane u_lane (
-    .clk       (clk),
-    .rst       (rst),
-    .s_tvalid  (s_tvalid),
-    .s_tready  (lane.s_tready),
-    .s_tdata   (s_tdata),
-    .s_tlast   (s_tlast),
-    .s_tuser   (s_tuser),
-    .m_tvalid  (lane.m_tvalid),
-    .m_tready  (m_tready),
-    .m_tdata   (lane.m_tdata),
-    .m_tlast   (lane.m_tlast),
-    .m_tuser   (lane.m_tuser),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_rdata (lane.cfg_rdata),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (lane.scan_out)
-  );
-
-  edh_lane_ref u_lane_ref (
-    .clk       (clk),
-    .rst       (rst),
-    .s_tvalid  (s_tvalid),
-    .s_tready  (reference.s_tready),
-    .s_tdata   (s_tdata),
-    .s_tlast   (s_tlast),
-    .s_tuser   (s_tuser),
-    .m_tvalid  (reference.m_tvalid),
-    .m_tready  (m_tready),
-    .m_tdata   (reference.m_tdata),
-    .m_tlast   (reference.m_tlast),
-    .m_tuser   (reference.m_tuser),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_rdata (reference.cfg_rdata),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (reference.scan_out)
-  );
-
-  // The clock stops with the test, so the simulation ends without $finish
-  bit running = 1'b1;
-
-  initial begin
-    while (running)
-      #(HALF_PERIOD) clk = ~clk;
-  end
-
-  // ==========================================================================
-  // Results
-  // ==========================================================================
-  int passed;
-  int failed;
-  int reported;
-
-  function automatic void report(input string message);
-    failed++;
-    if (reported < 20) begin
-      reported++;
-      $display("MISMATCH: %s", message);
-    end
-  endfunction
-
-  // The message is formatted only when the check fails
-  `define CHECK(condition, message) if (condition) passed++; else report(message);
+  // The comparison itself is the lane's sign-off bench, which may not look
+  // inside the lane. This top adds the monitors that need to.
+  edh_lane_bench_tb u_bench ();
 
   // ==========================================================================
   // Line-buffer hazards
@@ -120,23 +18,24 @@ module edh_lane_compare_tb;
   int hazards;
 
   for (genvar ink = 0; ink < 4; ink++) begin : g_hazard
-    always @(posedge clk) begin
+    always @(posedge u_bench.clk) begin
       logic [7:0] pending [2];
       int         count;
 
-      if (u_lane.g_ink[ink].u_linebuf.move && u_lane.g_ink[ink].u_linebuf.entry_valid
-          && !u_lane.g_ink[ink].u_linebuf.writing)
+      if (u_bench.dut.g_ink[ink].u_linebuf.move && u_bench.dut.g_ink[ink].u_linebuf.entry_valid
+          && !u_bench.dut.g_ink[ink].u_linebuf.writing)
         hazards++;
-      if (u_lane.g_ink[ink].u_linebuf.read_first && u_lane.g_ink[ink].u_linebuf.read_next)
+      if (u_bench.dut.g_ink[ink].u_linebuf.read_first && u_bench.dut.g_ink[ink].u_linebuf.read_next)
         hazards++;
 
       // Queued words in write order: the entry, then the word held in the pack
-      count      = int'(u_lane.g_ink[ink].u_linebuf.entry_valid) + int'(u_lane.g_ink[ink].u_linebuf.held);
-      pending[0] = u_lane.g_ink[ink].u_linebuf.write_word;
-      pending[1] = u_lane.g_ink[ink].u_linebuf.entry_last ? 8'd0 : u_lane.g_ink[ink].u_linebuf.write_word + 8'd1;
-      if (u_lane.g_ink[ink].u_linebuf.request_enable && !u_lane.g_ink[ink].u_linebuf.request_write) begin
+      count      = int'(u_bench.dut.g_ink[ink].u_linebuf.entry_valid) + int'(u_bench.dut.g_ink[ink].u_linebuf.held);
+      pending[0] = u_bench.dut.g_ink[ink].u_linebuf.write_word;
+      pending[1] = u_bench.dut.g_ink[ink].u_linebuf.entry_last ? 8'd0
+                                                                : u_bench.dut.g_ink[ink].u_linebuf.write_word + 8'd1;
+      if (u_bench.dut.g_ink[ink].u_linebuf.request_enable && !u_bench.dut.g_ink[ink].u_linebuf.request_write) begin
         for (int entry = 0; entry < count; entry++) begin
-          if (pending[entry] == u_lane.g_ink[ink].u_linebuf.request_address)
+          if (pending[entry] == u_bench.dut.g_ink[ink].u_linebuf.request_address)
             hazards++;
         end
       end
@@ -144,447 +43,23 @@ module edh_lane_compare_tb;
   end
 
   // ==========================================================================
-  // Behavioural model
+  // Result
   // ==========================================================================
-  // Ink n of a pixel accepted in cycle t resolves in cycle t+3+n and sees
-  // every table write presented in cycle t+1+n or earlier. The coverage grows
-  // ink by ink, each volume read in the cycle of the ink that adds it.
-  typedef struct {
-    bit          valid;
-    int          accepted;
-    logic [31:0] data;
-    bit          last;
-    bit          user;
-    int          column;
-    int          above_length;
-    int          coverage;
-    logic [1:0]  level [4];
-  } pixel_t;
+  // A bench that stopped on its watchdog has not finished, which fails too
+  final begin
+    int passed;
+    int failed;
 
-  // Tables as they stand in the current cycle
-  logic [23:0] model_thresh [4][16];
-  logic [23:0] model_volume [4];
-  logic [9:0]  model_limit;
-  bit          model_overlong;
-
-  // Pixels by acceptance cycle, and those not yet handed over
-  pixel_t      in_flight [8];
-  pixel_t      expected [$];
-  int          expected_accepted [$];
-
-  // Line state
-  int          next_column;
-  int          previous_length;
-  int          line_above_length;
-  int          above_errors [4][LINE_MAX];
-  int          line_errors [4][LINE_MAX];
-  int          carry [4];
-  logic [31:0] expected_rdata;
-
-  function automatic int share(input int error, input int weight);
-    return (error * weight) >>> 4;
-  endfunction
-
-  function automatic void model_reset();
-    for (int ink = 0; ink < 4; ink++) begin
-      for (int row = 0; row < 16; row++)
-        model_thresh[ink][row] = {8'd213, 8'd128, 8'd43};
-      model_volume[ink] = {8'd255, 8'd170, 8'd85};
-      carry[ink]        = 0;
-    end
-    model_limit       = 10'd1023;
-    model_overlong    = 1'b0;
-    next_column       = 0;
-    previous_length   = 0;
-    line_above_length = 0;
-    for (int slot = 0; slot < 8; slot++)
-      in_flight[slot].valid = 1'b0;
-    expected.delete();
-    expected_accepted.delete();
-  endfunction
-
-  function automatic logic [31:0] model_read(input logic [7:0] address);
-    logic [31:0] data;
-    data = '0;
-    if (address == 8'h00)
-      data[23:0] = model_thresh[0][0];
-    else if (address[7:3] == 5'b00001)
-      data[23:0] = model_thresh[1][{1'b0, address[2:0]}];
-    else if (address[7:4] == 4'h1)
-      data[23:0] = model_thresh[2][address[3:0]];
-    else if (address[7:4] == 4'h2)
-      data[23:0] = model_thresh[3][address[3:0]];
-    else if (address[7:2] == 6'b001100)
-      data[23:0] = model_volume[address[1:0]];
-    else if (address == 8'h34)
-      data[9:0] = model_limit;
-    else if (address == 8'h36)
-      data[0] = model_overlong;
-    return data;
-  endfunction
-
-  function automatic void model_write(input logic [7:0] address, input logic [31:0] data, input bit overlong_now);
-    if (address == 8'h00)
-      model_thresh[0][0] = data[23:0];
-    else if (address[7:3] == 5'b00001)
-      model_thresh[1][{1'b0, address[2:0]}] = data[23:0];
-    else if (address[7:4] == 4'h1)
-      model_thresh[2][address[3:0]] = data[23:0];
-    else if (address[7:4] == 4'h2)
-      model_thresh[3][address[3:0]] = data[23:0];
-    else if (address[7:2] == 6'b001100)
-      model_volume[address[1:0]] = data[23:0];
-    else if (address == 8'h34)
-      model_limit = data[9:0];
-    else if (address == 8'h36 && data[0] && !overlong_now)
-      model_overlong = 1'b0;
-  endfunction
-
-  function automatic int volume_of(input int ink, input logic [1:0] level);
-    return level == 2'd0 ? 0 : int'(model_volume[ink][8*level-1 -: 8]);
-  endfunction
-
-  // One ink of one pixel, with the tables of the current cycle
-  function automatic void model_resolve(input int ink, inout pixel_t pixel);
-    int above [3];
-    int sum;
-    int value;
-    int coverage;
-    int row;
-    int reached;
-    int level;
-    int error;
-    logic [23:0] thresholds;
-
-    if (pixel.column == 0) begin
-      above_errors[ink] = line_errors[ink];
-      carry[ink]        = 0;
-    end
-
-    for (int k = 0; k < 3; k++) begin
-      int column;
-      column   = pixel.column - 1 + k;
-      above[k] = 0;
-      if (pixel.column < LINE_MAX && column >= 0 && column < pixel.above_length)
-        above[k] = above_errors[ink][column];
-    end
-
-    sum = int'(pixel.data[8*ink +: 8]) + share(above[2], 3)
-        + (above[1] - share(above[1], 7) - share(above[1], 3) - share(above[1], 1))
-        + share(above[0], 1);
-    value = sum + carry[ink];
-
-    coverage = ink == 0 ? 0 : pixel.coverage + volume_of(ink - 1, pixel.level[ink-1]);
-    pixel.coverage = coverage;
-    row = coverage >> 5;
-    if (row > 15)
-      row = 15;
-    thresholds = model_thresh[ink][row];
-
-    reached = 0;
-    for (int k = 0; k < 3; k++) begin
-      if (value >= int'(thresholds[8*k +: 8]))
-        reached++;
-    end
-
-    level = 0;
-    for (int l = 1; l <= reached; l++) begin
-      if (coverage + volume_of(ink, 2'(l)) <= int'(model_limit))
-        level = l;
-    end
-
-    error = value - volume_of(ink, 2'(level));
-    if (error > 511)
-      error = 511;
-    if (error < -512)
-      error = -512;
-
-    pixel.level[ink] = 2'(level);
-    if (pixel.column < LINE_MAX)
-      line_errors[ink][pixel.column] = error;
-    carry[ink] = pixel.last ? 0 : share(error, 7);
-  endfunction
-
-  // Register port and reset of the cycle before
-  logic [7:0]  address_before;
-  logic        write_before;
-  logic [31:0] write_data_before;
-  logic        rst_before;
-
-  // The clock edge at the end of cycle `cycle`
-
-  task automatic model_edge(input int cycle, input ports_t outputs,
-                            input logic in_rst, input logic in_valid, input logic [31:0] in_data,
-                            input logic in_last, input logic in_user, input logic in_ready,
-                            input logic in_we, input logic [7:0] in_addr, input logic [31:0] in_wdata);
-    logic [31:0] rdata_next;
-    bit          overlong_now;
-    pixel_t      pixel;
-
-    `CHECK(outputs.cfg_rdata == expected_rdata,
-          $sformatf("cycle %0d cfg_rdata %h, model %h", cycle, outputs.cfg_rdata, expected_rdata))
-
-    // Hand-over
-    if (expected.size() != 0 && expected_accepted[0] == cycle - 7)
-      `CHECK(outputs.m_tvalid === 1'b1, $sformatf("cycle %0d pixel of cycle %0d not offered after 7 cycles",
-                                                cycle, cycle - 7))
-    if (outputs.m_tvalid && in_ready) begin
-      if (expected.size() == 0) begin
-        `CHECK(1'b0, $sformatf("cycle %0d unexpected output", cycle))
-      end else begin
-        pixel = expected.pop_front();
-        void'(expected_accepted.pop_front());
-        `CHECK(pixel.accepted <= cycle - 7
-              && outputs.m_tdata == {pixel.level[0], pixel.level[1], pixel.level[2], pixel.level[3]}
-              && outputs.m_tlast == pixel.last && outputs.m_tuser == pixel.user,
-              $sformatf("cycle %0d output %b last %b user %b, model %b last %b user %b (column %0d)",
-                        cycle, outputs.m_tdata, outputs.m_tlast, outputs.m_tuser,
-                        {pixel.level[0], pixel.level[1], pixel.level[2], pixel.level[3]},
-                        pixel.last, pixel.user, pixel.column))
-      end
-    end
-
-    // Resolves of this cycle
-    for (int ink = 0; ink < 4; ink++) begin
-      int slot;
-      slot = (cycle - 3 - ink) & 7;
-      if (in_flight[slot].valid && in_flight[slot].accepted == cycle - 3 - ink) begin
-        model_resolve(ink, in_flight[slot]);
-        if (ink == 3) begin
-          expected.push_back(in_flight[slot]);
-          expected_accepted.push_back(in_flight[slot].accepted);
-          in_flight[slot].valid = 1'b0;
-        end
-      end
-    end
-
-    rdata_next = model_read(address_before);
-
-    // Register updates and acceptance
-    if (rst_before) begin
-      model_reset();
-      expected_rdata = '0;
-    end else begin
-      expected_rdata = rdata_next;
-      overlong_now = in_flight[(cycle - 1) & 7].valid
-                     && in_flight[(cycle - 1) & 7].accepted == cycle - 1
-                     && in_flight[(cycle - 1) & 7].column == LINE_MAX;
-      if (write_before)
-        model_write(address_before, write_data_before, overlong_now);
-      if (overlong_now)
-        model_overlong = 1'b1;
-      if (in_valid && outputs.s_tready) begin
-        pixel          = '{default: '0};
-        pixel.valid    = 1'b1;
-        pixel.accepted = cycle;
-        pixel.data     = in_data;
-        pixel.last     = in_last;
-        pixel.user     = in_user;
-        pixel.column   = next_column;
-        if (next_column == 0)
-          line_above_length = in_user ? 0 : previous_length;
-        pixel.above_length = line_above_length;
-        if (in_last) begin
-          previous_length = next_column == LINE_MAX ? LINE_MAX : next_column + 1;
-          next_column     = 0;
-        end else if (next_column != LINE_MAX) begin
-          next_column++;
-        end
-        in_flight[cycle & 7] = pixel;
-      end
-    end
-
-    address_before    = in_addr;
-    write_before      = in_we;
-    write_data_before = in_wdata;
-    rst_before        = in_rst;
-  endtask
-
-  // ==========================================================================
-  // Stimulus
-  // ==========================================================================
-  typedef struct {
-    int length;
-    bit page;
-    int gap_percent;
-    int ready_percent;
-    int reset_at;
-  } line_t;
-
-  line_t schedule [$];
-
-  function automatic void add_line(input int length, input bit page, input int gap_percent,
-                                   input int ready_percent, input int reset_at = -1);
-    schedule.push_back('{length, page, gap_percent, ready_percent, reset_at});
-  endfunction
-
-  function automatic void build_schedule();
-    // Short lines back to back at full rate
-    for (int length = 1; length <= 17; length++)
-      add_line(length, length == 1, 0, 100);
-    for (int repeat_count = 0; repeat_count < 3; repeat_count++)
-      for (int length = 13; length <= 17; length++)
-        add_line(length, 1'b0, 0, 100);
-    for (int length = 1; length <= 17; length++)
-      add_line(18 - length, 1'b0, 20, 70);
-
-    // Every residue of the word size
-    for (int base = 90; base <= 1000; base += 455)
-      for (int residue = 0; residue < 6; residue++)
-        add_line(base + residue, residue == 0, residue < 3 ? 0 : 10, residue < 3 ? 100 : 80);
-
-    // Full, overlong and after-overlong lines
-    add_line(1536, 1'b1, 0, 100);
-    add_line(1535, 1'b0, 0, 100);
-    add_line(1600, 1'b0, 0, 100);
-    add_line(1536, 1'b0, 5, 90);
-    add_line(1537, 1'b0, 0, 100);
-    add_line(40, 1'b0, 0, 100);
-
-    // Random lines, with two resets in mid-line
-    for (int line = 0; line < 160; line++) begin
-      int pick;
-      int length;
-      int gap_percent;
-      int ready_percent;
-      pick = $urandom_range(99);
-      if (pick < 35)
-        length = $urandom_range(1, 20);
-      else if (pick < 80)
-        length = $urandom_range(21, 300);
-      else
-        length = $urandom_range(301, 1600);
-      case ($urandom_range(3))
-        0:       gap_percent = 0;
-        1:       gap_percent = 5;
-        2:       gap_percent = 30;
-        default: gap_percent = 70;
-      endcase
-      case ($urandom_range(3))
-        0:       ready_percent = 100;
-        1:       ready_percent = 90;
-        2:       ready_percent = 60;
-        default: ready_percent = 20;
-      endcase
-      add_line(length, $urandom_range(9) == 0, gap_percent, ready_percent,
-               line == 60 || line == 120 ? $urandom_range(length - 1) : -1);
-    end
-  endfunction
-
-  // Table writes: thresholds, volumes and limit, with a few other offsets
-  function automatic void random_write(output logic [7:0] address, output logic [31:0] data);
-    int pick;
-    pick = $urandom_range(99);
-    data = $urandom();
-    if (pick < 40)
-      address = 8'($urandom_range(8'h00, 8'h2F));
-    else if (pick < 70)
-      address = 8'($urandom_range(8'h30, 8'h33));
-    else if (pick < 92)
-      address = 8'h34;
-    else if (pick < 96)
-      address = 8'($urandom_range(8'h35, 8'h36));
+    passed = u_bench.passed;
+    failed = u_bench.failed;
+    if (hazards == 0)
+      passed++;
     else
-      address = 8'($urandom_range(8'h37, 8'hFF));
-    if (address == 8'h34 && pick[0])
-      data[9:0] = 10'($urandom_range(600, 1023));
-  endfunction
-
-  // ==========================================================================
-  // Cycle loop
-  // ==========================================================================
-  ports_t saved;
-  int     seed;
-
-  initial begin
-    int    cycle;
-    int    line_index;
-    int    column;
-    int    reset_cycles;
-    int    drain;
-    bit    offering;
-    bit    accepted;
-    line_t line;
-
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    model_reset();
-    expected_rdata = '0;
-    rst_before     = 1'b1;
-    write_before   = 1'b0;
-    address_before = '0;
-    build_schedule();
-
-    line_index   = 0;
-    column       = 0;
-    reset_cycles = 6;
-    drain        = 0;
-    offering     = 1'b0;
-    accepted     = 1'b0;
-    line         = schedule[0];
-
-    for (cycle = 0; cycle < CYCLE_LIMIT && drain < 64; cycle++) begin
-      @(negedge clk);
-
-      // Cycle cycle-1 ended at the last rising edge
-      if (cycle > 0)
-        model_edge(cycle - 1, saved, rst, s_tvalid, s_tdata, s_tlast, s_tuser, m_tready,
-                   cfg_we, cfg_addr, cfg_wdata);
-      `CHECK(lane == reference, $sformatf("cycle %0d lane %h, reference %h", cycle, lane, reference))
-      saved = reference;
-
-      // Source
-      if (accepted) begin
-        offering = 1'b0;
-        column++;
-        if (column == line.length) begin
-          column = 0;
-          line_index++;
-          if (line_index < schedule.size())
-            line = schedule[line_index];
-        end
-      end
-
-      // A reset in mid-line gives the line up, and it starts again
-      if (line_index < schedule.size() && column == line.reset_at) begin
-        line.reset_at = -1;
-        reset_cycles  = 12;
-        column        = 0;
-        offering      = 1'b0;
-      end
-
-      rst = reset_cycles > 0;
-      if (reset_cycles > 0)
-        reset_cycles--;
-
-      // A pixel, once offered, is held until it is taken
-      if (line_index == schedule.size()) begin
-        drain++;
-      end else if (!offering && !rst && $urandom_range(99) >= line.gap_percent) begin
-        offering = 1'b1;
-        s_tdata  = $urandom();
-        s_tlast  = column == line.length - 1;
-        s_tuser  = column == 0 ? line.page : $urandom_range(1) == 1;
-      end
-      s_tvalid = offering;
-      m_tready = drain > 0 || $urandom_range(99) < line.ready_percent;
-
-      // Register port
-      cfg_we   = !rst && drain == 0 && $urandom_range(99) < 3;
-      cfg_addr = 8'($urandom());
-      if (cfg_we || $urandom_range(3) == 0)
-        random_write(cfg_addr, cfg_wdata);
-
-      accepted = s_tvalid && reference.s_tready;
-    end
-
-    `CHECK(expected.size() == 0, $sformatf("%0d pixels never handed over", expected.size()))
-    `CHECK(hazards == 0, $sformatf("%0d line-buffer hazards", hazards))
-    `CHECK(cycle < CYCLE_LIMIT, "cycle limit reached")
-    $display("seed %0d: %0d lines in %0d cycles, %0d line-buffer hazards", seed, line_index, cycle, hazards);
+      failed++;
+    if (u_bench.running)
+      failed++;
+    $display("%0d line-buffer hazards", hazards);
     $display("%0d passed, %0d failed", passed, failed);
-    running = 1'b0;
   end
 
 endmodule
