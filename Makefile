@@ -57,23 +57,56 @@ early-top: top-place
 # ----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, the whole sign-off run of the lane
 # and then of the top, the project's own scripts on the final files, and
-# then the same for the ECO revision.
-signoff: signoff-lane signoff-top own-signoff signoff-eco
+# then the same for the ECO revision. The driver goes on after a failed step,
+# runs every step whose inputs were built, and ends with a summary. It fails
+# if any step failed or was not run. The step tables are exported, because
+# make would split a multi-line argument into recipe lines.
+SIGNOFF_DRIVER  := tests/signoff_driver/run_steps.sh
+SIGNOFF_SUMMARY ?= build/signoff_summary.txt
+SIGNOFF_LANE    := $(SIGNOFF) signoff/edh_lane.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_TOP     := $(SIGNOFF) signoff/grapnel_edh.toml -j $(SIGNOFF_JOBS)
+
+# Step, steps that must pass, steps that must have run, command
+define SIGNOFF_BUILD_STEPS
+lane-final              -                     -                                 $(MAKE) lane-final
+top-final               lane-final            -                                 $(MAKE) top-final
+endef
+
+define SIGNOFF_BASE_STEPS
+signoff-lane            lane-final            -                                 $(SIGNOFF_LANE)
+signoff-top             top-final             signoff-lane                      $(SIGNOFF_TOP)
+endef
+
+FINAL_SCAN  := SCAN_DIR=build/scan_shift_final \
+               SCAN_LANE_NETLIST=build/edh_lane/6_final.v SCAN_TOP_NETLIST=build/grapnel_edh/6_final.v \
+               SCAN_LANE_CHAINS=build/edh_lane/scan_chains.txt
+FINAL_XPROP := XPROP_DIR=build/xprop_final \
+               XPROP_NETLIST="build/grapnel_edh/6_final.v build/edh_lane/6_final.v" XPROP_RTL=
+
+define SIGNOFF_OWN_STEPS
+flat-timing             -                     signoff-lane,signoff-top          $(MAKE) flat-timing
+targets-check           -                     flat-timing                       $(MAKE) targets-check
+flat-timing-selftest    -                     signoff-lane,signoff-top          $(MAKE) flat-timing-selftest
+targets-check-selftest  top-final             flat-timing                       $(MAKE) targets-check-selftest
+scan-shift-final        lane-final,top-final  -                                 $(MAKE) scan-shift $(FINAL_SCAN)
+xprop-final             lane-final,top-final  -                                 $(MAKE) xprop $(FINAL_XPROP)
+lane-loops              -                     signoff-lane                      $(MAKE) lane-loops
+lane-loops-selftest     -                     signoff-lane                      $(MAKE) lane-loops-selftest
+endef
+
+export SIGNOFF_BUILD_STEPS SIGNOFF_BASE_STEPS SIGNOFF_OWN_STEPS SIGNOFF_ECO_STEPS
+
+signoff:
+	$(SIGNOFF_DRIVER) $(SIGNOFF_SUMMARY) SIGNOFF_BUILD_STEPS SIGNOFF_BASE_STEPS SIGNOFF_OWN_STEPS SIGNOFF_ECO_STEPS
 
 signoff-lane: lane-final
-	$(SIGNOFF) signoff/edh_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_LANE)
 
 signoff-top: top-final signoff-lane
-	$(SIGNOFF) signoff/grapnel_edh.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_TOP)
 
-own-signoff: signoff-top
-	$(MAKE) -k flat-timing targets-check
-	$(MAKE) flat-timing-selftest targets-check-selftest
-	$(MAKE) scan-shift SCAN_DIR=build/scan_shift_final \
-	    SCAN_LANE_NETLIST=build/edh_lane/6_final.v SCAN_TOP_NETLIST=build/grapnel_edh/6_final.v \
-	    SCAN_LANE_CHAINS=build/edh_lane/scan_chains.txt
-	$(MAKE) xprop XPROP_DIR=build/xprop_final \
-	    XPROP_NETLIST="build/grapnel_edh/6_final.v build/edh_lane/6_final.v" XPROP_RTL=
+own-signoff:
+	$(SIGNOFF_DRIVER) build/own_signoff_summary.txt SIGNOFF_BUILD_STEPS SIGNOFF_BASE_STEPS SIGNOFF_OWN_STEPS
 
 # ----------------------------------------------------------------------------
 # Hand-off views

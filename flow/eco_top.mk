@@ -54,31 +54,52 @@ top-eco: lane-eco-views top-final
 # Sign-off of the ECO revision
 # ----------------------------------------------------------------------------
 # The top's configuration reads the lane's sign-off report, and the project's
-# own scripts read the parasitics that both sign-off runs extract, so every
-# step runs in this order.
+# own scripts read the parasitics and reports that both sign-off runs write.
+# make signoff runs these steps after the base's, and make signoff-eco runs
+# them after the base's lane and top builds alone.
 ECO_SIGNOFF_DIR := build/signoff
 ECO_SCAN        := SCAN_DIR=build/scan_shift_eco \
                    SCAN_LANE_NETLIST=$(LANE_ECO_BUILD)/6_final.v \
                    SCAN_LANE_CHAINS=$(LANE_ECO_BUILD)/scan_chains.txt \
                    SCAN_TOP_NETLIST=$(TOP_ECO_BUILD)/6_final.v
-ECO_FLAT        := FLAT_DIR=build/own/flat_timing_eco \
+ECO_FLAT        := FLAT_DIR=$(OWN_DIR)/flat_timing_eco \
                    LANE_NETLIST=$(LANE_ECO_BUILD)/6_final.v \
                    LANE_SPEF_SS=$(ECO_SIGNOFF_DIR)/edh_lane_eco/parasitics/SS.spef \
                    LANE_SPEF_FF=$(ECO_SIGNOFF_DIR)/edh_lane_eco/parasitics/FF.spef \
                    TOP_NETLIST=$(TOP_ECO_BUILD)/6_final.v \
                    TOP_SPEF_SS=$(ECO_SIGNOFF_DIR)/grapnel_edh_eco/parasitics/SS.spef \
                    TOP_SPEF_FF=$(ECO_SIGNOFF_DIR)/grapnel_edh_eco/parasitics/FF.spef
-ECO_LOOPS       := LOOPS_DIR=build/own/loops_eco \
+ECO_LOOPS       := LOOPS_DIR=$(OWN_DIR)/loops_eco \
                    LANE_NETLIST=$(LANE_ECO_BUILD)/6_final.v \
                    LANE_SPEF_SS=$(ECO_SIGNOFF_DIR)/edh_lane_eco/parasitics/SS.spef
+ECO_XPROP       := XPROP_DIR=build/xprop_eco \
+                   XPROP_NETLIST="$(TOP_ECO_BUILD)/6_final.v $(LANE_ECO_BUILD)/6_final.v" XPROP_RTL=
+
+# The ECO lane has no placed database, so utilization counts its final
+# cells, and the top's from its final database, clock tree and hold buffers
+# included.
+ECO_TARGETS     := TARGETS_DIR=$(OWN_DIR)/targets_eco \
+                   FLAT_DIR=$(OWN_DIR)/flat_timing_eco \
+                   TOP_FLOORPLAN_ODB=$(TOP_ECO_BUILD)/6_final.odb \
+                   LANE_PLACED_ODB=$(LANE_ECO_BUILD)/6_final.odb \
+                   TOP_FINAL_ODB=$(TOP_ECO_BUILD)/6_final.odb \
+                   LANE_FINAL_ODB=$(LANE_ECO_BUILD)/6_final.odb \
+                   TOP_SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/grapnel_edh_eco/report.json \
+                   LANE_SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/edh_lane_eco/report.json
+
+define SIGNOFF_ECO_STEPS
+lane-eco                lane-final            -                                 $(MAKE) lane-eco
+signoff-lane-eco        lane-eco              -                                 $(SIGNOFF) signoff/edh_lane_eco.toml -j $(SIGNOFF_JOBS)
+top-eco                 lane-eco,top-final    -                                 $(MAKE) top-eco
+signoff-top-eco         top-eco               signoff-lane-eco                  $(SIGNOFF) signoff/grapnel_edh_eco.toml -j $(SIGNOFF_JOBS)
+scan-shift-eco          lane-eco,top-eco      -                                 $(MAKE) scan-shift $(ECO_SCAN)
+flat-timing-eco         -                     signoff-lane-eco,signoff-top-eco  $(MAKE) flat-timing $(ECO_FLAT)
+targets-check-eco       -                     flat-timing-eco                   $(MAKE) targets-check $(ECO_TARGETS)
+lane-loops-eco          -                     signoff-lane-eco                  $(MAKE) lane-loops $(ECO_LOOPS)
+xprop-eco               lane-eco,top-eco      -                                 $(MAKE) xprop $(ECO_XPROP)
+endef
 
 .PHONY: signoff-eco
 
 signoff-eco:
-	$(MAKE) lane-eco
-	$(SIGNOFF) signoff/edh_lane_eco.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) top-eco
-	$(SIGNOFF) signoff/grapnel_edh_eco.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) scan-shift $(ECO_SCAN)
-	$(MAKE) flat-timing $(ECO_FLAT)
-	$(MAKE) lane-loops $(ECO_LOOPS)
+	$(SIGNOFF_DRIVER) build/signoff_eco_summary.txt SIGNOFF_BUILD_STEPS SIGNOFF_ECO_STEPS

@@ -143,14 +143,6 @@ LOOPS_RUN  := env LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF_SS=$(LANE_SPEF_SS)
 
 .PHONY: lane-loops lane-loops-selftest
 
-own-signoff: lane-loops lane-loops-selftest
-
-# Both read the SPEF that the lane's sign-off extracts, so under a full
-# sign-off run they wait for it.
-ifneq ($(filter signoff own-signoff,$(MAKECMDGOALS)),)
-lane-loops lane-loops-selftest: signoff-lane
-endif
-
 lane-loops:
 	$(LOOPS_RUN) LOOPS_DIR=$(LOOPS_DIR) tests/loops/run_lane_loops.sh
 
@@ -190,3 +182,4 @@ lane-loops-selftest:
 	    tests/loops/run_lane_loops.sh > $(LOOPS_SELF)/cell_absent.log 2>&1
 	grep -q '^FAIL link .*rst_q.*(SDFHx4_absent)' $(LOOPS_SELF)/cell_absent.log
 	@echo "lane loops selftest: every bad input failed on its own item"
+

@@ -2,52 +2,14 @@
 # flat_timing.tcl : grapnel_edh timed flat through every lane
 # ============================================================================
 
-set mode    $::env(FLAT_MODE)
-set corner  $::env(FLAT_CORNER)
-set out_dir $::env(FLAT_OUT)
-set lanes   $::env(FLAT_LANES)
-set passed  0
-set failed  0
+set mode       $::env(FLAT_MODE)
+set corner     $::env(FLAT_CORNER)
+set out_dir    $::env(FLAT_OUT)
+set lanes      $::env(FLAT_LANES)
+set session    "flat timing $mode $corner"
+set item_width 24
 file mkdir $out_dir
-
-proc result {ok item detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts [format "PASS %-24s %s" $item $detail]
-    } else {
-        incr failed
-        puts [format "FAIL %-24s %s" $item $detail]
-    }
-}
-
-proc finish {} {
-    global passed failed mode corner
-    puts "flat timing $mode $corner: $passed passed, $failed failed"
-    exit [expr {$failed ? 1 : 0}]
-}
-
-proc captured {script} {
-    sta::redirect_string_begin
-    uplevel 1 $script
-    return [sta::redirect_string_end]
-}
-
-# Sign-off writes a flat layout's SPEF with '|' as its divider where names
-# hold a slash, so each file is read with its own divider.
-proc read_parasitics {file args} {
-    set input [open $file]
-    set divider /
-    while {[gets $input line] >= 0 && ![string match "*D_NET*" $line]} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-            break
-        }
-    }
-    close $input
-    sta::set_path_divider $divider
-    read_spef {*}$args $file
-    sta::set_path_divider /
-}
+source [file join [file dirname [info script]] .. common timing_session.tcl]
 
 proc ps {seconds} {
     return [format %.1f [sta::time_sta_ui $seconds]]
@@ -57,12 +19,7 @@ proc ps {seconds} {
 # Inputs
 # ============================================================================
 set sdc $::env(FLAT_SDC)
-set missing {}
-foreach file [list $::env(TOP_NETLIST) $::env(LANE_NETLIST) $sdc] {
-    if {![file isfile $file]} {
-        lappend missing $file
-    }
-}
+set missing [missing_files [list $::env(TOP_NETLIST) $::env(LANE_NETLIST) $sdc]]
 set top_spef  $::env(TOP_SPEF)
 set lane_spef $::env(LANE_SPEF)
 set with_spef [expr {$top_spef ne "" || $lane_spef ne ""}]
@@ -82,33 +39,10 @@ if {[llength $missing]} {
 # ============================================================================
 # Libraries
 # ============================================================================
-# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1,
-# which leaves every gated register untimed in the shift mode. The SEQ
-# Liberty is therefore read from a copy without the condition on the
-# gate's arcs.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-suppress_msg 1212
-
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-
-    set seq_name asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    set input [open $lib_dir/$seq_name]
-    set text [read $input]
-    close $input
-    set dropped [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text]
-    if {!$dropped} {
-        error "$seq_name: no ICG condition found to drop"
-    }
-    set output [open $out_dir/$seq_name w]
-    puts -nonewline $output $text
-    close $output
-    read_liberty $out_dir/$seq_name
+set without_condition [read_libraries [liberty_files $corner] $out_dir]
+if {$without_condition ne ""} {
+    error "$without_condition: no ICG condition found to drop"
 }
-read_liberty $lib_dir/fakeram_256x64.lib
 
 # ============================================================================
 # Netlists
@@ -117,25 +51,7 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(LANE_NETLIST)
 link_design grapnel_edh
 
-# Tap and filler cells have no Liberty view and no pins. A cell that has
-# pins but no view is a module or cell that did not link.
-set leaf_count 0
-set unlinked {}
-foreach inst [sta::network_leaf_instances] {
-    incr leaf_count
-    if {[$inst liberty_cell] ne "NULL"} {
-        continue
-    }
-    set pins [$inst pin_iterator]
-    set has_pins [$pins has_next]
-    $pins finish
-    if {$has_pins} {
-        lappend unlinked "[get_full_name $inst] ([[$inst cell] name])"
-    }
-}
-result [expr {![llength $unlinked]}] link \
-    [expr {[llength $unlinked] ? "[llength $unlinked] unlinked: [join [lrange $unlinked 0 4] {, }]" \
-                               : "$leaf_count leaf cells, every one with a view or without pins"}]
+check_link
 
 set lane_insts {}
 foreach inst [get_cells -quiet *] {
@@ -159,33 +75,11 @@ if {$with_spef} {
         result 0 parasitics "read_spef stopped: $message"
         finish
     }
-    # Tie cells and SRAM outputs that drive no load are left aside. A tie
-    # cell that feeds several lane ports is split over both SPEF files, and
-    # OpenSTA reports it as partially annotated.
-    set annotation [captured {report_parasitic_annotation -report_unannotated}]
-    set counts [regexp -all -line {^Found \d+ (partially )?unannotated drivers\.$} $annotation]
-    set ties 0
-    set unloaded 0
-    set bare {}
-    foreach line [split $annotation \n] {
-        if {![regexp {^ (\S+)$} $line -> name]} {
-            continue
-        }
-        set pin [sta::find_pin $name]
-        set cell [expr {$pin eq "NULL" ? "NULL" : [[$pin instance] liberty_cell]}]
-        if {$cell ne "NULL" && [string match TIE* [$cell name]]} {
-            incr ties
-            continue
-        }
-        if {$pin ne "NULL" && [llength [get_fanout -from $pin -flat -pin_levels 1]] <= 1} {
-            incr unloaded
-            continue
-        }
-        lappend bare $name
-    }
-    if {$counts != 2} {
+    set drivers [unannotated_drivers]
+    if {$drivers eq ""} {
         result 0 parasitics "report_parasitic_annotation gave no count"
     } else {
+        lassign $drivers bare ties unloaded
         result [expr {![llength $bare]}] parasitics \
             [format "%d loaded drivers without parasitics%s, %d tie cells and %d unloaded outputs aside, %d lane copies" \
                 [llength $bare] [expr {[llength $bare] ? " ([join [lrange $bare 0 2] {, }])" : ""}] \

@@ -2,53 +2,11 @@
 # lane_loops.tcl : resolve-loop setup slack of the final lane
 # ============================================================================
 
-set out_dir $::env(LOOPS_DIR)
-set passed  0
-set failed  0
+set out_dir    $::env(LOOPS_DIR)
+set session    "lane loops"
+set item_width 14
 file mkdir $out_dir
-
-proc result {ok item detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts [format "PASS %-14s %s" $item $detail]
-    } else {
-        incr failed
-        puts [format "FAIL %-14s %s" $item $detail]
-    }
-}
-
-proc finish {} {
-    global passed failed
-    puts "lane loops: $passed passed, $failed failed"
-    exit [expr {$failed ? 1 : 0}]
-}
-
-proc captured {script} {
-    sta::redirect_string_begin
-    set failed [catch {uplevel 1 $script} message]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-        error $message
-    }
-    return $text
-}
-
-# Each SPEF is read with the divider that it declares.
-proc read_parasitics {file} {
-    set input [open $file]
-    set divider /
-    while {[gets $input line] >= 0 && ![string match "*D_NET*" $line]} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-            break
-        }
-    }
-    close $input
-    sta::set_path_divider $divider
-    set text [captured {read_spef $file}]
-    sta::set_path_divider /
-    return $text
-}
+source [file join [file dirname [info script]] .. common timing_session.tcl]
 
 # ============================================================================
 # Inputs
@@ -57,23 +15,8 @@ set netlist $::env(LANE_NETLIST)
 set spef    $::env(LANE_SPEF_SS)
 set sdc     $::env(LOOPS_SDC)
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-    lappend libraries $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend libraries $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    lappend libraries $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-lappend libraries $lib_dir/fakeram_256x64.lib
-
-set missing {}
-foreach file [concat [list $netlist $spef $sdc] $libraries] {
-    if {$file eq "" || ![file isfile $file]} {
-        lappend missing [expr {$file eq "" ? "an empty file name" : $file}]
-    }
-}
+set libraries [liberty_files SS]
+set missing   [missing_files [concat [list $netlist $spef $sdc] $libraries]]
 result [expr {![llength $missing]}] inputs \
     [expr {[llength $missing] ? "missing [join $missing {, }]" : "netlist, SS parasitics, SDC and SS Liberty at hand"}]
 if {[llength $missing]} {
@@ -83,27 +26,10 @@ if {[llength $missing]} {
 # ============================================================================
 # Libraries
 # ============================================================================
-# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1.
-# Sign-off reads the SEQ Liberty without that condition on the gate's arcs,
-# and so does this script, from its own copy.
-suppress_msg 1212
-foreach library $libraries {
-    if {![string match *_SEQ_* $library]} {
-        read_liberty $library
-        continue
-    }
-    set input [open $library]
-    set text [read $input]
-    close $input
-    if {![regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text]} {
-        result 0 inputs "[file tail $library] holds no ICG condition to drop"
-        finish
-    }
-    set copy $out_dir/[file tail $library]
-    set output [open $copy w]
-    puts -nonewline $output $text
-    close $output
-    read_liberty $copy
+set without_condition [read_libraries $libraries $out_dir]
+if {$without_condition ne ""} {
+    result 0 inputs "$without_condition holds no ICG condition to drop"
+    finish
 }
 set_cmd_units -time ps
 
@@ -113,30 +39,12 @@ set_cmd_units -time ps
 read_verilog $netlist
 link_design edh_lane
 
-# Tap, filler and decap cells have no Liberty view and no pins. A cell
-# with pins but no view did not link.
-set leaf_count 0
-set unlinked {}
-foreach inst [sta::network_leaf_instances] {
-    incr leaf_count
-    if {[$inst liberty_cell] ne "NULL"} {
-        continue
-    }
-    set pins [$inst pin_iterator]
-    set has_pins [$pins has_next]
-    $pins finish
-    if {$has_pins} {
-        lappend unlinked "[get_full_name $inst] ([[$inst cell] name])"
-    }
-}
-result [expr {![llength $unlinked]}] link \
-    [expr {[llength $unlinked] ? "[llength $unlinked] unlinked: [join [lrange $unlinked 0 4] {, }]" \
-                               : "$leaf_count leaf cells, every one with a view or without pins"}]
+check_link
 
 # ============================================================================
 # Parasitics and constraints
 # ============================================================================
-if {[catch {read_parasitics $spef} spef_log]} {
+if {[catch {captured {read_parasitics $spef}} spef_log]} {
     result 0 parasitics "read_spef stopped: $spef_log"
     finish
 }
@@ -149,7 +57,7 @@ set_operating_conditions -analysis_type on_chip_variation
 # Read again after the SDC, as sign-off does. Once the SDC has asked for the
 # mean clock arrival, the timer keeps each net's reduced model, which a
 # later change of load does not reach.
-if {[catch {read_parasitics $spef} message]} {
+if {[catch {captured {read_parasitics $spef}} message]} {
     result 0 parasitics "read_spef stopped on the second read: $message"
     finish
 }
@@ -157,30 +65,11 @@ if {[catch {read_parasitics $spef} message]} {
 # A name in the SPEF that the netlist lacks is a mismatch. Input ports and
 # SRAM outputs that drive no load are left aside, and so are tie cells.
 set strangers [regexp -all -line {^Warning.* not found} $spef_log]
-set annotation [captured {report_parasitic_annotation -report_unannotated}]
-set counts [regexp -all -line {^Found \d+ (partially )?unannotated drivers\.$} $annotation]
-set ties 0
-set unloaded 0
-set bare {}
-foreach line [split $annotation \n] {
-    if {![regexp {^ (\S+)$} $line -> name]} {
-        continue
-    }
-    set pin [sta::find_pin $name]
-    set cell [expr {$pin eq "NULL" || [$pin is_top_level_port] ? "NULL" : [[$pin instance] liberty_cell]}]
-    if {$cell ne "NULL" && [string match TIE* [$cell name]]} {
-        incr ties
-        continue
-    }
-    if {$pin ne "NULL" && [llength [get_fanout -from $pin -flat -pin_levels 1]] <= 1} {
-        incr unloaded
-        continue
-    }
-    lappend bare $name
-}
-if {$counts != 2} {
+set drivers [unannotated_drivers]
+if {$drivers eq ""} {
     result 0 parasitics "report_parasitic_annotation gave no count"
 } else {
+    lassign $drivers bare ties unloaded
     result [expr {![llength $bare] && !$strangers}] parasitics \
         [format "%d loaded drivers without parasitics%s, %d SPEF names not in the netlist, %d tie cells and %d unloaded drivers aside" \
             [llength $bare] [expr {[llength $bare] ? " ([join [lrange $bare 0 2] {, }])" : ""}] \
