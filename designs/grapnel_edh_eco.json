@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=overlong",
       "+test=residues",
-      "+test=tables"
+      "+test=tables",
+      "+test=late_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,7 +48,7 @@ ECO_COMPARE_SRC  := $(addprefix $(ECO_SRC)/,$(LANE_COMPARE_RTL) $(LANE_COMPARE_R
 $(ECO_COMPARE_BIN): $(ECO_STAMP) $(LANE_COMPARE_SIM)
 	mkdir -p $(ECO_COMPARE_DIR)
 	verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-ZERODLY \
-	    --top-module edh_lane_compare_tb -Mdir $(ECO_COMPARE_DIR)/obj \
+	    --top-module edh_lane_compare_tb -Mdir $(ECO_COMPARE_DIR)/obj -I$(ECO_SRC)/tests/lane_compare \
 	    $(ECO_COMPARE_SRC) $(LANE_COMPARE_SIM) \
 	    > $(ECO_COMPARE_DIR)/build.log 2>&1 || { cat $(ECO_COMPARE_DIR)/build.log; exit 1; }
 
@@ -82,10 +82,10 @@ $(ECO_LATE_CASES): $(ECO_STAMP) tests/late_change/gen_late_cases.py
 	    --model $(ECO_LATE_SRC)/model --out $@ > $(ECO_LATE_DIR)/cases.log 2>&1 \
 	    || { cat $(ECO_LATE_DIR)/cases.log; rm -f $@; exit 1; }
 
-$(ECO_LATE_BIN): $(ECO_STAMP) tests/late_change/edh_late_change_tb.sv $(LANE_COMPARE_SIM)
+$(ECO_LATE_BIN): $(ECO_STAMP) tests/late_change/edh_late_change_tb.sv $(LANE_COMPARE_INC) $(LANE_COMPARE_SIM)
 	mkdir -p $(ECO_LATE_DIR)
 	verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-ZERODLY \
-	    --top-module edh_late_change_tb -Mdir $(ECO_LATE_DIR)/obj \
+	    --top-module edh_late_change_tb -Mdir $(ECO_LATE_DIR)/obj -Itests/lane_compare \
 	    $(addprefix $(ECO_LATE_SRC)/,$(LANE_COMPARE_RTL) $(LANE_COMPARE_REF)) $(LANE_COMPARE_SIM) \
 	    tests/late_change/edh_late_change_tb.sv \
 	    > $(ECO_LATE_DIR)/build.log 2>&1 || { cat $(ECO_LATE_DIR)/build.log; exit 1; }

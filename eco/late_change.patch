@@ -311,11 +311,30 @@ diff -ruN base/tb/edh_tb_pkg.sv patched/tb/edh_tb_pkg.sv
        return 0;
      endfunction
    endclass
-@@ -318,6 +329,10 @@
+@@ -151,6 +162,12 @@
+   // Lane model
+   // ==========================================================================
+ 
++  // Yellow pixels that reach all three thresholds, counted by the late-change
++  // level and by their row against it (one below, at, one above), and those
++  // above the level's row while the enable is clear
++  int late_boundary [MAX_ROWS][3];
++  int late_cleared;
++
+   // One SRAM word of the line buffer, as the line buffer writes it
+   typedef struct packed {
+     logic [1:0]  ink;
+@@ -318,6 +335,16 @@
            if (value >= int'(ink_tables.threshold[ink][row][t]))
              reached++;
  
 +        // Late change: no large Y drop above the level's row
++        if (ink == INKS - 1 && reached == 3) begin
++          if (ink_tables.late_enable && row >= ink_tables.late_level - 1 && row <= ink_tables.late_level + 1)
++            late_boundary[ink_tables.late_level][row - ink_tables.late_level + 1]++;
++          if (!ink_tables.late_enable && row > ink_tables.late_level)
++            late_cleared++;
++        end
 +        if (ink == INKS - 1 && ink_tables.late_enable && row > ink_tables.late_level && reached == 3)
 +          reached = 2;
 +
@@ -325,7 +344,7 @@ diff -ruN base/tb/edh_tb_pkg.sv patched/tb/edh_tb_pkg.sv
 diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
 --- base/tb/grapnel_edh_tb.sv	2026-12-25 21:12:06.081266811 +0000
 +++ patched/tb/grapnel_edh_tb.sv	2026-12-25 21:13:14.845625416 +0000
-@@ -1171,8 +1171,9 @@
+@@ -1230,8 +1230,9 @@
            reg_read(random.range(0, LANES - 1), offset, 0);
          end
          default: begin
@@ -337,7 +356,109 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
            reg_read(random.range(0, LANES - 1), OFFSET_LATE_CHANGE, 0);
          end
        endcase
-@@ -1218,10 +1219,13 @@
+@@ -1244,6 +1245,101 @@
+   endtask
+ 
+   // ==========================================================================
++  // Test: late change at the level's row
++  // ==========================================================================
++
++  // K, C and M fire no drop or the drop whose volume equals their contone
++  // value, so they carry no error and Y's coverage is the sum of the volumes
++  // chosen. Y always reaches all three thresholds. For each level the
++  // coverage base is the last value of the row below, so M's volumes 1, 32
++  // and 33 step to the first and last values of the level's row and to the
++  // row above.
++  task automatic test_late_change();
++    int             offsets [4];
++    int             base;
++    int             k_volume;
++    int             c_volume;
++    int             pixels [$];
++    int             first;
++    int             place;
++    logic [31:0]    setting;
++    beat_t          beat;
++    edh_lane_queues queue;
++    string          places [3];
++    int             places_met [3];
++
++    offsets = '{0, 1, 32, 33};
++    places  = '{"one below", "at", "one above"};
++    set_flow(100, 1'b1);
++
++    // K and C fire from a value of 1, M at 1, 32 and 33
++    reg_write(OFFSET_THRESH_K, 32'h0003_0201);
++    for (int row = 0; row < threshold_rows(1); row++)
++      reg_write(8'(OFFSET_THRESH_C + row), 32'h0003_0201);
++    for (int row = 0; row < threshold_rows(2); row++)
++      reg_write(8'(OFFSET_THRESH_M + row), 32'h0021_2001);
++    reg_write(OFFSET_VOLUME + 2, 32'h0021_2001);
++
++    // Levels 0 to 15 enabled, then levels 0 and 7 with the enable clear and
++    // the unused bits set
++    for (int step = 0; step < MAX_ROWS + 2; step++) begin
++      if (step < MAX_ROWS)
++        setting = 32'h0000_0001 | 32'(step << 4);
++      else
++        setting = 32'hFFFF_FF0E | 32'((step - MAX_ROWS) * 7 << 4);
++      base     = (step < MAX_ROWS && step > 0) ? 32 * step - 1 : 31;
++      k_volume = (base > 255) ? 255 : base;
++      c_volume = base - k_volume;
++
++      wait_idle(2000);
++      reg_write(OFFSET_VOLUME, 32'(k_volume << 16) | 32'h0000_0201);
++      reg_write(OFFSET_VOLUME + 1, 32'((c_volume > 0 ? c_volume : 3) << 16) | 32'h0000_0201);
++      reg_write(OFFSET_LATE_CHANGE, setting);
++      reg_read(random.range(0, LANES - 1), OFFSET_LATE_CHANGE);
++
++      // K alone, K and C, and neither, each with every M volume
++      pixels.delete();
++      foreach (offsets[index]) begin
++        pixels.push_back(pack_pixel(0, 0, offsets[index], 255));
++        pixels.push_back(pack_pixel(k_volume, 0, offsets[index], 255));
++        if (c_volume > 0)
++          pixels.push_back(pack_pixel(k_volume, c_volume, offsets[index], 255));
++      end
++
++      // Each lane takes them in another order, on a new page
++      for (int lane = 0; lane < LANES; lane++) begin
++        queue = queues[lane];
++        first = (lane * 5) % pixels.size();
++        for (int index = 0; index < pixels.size(); index++) begin
++          beat.data = pixels[(first + index) % pixels.size()];
++          beat.last = (index == pixels.size() - 1);
++          beat.user = (index == 0);
++          beat.gap  = 0;
++          queue.stimulus.push_back(beat);
++        end
++      end
++    end
++    wait_idle(2000);
++
++    // The boundary cases must have been met
++    places_met = '{0, 0, 0};
++    for (int level = 0; level < MAX_ROWS; level++)
++      for (place = 0; place < 3; place++)
++        places_met[place] += late_boundary[level][place];
++    $display("late change: yellow pixels reaching all thresholds, %0d one below the level's row, %0d at it, %0d one above",
++             places_met[0], places_met[1], places_met[2]);
++    $display("late change: %0d above the level's row with the enable clear", late_cleared);
++    for (int level = 0; level < MAX_ROWS; level++)
++      for (place = 0; place < 3; place++)
++        if (late_boundary[level][place] == 0 && !(level == 0 && place == 0)
++            && !(level == MAX_ROWS - 1 && place == 2))
++          fail($sformatf("late change at level %0d: no yellow pixel reaching all thresholds %s the level's row",
++                         level, places[place]));
++    if (late_cleared == 0)
++      fail("late change cleared: no yellow pixel reaching all thresholds above the level's row");
++  endtask
++
++  // ==========================================================================
+   // Test: register map
+   // ==========================================================================
+ 
+@@ -1277,10 +1373,13 @@
      end
      read_map(0);
  
@@ -352,7 +473,7 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
  
      // Sticky overlong bit
      set_flow(100, 1'b0);
-@@ -1345,6 +1349,7 @@
+@@ -1404,6 +1503,7 @@
      reg_write(OFFSET_VOLUME + 2, 32'h0090_5020);
      reg_write(OFFSET_THRESH_M + 3, 32'h0070_5030);
      reg_write(SPARE_ROW_CORE, 32'h0012_3456);
@@ -360,7 +481,7 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
      resume_traffic();
      repeat (random.range(200, 400))
        @(posedge core_clk);
-@@ -1355,15 +1360,18 @@
+@@ -1414,15 +1514,18 @@
      pause_traffic();
      read_map(0);
      check_status_all();
@@ -380,10 +501,36 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
  
      // A reset before each reg_clk edge of an access
      measure_access();
+@@ -1560,15 +1663,16 @@
+     $display("test %s seed %0d core_clk %0.3f ns", test_name, seed, core_period);
+     start_up();
+     case (test_name)
+-      "workload":  test_workload();
+-      "vectors":   test_vectors();
+-      "random":    test_random();
+-      "registers": test_registers();
+-      "tables":    test_tables();
+-      "resets":    test_resets();
+-      "overlong":  test_overlong();
+-      "residues":  test_residues();
+-      default:     fail($sformatf("unknown test %s", test_name));
++      "workload":    test_workload();
++      "vectors":     test_vectors();
++      "random":      test_random();
++      "registers":   test_registers();
++      "tables":      test_tables();
++      "late_change": test_late_change();
++      "resets":      test_resets();
++      "overlong":    test_overlong();
++      "residues":    test_residues();
++      default:       fail($sformatf("unknown test %s", test_name));
+     endcase
+     wait_idle(20000);
+     wait_line_words();
 diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compare/edh_lane_bench_tb.sv
 --- base/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-25 21:12:06.082403563 +0000
 +++ patched/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-25 21:12:06.098486220 +0000
-@@ -149,6 +149,8 @@
+@@ -34,6 +34,8 @@
    logic [23:0] model_volume [4];
    logic [9:0]  model_limit;
    bit          model_overlong;
@@ -392,7 +539,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
  
    // Pixels by acceptance cycle, and those not yet handed over
    pixel_t      in_flight [8];
-@@ -172,6 +174,7 @@
+@@ -57,6 +59,7 @@
    int          line_errors [4][LINE_MAX];
    int          carry [4];
    logic [31:0] expected_rdata;
@@ -400,7 +547,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
  
    function automatic int share(input int error, input int weight);
      return (error * weight) >>> 4;
-@@ -186,6 +189,8 @@
+@@ -71,6 +74,8 @@
      end
      model_limit       = 10'd1023;
      model_overlong    = 1'b0;
@@ -409,7 +556,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
      next_column       = 0;
      previous_length   = 0;
      line_above_length = 0;
-@@ -210,6 +215,8 @@
+@@ -95,6 +100,8 @@
        data[23:0] = model_volume[address[1:0]];
      else if (address == 8'h34)
        data[9:0] = model_limit;
@@ -418,7 +565,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
      else if (address == 8'h36)
        data[0] = model_overlong;
      return data;
-@@ -229,7 +236,10 @@
+@@ -114,7 +121,10 @@
        model_volume[address[1:0]] = data[23:0];
      else if (address == 8'h34)
        model_limit = data[9:0];
@@ -430,7 +577,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
        model_overlong = 1'b0;
    endfunction
  
-@@ -279,6 +289,10 @@
+@@ -164,6 +174,10 @@
        if (value >= int'(thresholds[8*k +: 8]))
          reached++;
      end
@@ -441,7 +588,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
  
      level = 0;
      for (int l = 1; l <= reached; l++) begin
-@@ -477,23 +491,28 @@
+@@ -372,23 +386,28 @@
    endfunction
  
    // Mostly thresholds, volumes and the limit, with a few other offsets. Half
@@ -474,7 +621,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
    endfunction
  
    // ==========================================================================
-@@ -588,7 +607,9 @@
+@@ -490,7 +509,9 @@
      end
  
      `CHECK(expected.size() == 0, $sformatf("%0d pixels never handed over", expected.size()))
@@ -482,9 +629,9 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
 +    `CHECK(late_capped > 0, "the late change never capped a yellow drop")
 +    $display("seed %0d: %0d lines in %0d cycles, %0d yellow drops capped by the late change", seed, line_index, cycle,
 +             late_capped);
-     $display("%0d passed, %0d failed", passed, failed);
-     if (failed == 0)
-       $display("BENCH PASS");
+     finish_bench();
+   end
+ 
 diff -ruN base/tests/model/test_edh_model.py patched/tests/model/test_edh_model.py
 --- base/tests/model/test_edh_model.py	2026-12-25 21:12:06.082694809 +0000
 +++ patched/tests/model/test_edh_model.py	2026-12-25 21:12:06.098865762 +0000

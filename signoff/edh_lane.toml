@@ -113,5 +113,6 @@ driver = "BUFx2_ASAP7_75t_L"
 [[extra_bench]]
 top       = "edh_lane_bench_tb"
 files     = ["ref/edh_presum_ref.sv", "ref/edh_resolve_ref.sv", "ref/edh_lane_ref.sv", "tests/lane_compare/edh_lane_bench_tb.sv"]
+inc       = ["tests/lane_compare"]
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2", "+seed=3 +write_percent=25", "+seed=4 +write_percent=25"]

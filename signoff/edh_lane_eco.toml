@@ -141,5 +141,6 @@ driver = "BUFx2_ASAP7_75t_L"
 top       = "edh_lane_bench_tb"
 files     = ["build/eco/src/ref/edh_presum_ref.sv", "build/eco/src/ref/edh_resolve_ref.sv", "build/eco/src/ref/edh_lane_ref.sv",
              "build/eco/src/tests/lane_compare/edh_lane_bench_tb.sv"]
+inc       = ["build/eco/src/tests/lane_compare"]
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2", "+seed=3 +write_percent=25", "+seed=4 +write_percent=25"]

@@ -388,10 +388,10 @@ package edh_tb_pkg;
   endclass
 
   // ==========================================================================
-  // Line-buffer writes
+  // Line-buffer accesses
   // ==========================================================================
 
-  // Each SRAM model of the design reports its writes here, named by its own
+  // Each SRAM model of the design reports its accesses here, named by its own
   // instance path, and the bench takes them once per core_clk cycle
   typedef struct {
     int          lane;
@@ -399,9 +399,10 @@ package edh_tb_pkg;
     string       instance_name;
     logic [7:0]  address;
     logic [63:0] data;
-  } sram_write_t;
+  } sram_access_t;
 
-  sram_write_t sram_writes [$];
+  sram_access_t sram_writes [$];
+  sram_access_t sram_reads [$];
 
   // The digit after the first occurrence of key, or -1
   function automatic int index_after(string text, string key);
@@ -411,14 +412,18 @@ package edh_tb_pkg;
     return -1;
   endfunction
 
-  function automatic void note_sram_write(string instance_name, logic [7:0] address, logic [63:0] data);
-    sram_write_t write;
-    write.lane          = index_after(instance_name, "g_lane[");
-    write.ink           = index_after(instance_name, "g_ink[");
-    write.instance_name = instance_name;
-    write.address       = address;
-    write.data          = data;
-    sram_writes.push_back(write);
+  function automatic void note_sram_access(string instance_name, bit write, logic [7:0] address,
+                                           logic [63:0] data);
+    sram_access_t access;
+    access.lane          = index_after(instance_name, "g_lane[");
+    access.ink           = index_after(instance_name, "g_ink[");
+    access.instance_name = instance_name;
+    access.address       = address;
+    access.data          = data;
+    if (write)
+      sram_writes.push_back(access);
+    else
+      sram_reads.push_back(access);
   endfunction
 
   // ==========================================================================

@@ -28,12 +28,12 @@ module fakeram_256x64 (
     end
   end
 
-  // The bench checks each write against its lane model. The instance path
+  // The bench checks each access against its lane model. The instance path
   // tells the lane and the ink, so the bench needs no reference into the
   // design.
   always @(posedge clk) begin
-    if (ce_in === 1'b1 && we_in === 1'b1)
-      edh_tb_pkg::note_sram_write($sformatf("%m"), addr_in, wd_in);
+    if (ce_in === 1'b1)
+      edh_tb_pkg::note_sram_access($sformatf("%m"), we_in === 1'b1, addr_in, wd_in);
   end
 
 endmodule

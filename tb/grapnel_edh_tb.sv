@@ -114,6 +114,7 @@ module grapnel_edh_tb;
   bit            full_rate        [LANES];
   longint        pixels_checked;
   longint        line_words;
+  longint        line_reads;
   longint        window_pixels;
   longint        window_first;
   longint        window_last;
@@ -140,8 +141,8 @@ module grapnel_edh_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("checked %0d pixels, %0d line-buffer words, %0d outstanding at most, %0d register accesses, %0d table writes in mid-stream",
-             pixels_checked, line_words, most_outstanding, register_accesses, stream_writes);
+    $display("checked %0d pixels, %0d line-buffer words and %0d reads, %0d outstanding at most, %0d register accesses, %0d table writes in mid-stream",
+             pixels_checked, line_words, line_reads, most_outstanding, register_accesses, stream_writes);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -289,6 +290,7 @@ module grapnel_edh_tb;
     edh_lane_queues queue;
     edh_lane_model  model;
     queue = queues[lane];
+    note_accept(lane, queue.hypotheses[0].column);
     foreach (queue.hypotheses[index]) begin
       model = queue.hypotheses[index];
       code  = model.pixel(s_tdata[32 * lane +: 32], s_tlast[lane], s_tuser[lane], core_cycle);
@@ -374,7 +376,7 @@ module grapnel_edh_tb;
 
   // A word that no hypothesis expects fails. Hypotheses of a table write's
   // landing cycle that expected another word are dropped, as for drop codes.
-  task automatic check_line_word(sram_write_t write);
+  task automatic check_line_word(sram_access_t write);
     edh_lane_queues queue;
     edh_lane_model  model;
     edh_lane_model  survivors [$];
@@ -382,11 +384,6 @@ module grapnel_edh_tb;
     line_word_t     first_expected;
     bit             found;
     bit             first_found;
-
-    if (write.lane < 0 || write.lane >= LANES || write.ink < 0 || write.ink >= INKS) begin
-      fail($sformatf("SRAM write from %s, whose lane and ink are not known", write.instance_name));
-      return;
-    end
 
     queue = queues[write.lane];
     foreach (queue.hypotheses[index]) begin
@@ -412,6 +409,51 @@ module grapnel_edh_tb;
       queue.hypotheses = survivors;
       note_landing(write.lane);
     end
+  endtask
+
+  // Recent pixels of each lane with their columns, which the line-buffer
+  // reads are checked against
+  localparam int HISTORY = 16;
+
+  longint accept_cycle  [LANES][HISTORY];
+  int     accept_column [LANES][HISTORY] = '{default: '{default: -1}};
+  int     accept_next   [LANES];
+
+  function automatic void note_accept(int lane, int column);
+    accept_cycle[lane][accept_next[lane]]  = core_cycle;
+    accept_column[lane][accept_next[lane]] = column;
+    accept_next[lane]                      = (accept_next[lane] + 1) % HISTORY;
+  endfunction
+
+  // Word 0 is read for a line's first pixel in S0 and word w+1 for column
+  // 6w+1 in ink i's stage S(i), so the SRAM sees the read 2 or 2+i cycles
+  // after the pixel is accepted. The report may come one cycle later.
+  task automatic check_line_read(sram_access_t read);
+    int  column;
+    int  delay;
+    bit  needed;
+
+    line_reads++;
+    column = (read.address == 0) ? 0 : 6 * (int'(read.address) - 1) + 1;
+    delay  = (read.address == 0) ? 2 : 2 + read.ink;
+    needed = 1'b0;
+    for (int index = 0; index < HISTORY; index++)
+      if (accept_column[read.lane][index] == column && accept_cycle[read.lane][index] >= core_cycle - delay - 1
+          && accept_cycle[read.lane][index] <= core_cycle - delay)
+        needed = 1'b1;
+    if (!needed)
+      fail($sformatf("lane %0d ink %0d: line buffer read word %0d, which no pixel just accepted needs", read.lane,
+                     read.ink, read.address));
+  endtask
+
+  // The SRAM model's instance path gives the lane and the ink
+  task automatic check_sram_access(sram_access_t access, bit write);
+    if (access.lane < 0 || access.lane >= LANES || access.ink < 0 || access.ink >= INKS)
+      fail($sformatf("SRAM access from %s, whose lane and ink are not known", access.instance_name));
+    else if (write)
+      check_line_word(access);
+    else
+      check_line_read(access);
   endtask
 
   function automatic int words_outstanding();
@@ -456,17 +498,30 @@ module grapnel_edh_tb;
       most_outstanding = outstanding;
   endtask
 
+  // The lane takes pixels that the ports no longer show for a few cycles
+  // after core_rst_n falls, until its own reset acts, so line-buffer reads in
+  // those cycles are not checked. Nor are reads before the first reset ends.
+  localparam int RESET_SETTLE = 8;
+
+  int reset_age;
+  bit reads_armed;
+
   always @(posedge core_clk) begin
     core_cycle++;
     if (checks_armed) begin
       if (!core_rst_n) begin
-        if (!core_in_reset)
+        if (!core_in_reset) begin
           core_reset_seen();
+          reset_age = 0;
+        end
         core_in_reset = 1'b1;
+        reset_age++;
 
         // The lane's own reset acts a few cycles later, so line-buffer words
         // of dropped pixels may still be written
         sram_writes.delete();
+        if (reset_age <= RESET_SETTLE || !reads_armed)
+          sram_reads.delete();
 
         for (int lane = 0; lane < LANES; lane++) begin
           if (s_tready[lane])
@@ -475,8 +530,10 @@ module grapnel_edh_tb;
             fail($sformatf("lane %0d: m_tvalid high during core reset", lane));
         end
       end else begin
-        if (core_in_reset)
+        if (core_in_reset) begin
           since_release = 0;
+          reads_armed   = 1'b1;
+        end
         core_in_reset = 1'b0;
         since_release++;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -486,8 +543,10 @@ module grapnel_edh_tb;
             accept_pixel(lane);
         end
         while (sram_writes.size() > 0)
-          check_line_word(sram_writes.pop_front());
+          check_sram_access(sram_writes.pop_front(), 1'b1);
       end
+      while (sram_reads.size() > 0)
+        check_sram_access(sram_reads.pop_front(), 1'b0);
     end
   end
 

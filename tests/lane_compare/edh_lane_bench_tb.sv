@@ -9,122 +9,7 @@ module edh_lane_bench_tb;
 
   localparam int LINE_MAX = 1536;
 
-  // ==========================================================================
-  // Lanes
-  // ==========================================================================
-  logic        clk       = 1'b0;
-  logic        rst       = 1'b1;
-  logic        s_tvalid  = 1'b0;
-  logic [31:0] s_tdata   = '0;
-  logic        s_tlast   = 1'b0;
-  logic        s_tuser   = 1'b0;
-  logic        m_tready  = 1'b0;
-  logic        cfg_we    = 1'b0;
-  logic [7:0]  cfg_addr  = '0;
-  logic [31:0] cfg_wdata = '0;
-  logic        scan_en   = 1'b0;
-  logic [5:0]  scan_in   = '0;
-
-  typedef struct packed {
-    logic        s_tready;
-    logic        m_tvalid;
-    logic [7:0]  m_tdata;
-    logic        m_tlast;
-    logic        m_tuser;
-    logic [31:0] cfg_rdata;
-    logic [5:0]  scan_out;
-  } ports_t;
-
-  ports_t lane;
-  ports_t reference;
-
-  edh_lane dut (
-    .clk       (clk),
-    .rst       (rst),
-    .s_tvalid  (s_tvalid),
-    .s_tready  (lane.s_tready),
-    .s_tdata   (s_tdata),
-    .s_tlast   (s_tlast),
-    .s_tuser   (s_tuser),
-    .m_tvalid  (lane.m_tvalid),
-    .m_tready  (m_tready),
-    .m_tdata   (lane.m_tdata),
-    .m_tlast   (lane.m_tlast),
-    .m_tuser   (lane.m_tuser),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_rdata (lane.cfg_rdata),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (lane.scan_out)
-  );
-
-  edh_lane_ref u_reference (
-    .clk       (clk),
-    .rst       (rst),
-    .s_tvalid  (s_tvalid),
-    .s_tready  (reference.s_tready),
-    .s_tdata   (s_tdata),
-    .s_tlast   (s_tlast),
-    .s_tuser   (s_tuser),
-    .m_tvalid  (reference.m_tvalid),
-    .m_tready  (m_tready),
-    .m_tdata   (reference.m_tdata),
-    .m_tlast   (reference.m_tlast),
-    .m_tuser   (reference.m_tuser),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_rdata (reference.cfg_rdata),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (reference.scan_out)
-  );
-
-  // ==========================================================================
-  // Clock and watchdog
-  // ==========================================================================
-  real period_ns   = 1.176;
-  int  half_period = 588;
-  bit  running     = 1'b1;
-  int  cycle_limit = 400_000;
-
-  initial begin
-    if ($value$plusargs("period_ns=%f", period_ns))
-      half_period = int'(period_ns * 500.0);
-    while (running)
-      #(half_period) clk = ~clk;
-  end
-
-  int edges;
-
-  always @(posedge clk) begin
-    edges++;
-    if (edges > cycle_limit) begin
-      $display("watchdog: no end after %0d cycles", cycle_limit);
-      $display("BENCH FAIL");
-      $finish;
-    end
-  end
-
-  // ==========================================================================
-  // Results
-  // ==========================================================================
-  int passed;
-  int failed;
-  int reported;
-
-  function automatic void report(input string message);
-    failed++;
-    if (reported < 20) begin
-      reported++;
-      $display("MISMATCH: %s", message);
-    end
-  endfunction
-
-  // The message is formatted only when the check fails
-  `define CHECK(condition, message) if (condition) passed++; else report(message);
+  `include "edh_lane_harness.svh"
 
   // ==========================================================================
   // Behavioural model
@@ -413,14 +298,17 @@ module edh_lane_bench_tb;
     int gap_percent;
     int ready_percent;
     int reset_at;
+    int reset_delay;
+    int reset_length;
   } line_t;
 
   line_t schedule [$];
   int    write_percent;
 
   function automatic void add_line(input int length, input bit page, input int gap_percent,
-                                   input int ready_percent, input int reset_at = -1);
-    schedule.push_back('{length, page, gap_percent, ready_percent, reset_at});
+                                   input int ready_percent, input int reset_at = -1,
+                                   input int reset_delay = 0, input int reset_length = 12);
+    schedule.push_back('{length, page, gap_percent, ready_percent, reset_at, reset_delay, reset_length});
   endfunction
 
   function automatic void build_schedule();
@@ -445,6 +333,13 @@ module edh_lane_bench_tb;
     add_line(1536, 1'b0, 5, 90);
     add_line(1537, 1'b0, 0, 100);
     add_line(40, 1'b0, 0, 100);
+
+    // Resets of one cycle at full rate. The delays put the reset on each
+    // pipeline stage of the pixels of each slot of a word, and every line
+    // reads the one restarted before it.
+    for (int slot = 0; slot < 6; slot++)
+      for (int delay = 0; delay <= 6; delay++)
+        add_line(24, 1'b0, 0, 100, 13 + slot, delay, 1);
 
     // Random lines, with two resets in mid-line
     for (int line = 0; line < 160; line++) begin
@@ -507,6 +402,7 @@ module edh_lane_bench_tb;
     int    line_index;
     int    column;
     int    reset_cycles;
+    int    reset_wait;
     int    drain;
     bit    offering;
     bit    accepted;
@@ -527,6 +423,7 @@ module edh_lane_bench_tb;
     line_index   = 0;
     column       = 0;
     reset_cycles = 6;
+    reset_wait   = -1;
     drain        = 0;
     offering     = 1'b0;
     accepted     = 1'b0;
@@ -554,13 +451,18 @@ module edh_lane_bench_tb;
         end
       end
 
-      // A reset in mid-line gives the line up, and it starts again
+      // A reset in mid-line gives the line up, and it starts again. Nothing
+      // is offered between the line's end and the reset.
       if (line_index < schedule.size() && column == line.reset_at) begin
         line.reset_at = -1;
-        reset_cycles  = 12;
+        reset_wait    = line.reset_delay;
         column        = 0;
         offering      = 1'b0;
       end
+      if (reset_wait == 0)
+        reset_cycles = line.reset_length;
+      if (reset_wait >= 0)
+        reset_wait--;
 
       rst = reset_cycles > 0;
       if (reset_cycles > 0)
@@ -569,7 +471,7 @@ module edh_lane_bench_tb;
       // A pixel, once offered, is held until it is taken
       if (line_index == schedule.size()) begin
         drain++;
-      end else if (!offering && !rst && $urandom_range(99) >= line.gap_percent) begin
+      end else if (!offering && !rst && reset_wait < 0 && $urandom_range(99) >= line.gap_percent) begin
         offering = 1'b1;
         s_tdata  = $urandom();
         s_tlast  = column == line.length - 1;
@@ -589,13 +491,7 @@ module edh_lane_bench_tb;
 
     `CHECK(expected.size() == 0, $sformatf("%0d pixels never handed over", expected.size()))
     $display("seed %0d: %0d lines in %0d cycles", seed, line_index, cycle);
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    running = 1'b0;
-    $finish;
+    finish_bench();
   end
 
 endmodule

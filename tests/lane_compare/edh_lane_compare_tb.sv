@@ -49,7 +49,9 @@ module edh_lane_compare_tb;
   // finished for that ink and that lane has not yet written: the same address,
   // the same errors, and zero in the slots after a line's last column and in
   // bits 63 to 60. A reset gives up the words still queued, so writes are not
-  // checked and the queues are emptied while it is asserted.
+  // checked and the queues are emptied while it is asserted and in the cycle
+  // after, when the lane's registered reset acts and a write already issued
+  // still goes out.
   typedef struct packed {
     logic [1:0]  ink;
     logic [7:0]  address;
@@ -66,6 +68,7 @@ module edh_lane_compare_tb;
   logic [63:0] reference_data [4];
   int          word_errors;
   int          words_checked;
+  logic        reset_before;
 
   for (genvar ink = 0; ink < 4; ink++) begin : g_sram
     assign lane_write[ink]        = u_bench.dut.g_ink[ink].u_linebuf.u_sram.ce
@@ -115,7 +118,8 @@ module edh_lane_compare_tb;
       reference_words.push_back(word);
     end
 
-    if (u_bench.rst) begin
+    reset_before <= u_bench.rst;
+    if (u_bench.rst || reset_before) begin
       lane_words.delete();
       reference_words.delete();
     end else begin

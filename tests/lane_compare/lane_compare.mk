@@ -26,14 +26,15 @@ LANE_COMPARE_SIM := \
 	sim/fakeram_256x64.sv \
 	sim/asap7_icg.sv
 
-LANE_COMPARE_TB := tests/lane_compare/edh_lane_bench_tb.sv tests/lane_compare/edh_lane_compare_tb.sv
+LANE_COMPARE_TB  := tests/lane_compare/edh_lane_bench_tb.sv tests/lane_compare/edh_lane_compare_tb.sv
+LANE_COMPARE_INC := tests/lane_compare/edh_lane_harness.svh
 
 .PHONY: lane-compare
 
-$(LANE_COMPARE_BIN): $(LANE_COMPARE_RTL) $(LANE_COMPARE_REF) $(LANE_COMPARE_SIM) $(LANE_COMPARE_TB)
+$(LANE_COMPARE_BIN): $(LANE_COMPARE_RTL) $(LANE_COMPARE_REF) $(LANE_COMPARE_SIM) $(LANE_COMPARE_TB) $(LANE_COMPARE_INC)
 	mkdir -p $(LANE_COMPARE_DIR)
 	verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-ZERODLY \
-		--top-module edh_lane_compare_tb -Mdir $(LANE_COMPARE_DIR)/obj \
+		--top-module edh_lane_compare_tb -Mdir $(LANE_COMPARE_DIR)/obj -Itests/lane_compare \
 		$(LANE_COMPARE_RTL) $(LANE_COMPARE_REF) $(LANE_COMPARE_SIM) $(LANE_COMPARE_TB) \
 		> $(LANE_COMPARE_DIR)/build.log 2>&1 || { cat $(LANE_COMPARE_DIR)/build.log; exit 1; }
 
