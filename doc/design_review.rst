@@ -276,3 +276,137 @@ and the following table gives them.
        10.4). Hold buffers at the tree stage fell to 1,152.
      - Scan shift simulation of the final netlists through every chain;
        sign-off ``slack`` in the shift mode
+
+4 Release 1.1 plan: spare cells and the ink mask
+================================================
+
+The plan of release 1.1 (the Grapnel-EDH specification, sections 9.4 and
+10.7, and interface, section 3.5) was reviewed against the requirements by
+working concrete cases through it, before any 1.1 run. Every finding below
+was accepted, and the specification carries its fix. The 1.1 runs have not
+been made, so none of the tests and runs named in the Cover column has been
+built or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M1
+     - With islands of 17 cells a change of the late change's size needs six
+       islands, but a cell midway between two centres has two islands at
+       5.7 um and the next four at 16.7 um, and none has six within 12 um.
+     - Medium
+     - Islands of 23 cells, so that four hold such a change. The 32-island
+       lattice gains four islands at each of the lane's two port corners,
+       and every timed L12 cell has four islands within the reach of its
+       slack.
+       Changes inside the resolve loops are stated to be out of reach.
+     - Reach check of the islands on the 1.1 base lane, floorplan check of
+       spare islands (neither built yet)
+   * - M2
+     - The 249 cells beside the SRAMs lie up to 52.8 um from an island, over
+       the stated 12 um.
+     - Medium
+     - A stated exclusion. Every path through the 246 cells there outside
+       the clock tree has at least 359.0 ps (L12), and four islands above
+       the row lie within each cell's reach, so no island goes into the pin
+       channels.
+     - Reach check of the islands on the 1.1 base lane (not built yet)
+   * - M3
+     - The leaf, chain link, tie cell and slack figures of the plan name
+       objects of L12, E3 and T10, which have no spares, although firm
+       islands change placement, stitch, tree and hold buffers.
+     - Medium
+     - The runs are spare base, then late change, then ink mask, each on
+       the one before. Every figure from L12, E3 or T10 is marked as an
+       estimate and recomputed by query on the 1.1 databases.
+     - Sign-off of each 1.1 revision, the runs table (not yet run)
+   * - M4
+     - Four NAND2 gates on ``take`` add load to every path through it, and
+       no slack was given for those paths or for ``m_tvalid``.
+     - Medium
+     - One spare ``BUFx4`` drives the four gates. E3 and flat T10 slack is
+       given for every ``take`` and ``m_tvalid`` endpoint, before and after
+       an edit of the gating (flat T10 61.7 ps after, estimate). In E3
+       ``take`` drives the output register's data gates alone.
+     - Sign-off slack of the ink-mask revision and its flat timing (not
+       yet run)
+   * - M5
+     - Layers up to M1 are said to stay as they are, but a cut net with M1
+       shapes would change M1.
+     - Medium
+     - Signals route from M2 upward in the base, ECO and metal-only runs,
+       and the metal-only stage proves it with an XOR of the layers up to
+       M1, and of V7, M8, V8 and M9 at the top.
+     - GDS XOR of the unchanged layers in the metal-only stage (not built
+       yet)
+   * - M6
+     - The lane's answer at 0x37 in the ECO revision is not given, so a
+       lane that took 0x37 as ``STATUS`` would clear ``OVERLONG`` on a mask
+       write.
+     - Medium
+     - The lane's 0x37 is defined in every revision. The RTL compares all
+       eight offset bits for ``STATUS``, so no alias exists and no gate is
+       needed, and the second patch models 0x37 in full.
+     - Ink-mask directed cases, with a test of offset 0x37 with ``STATUS``
+       set in all three revisions (not built yet)
+   * - M7
+     - The metal-only edit disconnects pins of dont_touch spares and joins a
+       dont_touch tie net, which OpenROAD refuses.
+     - Low
+     - Confirmed on L12's database (ODB-0370, ODB-0372, ODB-0373). The stage
+       clears dont_touch on each spare and tie net that it edits and sets it
+       again.
+     - Metal-only stage of the ink mask (not built yet)
+   * - M8
+     - Repair may resize a spare flip-flop, which then overlaps its abutted
+       neighbour, and the floorplan check tests the size.
+     - Low
+     - Spare flip-flops and the nets into their ``SI`` are set dont_touch
+       once the tree is built and the chains ordered. Each follows a
+       flip-flop of its own leaf, which needs no delay cell (at least
+       11.7 ps of hold in L12).
+     - Floorplan check of spare islands, sign-off hold in the shift mode
+       (not yet run)
+   * - M9
+     - On the ink-mask databases the check that every spare input is tied
+       fails on the 43 or 44 spares that the change took.
+     - Low
+     - The metal-only stage writes the list of taken spares, and the check
+       tests the rest in full.
+     - Floorplan check of spare islands on the ink-mask databases (not
+       built yet)
+   * - M10
+     - The decode was counted as 5 NAND2, while a read enable qualified by
+       reset needs a sixth.
+     - Low
+     - The nets are named. The table block has no read enable, so ``read``
+       is a NOR2 of ``match_n`` and the registered reset, which exists in
+       E3. The count stays at 5 NAND2.
+     - Equivalence of the ink-mask lane against the patched RTL (not yet
+       run)
+   * - M11
+     - The port-level rule let pixels in between carry either mask, which
+       passes old, new, old.
+     - Low
+     - Each lane switches once, in stream order, and all four codes of a
+       pixel share one mask. ``reg_ack`` follows cycle ``w`` by more than
+       20 ns.
+     - Ink-mask directed cases, top bench with mid-stream mask writes (not
+       built yet)
+   * - M12
+     - The west-margin islands lie 16.9 um from input buffers, and a
+       ``core_clk`` change in a gap finds no ``core_clk`` spare within
+       20 um.
+     - Low
+     - Every gap island carries a ``core_clk`` and a ``reg_clk`` spare. Three
+       west islands lie within 10.1 um of every contone input buffer, and the
+       notch strip's row moves towards the ``m_tready`` buffers, so every own
+       cell of T10 has an island within its reach.
+     - Reach check of the islands on the 1.1 base top, floorplan check of
+       spare islands (neither built yet)

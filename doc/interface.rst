@@ -116,6 +116,7 @@ Offset         Register              Access  Fields
 0x34           ``INK_LIMIT``         RW      ``[9:0]`` total-ink limit
 0x35           ``LATE_CHANGE``       RW      ``[0]`` enable, ``[7:4]`` level (section 3.4)
 0x36           ``STATUS``            RW1C    ``[0]`` ``OVERLONG``: a line had over 1,536 columns
+0x37           ``INK_MASK``          RW      ``[3:0]`` mask, ink-mask revision only (section 3.5)
 =============  ====================  ======  ==================================================
 
 Bits that no field names read as zero and are ignored on write. The reset
@@ -155,7 +156,7 @@ Requests that meet on one register are settled as follows.
 specification describes in its section 9. In the base revision the offset is
 in the map but holds no register: a read returns zero, a write has no effect,
 and both complete with ``reg_err`` low. In the ECO revision the register has
-the following fields.
+the following fields, as it has in the ink-mask revision.
 
 ===========  ==========  =====  ==============================================================
 Bits         Field       Reset  Function
@@ -186,6 +187,67 @@ of the write uses the new ones, and a pixel in between may use either. As
 with the tables, the host cannot place a write on a given pixel, and should
 change the register between pages. A reset of the register domain alone
 leaves the register unchanged, as it leaves the tables.
+
+3.5 Ink-mask register
+---------------------
+
+``INK_MASK`` takes inks out of the drop-code stream, as the Grapnel-EDH
+specification describes in its section 9.4. It exists in the ink-mask
+revision only. In the base and ECO revisions offset 0x37 is not in the map,
+and an access to it completes with ``reg_err`` high, read data zero and no
+effect, as for any other offset outside the map. Behind the register port,
+the lane partition ignores a write of offset 0x37 in those revisions and
+reads it as zero, whatever ``STATUS`` holds. In the ink-mask revision the
+register has the following fields.
+
+===========  ==========  =====  ==============================================================
+Bits         Field       Reset  Function
+===========  ==========  =====  ==============================================================
+0            ``MASK_K``  0      1: K's drop code leaves the lane as 0
+1            ``MASK_C``  0      1: C's drop code leaves the lane as 0
+2            ``MASK_M``  0      1: M's drop code leaves the lane as 0
+3            ``MASK_Y``  0      1: Y's drop code leaves the lane as 0
+31:4                     0      Read as zero, ignored on write
+===========  ==========  =====  ==============================================================
+
+A read returns the four bits as last written, and zero after a core reset,
+which clears the register with the tables. A write sets all four bits at
+once and changes no other register, ``STATUS`` included. A set bit changes
+only the code on ``m_tdata``. The lane resolves the ink, carries its error
+and counts its coverage as with the bit clear, and the pixel is transferred
+with its other codes, ``m_tlast`` and ``m_tuser``.
+
+An ``INK_MASK`` write that meets pixels in flight acts where the output
+register takes each pixel, from the output queue or straight from the
+pipeline. A write that the engine presents in cycle ``w`` holds from cycle
+``w + 2``, so a pixel that the output register takes in cycle ``w + 2`` or
+later leaves with the new mask, and one taken in cycle ``w + 1`` or earlier
+with the old one. A pixel accepted in cycle ``a`` is taken in cycle
+``a + 6`` when the output queue is empty and later otherwise. Every pixel of
+that lane accepted in cycle ``w - 4`` or later therefore carries the new
+mask, whatever ``m_tready`` does. An earlier pixel carries the new mask if
+it still waits behind the output register in cycle ``w + 2``, and the old
+one if it is already in the output register, where it keeps its codes until
+it is transferred.
+
+At the block's ports the cycle ``w`` is not visible, because the write
+crosses from ``reg_clk``. There the following rules hold for each lane.
+
+* The four codes of a pixel always carry the same mask.
+* The lane switches from the old mask to the new once, in stream order. No
+  pixel with the old mask follows a pixel with the new one.
+* A pixel offered on ``m_tdata`` before ``reg_req`` of the write rises
+  carries the old mask.
+* A pixel first offered after ``reg_ack`` of the write carries the new mask.
+  ``reg_ack`` rises more than two ``reg_clk`` periods (20 ns) after cycle
+  ``w``, far later than the two ``core_clk`` cycles that the mask needs to
+  stand.
+
+Lanes switch in the same ``core_clk`` cycle, each at its own pixel. After
+``reg_ack`` only the pixel then held on a lane's ``m_tdata`` can still carry
+a drop of a newly masked ink, so the mask can take an ink out in the middle
+of a page. A reset of the register domain alone leaves the register
+unchanged, as it leaves the tables.
 
 4 Resets
 ========

@@ -354,7 +354,7 @@ most 15. A level of 0 caps every pixel whose Y coverage is 32 or more.
 9.2 Revisions
 -------------
 
-Both revisions are delivered. The base revision does not have the late
+Three revisions are delivered (section 9.4.5). The base revision lacks the late
 change: its ``LATE_CHANGE`` register reads as zero and ignores writes, and Y
 follows section 2.4 alone. The ECO revision adds the change to every lane. A
 register write that lands while pixels are in flight follows the timing of
@@ -437,6 +437,247 @@ The five lanes change 380 instances. The ECO script counts every instance
 of the lane against the base database and fails above 80. Sign-off's goal
 ``eco_cells_changed`` holds the logic cells alone, from its ``frozen``
 check, to the same limit.
+
+9.4 Ink mask (second change)
+----------------------------
+
+The ink mask takes inks out of the drop-code stream while their printheads
+are out of service. It is the second change and makes the third revision,
+which is built on the ECO revision as a metal-only change from the spare
+cells of section 10.7. It is controlled by the ``INK_MASK`` register of each
+lane, which holds one bit for each ink (Grapnel-EDH interface, section 3.5).
+
+9.4.1 Function
+~~~~~~~~~~~~~~
+
+While an ink's bit is set, that ink's drop code leaves the lane as 0 (none).
+The ink's quantizer, its error, the coverage that later inks see and the
+total-ink limit are unchanged, so the other inks and the following pixels
+come out as they would with the ink printed. The pixel is transferred as
+usual, with the codes of the other inks, ``m_tlast`` and ``m_tuser``. A clear
+bit has no effect. The following table gives the bits.
+
+=====  =====  ==================
+Bit    Ink    ``m_tdata`` bits
+=====  =====  ==================
+0      K      ``[7:6]``
+1      C      ``[5:4]``
+2      M      ``[3:2]``
+3      Y      ``[1:0]``
+=====  =====  ==================
+
+Y's code is masked after the late change of section 9.1 has chosen it, so a
+masked Y leaves as 0 whatever the ``LATE_CHANGE`` register holds.
+
+9.4.2 Point of action and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mask acts at the output register of section 3.2, on each code as the
+register takes it, whether from the output queue or straight from S5. A code
+that waits on ``m_tdata`` for ``m_tready`` is therefore never changed, as
+AXI4-Stream requires, and a code still waiting behind the output register
+when the mask is set does not leave with the masked ink. The input of the
+output queue was the other choice. It would leave waiting codes as they
+were, and it has no single net to gate for Y, because the synthesized output
+register takes Y's code for the straight path from logic of its own (run
+L12).
+
+The register is written like a table row (section 3.1). A write that the
+configuration engine presents in cycle ``w`` is held in the register from
+cycle ``w + 2``. The output register applies the mask that stands in the
+cycle in which it takes a code. A code taken in cycle ``w + 2`` or later,
+which ``m_tdata`` shows from cycle ``w + 3``, carries the new mask, and a
+code taken in cycle ``w + 1`` or earlier carries the old one and keeps it
+until it is transferred. Each code waiting behind the output register takes
+the mask that stands in the cycle in which the register takes it. The
+register takes the four codes of a pixel in one cycle and takes pixels in
+stream order, so the codes of a pixel always share one mask, and a write
+switches each lane once, between two consecutive pixels. The Grapnel-EDH
+interface gives the outcome for pixels in flight and at the block's ports in
+its section 3.5.
+
+9.4.3 Register
+~~~~~~~~~~~~~~
+
+Each lane holds the register in its table block at offset ``0x37``. The
+following table gives its flip-flops.
+
+=============  ====  =====  =================================================
+Field          Bits  Reset  Clock
+=============  ====  =====  =================================================
+Mask           4     0      ``clk``, ungated, with a load enable
+=============  ====  =====  =================================================
+
+The four flip-flops are cleared by the lane's registered reset and loaded
+from the registered configuration write, as the table rows are. A read of
+the offset returns bits 3 to 0 of the register and zeros elsewhere. Each bit
+is ORed into the input of the table block's read data register
+(``cfg_rdata``) after the gate that clears it in reset, as the late-change
+register's bits are. A core reset clears the register with the tables, and a
+reset of the register domain alone leaves it unchanged.
+
+Offset ``0x37`` is defined at the lane's configuration ports in every
+revision. In the base and ECO revisions no register answers it, so a write
+changes nothing and a read returns zero, whatever ``STATUS`` holds. Every
+register's decode compares all eight offset bits, ``STATUS`` (``0x36``)
+included, so no existing logic acts at ``0x37`` and the new register needs
+no gate to keep it apart. The second patch models the offset in full in the
+RTL, the reference and the model, and sign-off's equivalence holds the
+netlists to it.
+
+The register port at the top refuses offset ``0x37`` in the base and ECO
+revisions, as it refuses every offset outside the map. In the ink-mask
+revision its offset decode accepts ``0x37`` as well.
+
+9.4.4 Implementation from spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane makes the change from its own spare cells, with the logic in the
+following table. ``match_n`` is low when the registered offset is ``0x37``,
+``load`` is the write of the offset, ``read`` its read with the lane's reset
+low, and ``take`` the output register's own condition for taking a code
+(``m_tvalid`` low or ``m_tready`` high, with a code at the head of the queue
+or in S5).
+
+=======================  ==============================================  ==========================  ==============================
+Part                     Logic                                           Spare cells                 Islands
+=======================  ==============================================  ==========================  ==============================
+Offset decode            ``match_n`` from four NAND2 on pairs of         5 NAND2, 4 NOR2,            Over the table block
+                         address literals, two NOR2 and one NAND2,       1 or 2 INV
+                         ``load = NOR2(match_n, we_n)``, ``load_n``,
+                         ``read = NOR2(match_n, rst)``
+Register, 4 bits         ``D = NOR2(rst, AO22(load, data_n, load_n,      4 SDFH, 4 AO22, 4 NOR2,     By the output register
+                         q_n))`` on each spare flip-flop, and an         4 INV
+                         inverter for the true bit
+Read-back, 4 bits        ``cfg_rdata`` input OR (``read`` AND bit), an   4 AO22                      Over the read data register
+                         AO22 with one input on the island's TIEHI
+Output gating            ``take`` through one buffer, per ink            1 BUF, 4 NAND2, 8 AO22      By the output register
+                         ``g = NAND2(bit, take)``, per code bit
+                         ``D = AO22(D, g, 0, 0)`` at the output
+                         register's input
+Total                                                                    43 or 44, 4 flip-flops      At least four, for 16 AO22
+=======================  ==============================================  ==========================  ==============================
+
+The address literals are the true outputs of bits 0, 2, 4 and 5 from the
+inverters that already sit on the registered address, as the late change
+used them, the ``QN`` outputs of bits 3, 6 and 7, and bit 1 through a spare
+inverter where no inverter exists. ``we_n`` is the ``QN`` output of the
+registered write enable. The table block has no read enable, because its
+read data register takes the addressed value in every cycle, so ``read``
+needs only the registered reset of true polarity (``rst``). That net exists
+in E3, where the late change found it without adding an inverter, and the
+ink-mask stage finds it by the same query.
+
+``take`` is the net that drives the ``OA211x2`` in front of each
+output-register bit. In E3 its nine loads are the data gates of the output
+register alone, and it drives no pointer, count or valid logic. The four
+gating NAND2 cells hang on one spare ``BUFx4``, whose input adds 0.53 fF to
+``take``. Where a later netlist has no such net, up to five more spare gates
+make it from ``m_tvalid``, ``m_tready``, the queue count and S5's valid bit.
+They tap ``m_tvalid``'s register output and the ``m_tready`` input each
+through a spare ``BUFx4``, so that each port's path gains one buffer input.
+
+Each output-register bit gains one ``AO22x1`` in front of its input. The
+following table gives the setup slack at SS of the paths that the gating
+touches, from OpenSTA sessions on E3's lane and on T10 timed flat with L12's
+lanes, before and after the gating is edited into the netlist with 5 um of
+wire on every new net. Both are estimates (section 9.4.5).
+
+=============================  ===============  ===============  =====================  =====================
+Endpoints                      E3 before (ps)   E3 after (ps)    T10 flat before (ps)   T10 flat after (ps)
+=============================  ===============  ===============  =====================  =====================
+Output-register inputs         186.3            149.7            93.1 (lane 3)          61.7 (lane 3)
+Paths through ``take``         346.3            323.4            93.1 (lane 3)          61.7 (lane 3)
+``m_tvalid`` port              89.2             89.2             284.0 (lane 0)         284.0 (lane 0)
+``m_tvalid`` register input    533.9            533.9            284.0 (lane 3)         284.0 (lane 3)
+=============================  ===============  ===============  =====================  =====================
+
+In T10 the least slack through ``take`` is on the path from the block's
+``m_tready`` port into the farthest lanes, where the top's wire from the
+notch is longest. The gating takes about 31 ps of it, which is a gate delay
+and not island distance, and the ink-mask revision's sign-off, flat timing
+included, judges the result. The register's load and read paths are like
+those of the late-change register, which have over 700 ps in E3. The change
+touches no resolve loop, and the latency remains 7 cycles.
+
+The four spare flip-flops nearest the output register become the mask. They
+already hang on ungated leaves and sit in scan chains, so the change adds no
+clock sink and no scan link. Only their ``D`` input moves from the tie cell
+to the new logic, and their ``QN`` output gains loads beside the next
+flip-flop's scan input.
+
+At the top, the offset decode accepts ``0x37``. In T10's netlist the term
+that refuses it is an ``AND4x1`` of ``reg_addr`` bits 0, 1, 4 and 5 on input
+``A2`` of the ``OA21x2`` that ANDs it with bit 2. That input moves to the
+``TIELOx1`` of the nearest island in the gap between lanes 0 and 1, about
+11 um from where T10 places the gate. This removes the term, and the
+``AND4x1`` is left without a load. Offsets ``0x38`` to ``0x3F`` stay refused
+by a second term, which ANDs bits 3, 4 and 5, and ``0x77``, ``0xB7`` and
+``0xF7`` by the terms on bits 6 and 7.
+
+The metal-only stage finds every object by query on the ECO revision's
+databases: ``take`` from the output register's data gates, the literals,
+``we_n`` and ``rst`` from their registers, the spares by their distance to
+those, and the top's term from the register port's offset decode. Spares,
+tie cells and tie nets are dont_touch (section 10.7.4), and OpenROAD refuses
+to edit them. On L12's database it stops with ODB-0370 on a term of a
+dont_touch instance, and with ODB-0372 and ODB-0373 on a dont_touch net. The
+stage therefore clears dont_touch on each spare that it takes and on each
+tie net that it cuts or joins, makes the edit, and sets dont_touch again. It
+writes the list of the spares it took, which the floorplan check reads.
+
+No cell is added, removed, moved or resized at either level. Every cell,
+filler and tap cell stays in its place. Signals route from M2 upward in
+every run of both levels, the base and ECO runs included (section 10.5), so
+the router draws no M1 and a net that is cut changes V1 and the layers above
+it only. The layers up to M1 (wells, fins, active, gate, the threshold
+implants, SDT, LIG, LISD, V0 and M1) therefore stay as they are. The stage
+proves it with an XOR of those layers between the ECO and ink-mask GDS of
+each level, with V7, M8, V8 and M9 added at the top, and fails on any
+difference. The touched nets are routed again on the ECO revision's routed
+databases, and the router may move neighbouring wires, so the masks of V1
+to V6 and M2 to M7 are remade for the lane and for the top. Sign-off's
+frozen check holds the base layers, the clock tree, the ports, pins, pin
+order and outline against the ECO revision, and ``eco_cells_changed`` is 0.
+
+The function is a second patch on the ECO revision's copy of the RTL and
+model. It covers the table block (register, decode and read), the output
+queue (the mask at the output register), the lane's wiring and the register
+port's decode. Sign-off proves the netlists of both levels against the
+patched RTL.
+
+9.4.5 Revisions and runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 delivers three revisions. The following table gives them.
+
+==========  =======================  ==================================  ===========================  ==================  ==================
+Revision    Function                 Built as                            Layers changed from the      Offset ``0x35``     Offset ``0x37``
+                                                                         revision before
+==========  =======================  ==================================  ===========================  ==================  ==================
+Base        Sections 2 to 8          From the RTL, with the spare        Not applicable               Reads zero,         Refused
+                                     cells of section 10.7                                            ignores writes
+ECO         Base and the late        ECO stage on the routed base        Every layer of the lane      ``LATE_CHANGE``     Refused
+            change (section 9.1)     lane, 43 new cells per lane in      (new cells), none at the
+                                     place of fill                       top
+Ink mask    ECO and the ink mask     Metal-only stage from spare cells   V1 to V6 and M2 to M7 at     ``LATE_CHANGE``     ``INK_MASK``
+            (section 9.4)            on the routed ECO lane and top      both levels
+==========  =======================  ==================================  ===========================  ==================  ==================
+
+Each revision is built on the routed databases of the one before it, in
+three runs:
+
+* the spare base, both levels from the RTL with the islands of section 10.7,
+* the late change, the ECO stage of section 9.3 on the spare base lane, and
+  the top on the ECO lane's views,
+* the ink mask, the metal-only stage on the late change's lane and top.
+
+The late change's stage finds its clock leaf, scan enable and chain link by
+query, so it runs unchanged on the spare base. The netlist names and figures
+of sections 9.3, 9.4 and 10.7 that cite L12, T10 or E3 come from runs
+without spares, whose placement, chains, tree and hold buffers all differ
+from the 1.1 base. They are estimates, and each one is recomputed by the
+same queries on the 1.1 databases before the revision is signed off.
 
 10 Size, floorplan and budgets
 ==============================
@@ -586,3 +827,256 @@ two closer. Each SRAM is clocked by a BUFx8 beside its clock pin, on the net
 above the earliest free leaf that has a register within 30 um of the pin.
 Hold is repaired with delay cells, with 10 ps to spare after the tree and
 15 ps after global routing.
+
+10.7 Spare cells
+----------------
+
+From release 1.1 the base layers of the lane and of the top carry spare
+cells, so that a later change can be made in the metal and via layers alone.
+The ink mask of section 9.4 is the first such change. The spares are placed
+in islands of 23 cells, so that four islands hold a change of the late
+change's size.
+
+10.7.1 Island
+~~~~~~~~~~~~~
+
+Every island holds the cells in the following table, all of LVT like the
+cells of the late change. The kit has no two-input multiplexer, so
+``AO22x1`` takes its place. With a select and its complement on its two
+pairs it is a multiplexer, and with one pair tied it is an AND2 or an AO21.
+
+=======================  =====  ========  =============================================
+Cell                     Count  Width um  Use
+=======================  =====  ========  =============================================
+``INVx2_ASAP7_75t_L``    2      0.216     Inversion, true value of a ``QN`` output
+``BUFx4_ASAP7_75t_L``    1      0.378     Drive of a long new net, tap of a loaded net
+``NAND2x1_ASAP7_75t_L``  3      0.324     Decode
+``NOR2x1_ASAP7_75t_L``   3      0.324     Decode, synchronous reset
+``AOI22x1_ASAP7_75t_L``  3      0.540     AND-OR-invert, carry of a compare
+``AO22x1_ASAP7_75t_L``   4      0.486     Multiplexer, AND2, AO21
+``XOR2xp5_ASAP7_75t_L``  3      0.486     Compare, parity
+``SDFHx1_ASAP7_75t_L``   2      1.350     Scan flip-flop
+``TIEHIx1_ASAP7_75t_L``  1      0.162     Logic 1
+``TIELOx1_ASAP7_75t_L``  1      0.162     Logic 0, and the tie of the island's inputs
+=======================  =====  ========  =============================================
+
+An island takes 10.800 um of row, or 2.916 um2, with the widths of the kit's
+LEF. In the lane it is placed as two abutting rows of 5.400 um. The rows of
+the top's gaps hold 2.808 um between their end taps, so there an island is
+placed as four rows of at most 2.808 um.
+
+10.7.2 Count
+~~~~~~~~~~~~
+
+The count follows from the late change, which added 43 cells to each lane,
+five of them flip-flops (run E3). Made from spares alone, the same logic
+takes the cells in the following table. The decode becomes a tree of NAND2
+and NOR2 cells, each register bit a multiplexer and a reset NOR2 in front of
+a spare flip-flop, each read bit an AO22 with one input tied high, and each
+4-bit compare a carry chain of one NAND2 and three pairs of XOR2 and AOI22.
+
+=====================================  =================================  ====================================
+Part                                   Late change, E3                    From spares
+=====================================  =================================  ====================================
+Offset decode, load and read enables   2 AND4x1, 2 AND3x1, 1 INVx1        5 NAND2, 4 NOR2, 1 INV
+Register, 5 bits                       5 SDFHx1, 5 AOI221x1, 5 INVx1      5 SDFH, 5 AO22, 5 NOR2, 5 INV
+Read-back, 5 bits                      5 AO21x1                           5 AO22
+Compare, 4 candidates                  4 OA332x1, 8 MAJx2                 4 NAND2, 12 XOR2, 12 AOI22
+Cap of the large drop, 4 candidates    2 OA21x2, 2 AO21x1, 2 INVx1        4 AO22
+Total                                  43                                 67
+=====================================  =================================  ====================================
+
+Four islands hold such a change, as the following table shows. Every AO22
+with a tied input takes the tie cell of its own island, so the change counts
+one TIEHI in each island. The AOI22 and XOR2 cells of four islands are used
+to the last. One compare and its cap (a NAND2, three XOR2, three AOI22 and
+an AO22) fit in one island, so each compare's path passes through one
+island only.
+
+==========  ============  ============  ==================  =================
+Cell        One change    Four islands  Lane (40 islands)   Top (30 islands)
+==========  ============  ============  ==================  =================
+INV         6             8             80                  60
+BUF         0             4             40                  30
+NAND2       9             12            120                 90
+NOR2        9             12            120                 90
+AOI22       12            12            120                 90
+AO22        14            16            160                 120
+XOR2        12            12            120                 90
+SDFH        5             8             80                  60
+TIEHI       4             4             40                  30
+TIELO       0             4             40                  30
+All         71            92            920                 690
+==========  ============  ============  ==================  =================
+
+The number of islands, and with it the count, is set by the reach of
+section 10.7.3 and not by the total. A lane holds enough for ten changes of
+the late change's size, but a change in any unit must find four islands near
+it. The ink mask takes 43 or 44 cells, among them the AO22 cells of four
+islands.
+
+10.7.3 Placement
+~~~~~~~~~~~~~~~~
+
+A spare joins a change through a new net at its input and one at its output.
+With the flow's signal wire model (0.173 fF and 32.3 ohm per um) and a
+``NAND2x1_ASAP7_75t_L`` driving each net (5.1 ps per fF at SS, 40 ps input
+slew, rising output), an island at a Manhattan distance of ``d`` um adds
+about ``1.77 d + 0.0056 d^2`` ps to a path through the spare. A change may
+take a quarter of the setup slack of the paths that it touches, so a cell
+can reach the islands within the distance at which that cost equals a
+quarter of the least slack through it. The following table gives that
+reach.
+
+========================================  ==========
+Least slack through the cell              Reach
+========================================  ==========
+21.8 ps (resolve loop, E3)                3.1 um
+91.1 ps (``m_tvalid`` port, L12)          12.4 um
+93.6 ps (top, ``m_tready`` input, T10)    12.7 um
+146.0 ps (output queue, L12)              19.5 um
+200 ps                                    26.2 um
+359.0 ps (beside the SRAMs, L12)          44.6 um
+========================================  ==========
+
+Every cell of the final databases is checked against the islands, with the
+least setup slack through it at SS from OpenSTA sessions on the same runs.
+The rules are the following.
+
+* In the lane, every cell above the SRAM row has an island within 12 um, so
+  that a gate or two can be added anywhere. Every cell has four islands
+  within its reach, which is taken over every path through the cell except
+  those into the resolve registers and to the scan outputs, which are idle
+  in the functional mode.
+* Changes inside the resolve loops are out of reach. E3's least loop slack
+  of 21.8 ps allows 3.1 um, so such a change needs new cells, as the late
+  change had.
+* At the top, every own cell has an island within its reach, and every
+  flip-flop has a spare flip-flop of its own clock within its reach. A
+  change at the top is expected to take a few gates (the ink mask's takes
+  one connection).
+
+Islands sit on the points of the following table. All figures are in um.
+
+==========================================  =======  ==============================================
+Region                                      Islands  Centres
+==========================================  =======  ==============================================
+Lane, above the SRAM row                    32       ``x = 5.724 + 11.448 i``, ``y = 47.768 +
+                                                     10.961 j`` (8 x 4)
+Lane, north-east corner, output register    4        (88.8, 84.6), (83.4, 84.6), (88.8, 79.2),
+                                                     (77.0, 79.0)
+Lane, north-west corner, input register     4        (2.8, 84.6), (8.2, 84.6), (2.8, 72.0),
+                                                     (2.8, 64.8)
+Top, gaps between lanes 0, 1 and 2          4 each   ``x = 99.792`` and 196.560,
+                                                     ``y = 12.960 + 21.600 k``
+Top, channel                                8        ``x = 12.461 + 24.921 k``, ``y = 95.052``
+Top, strip under the notch                  8        ``x = 206.079 + 13.419 k``, ``y = 106.000``
+Top, strip between lane 4 and notch         3        ``x = 196.668``, ``y = 116.300 + 29.512 k``
+Top, west margin by the contone inputs      3        ``x = 2.808``, ``y`` = 78.0, 95.0 and 112.0
+==========================================  =======  ==============================================
+
+The corner islands serve the lane's ports, whose paths have the least slack
+outside the loops (``m_tvalid`` 91.1 ps, ``s_tready`` 113.2 ps in L12). The
+top's least slack is on the path from ``m_tready[0]`` by the notch into
+lane 0 (93.6 ps in T10's sign-off), whose buffers stand at the notch's south
+edge and in the channel. The strip under the notch therefore has its row at
+y = 106.000, nearer that edge than the strip's centre line. The three west
+islands stand within 10.1 um of every contone input buffer, inside the reach
+of 93.6 ps. Every gap island carries one ``core_clk`` and one ``reg_clk``
+spare flip-flop, because the register port and the configuration engine
+share the gaps, and every other island two ``core_clk`` ones.
+
+No island sits in the SRAM row. Its pin channels hold the repair and hold
+buffers of the SRAM pins, and a column of line-buffer gates runs between the
+SRAMs of C and M. Every path through these 246 cells has at least 359.0 ps
+(L12), and four islands above the row lie within each one's reach, so
+islands in the channels would take routing room there for no gain.
+
+The following table gives the result of the rules on L12 and T10. The
+top's slack comes from an OpenSTA session on T10 lowered by 11.5 ps, the
+amount by which that session reads sign-off's worst path high.
+
+=====================================================  ===========================================
+Check                                                  Result
+=====================================================  ===========================================
+Lane cells above the SRAM row, nearest island          16,290 outside the clock tree, at most 11.1 um
+Lane cells on timed paths, four islands within reach   Every one, least margin 1.3 um (above the
+                                                       row) and 10.3 um (beside the SRAMs)
+Lane cells only on resolve-register or scan-out paths  4,237, nearest island rule only
+Lane cells beside the SRAMs, nearest island            246 cells, at most 52.8 um
+Top own cells, nearest island within reach             Every cell, least margin 0.5 um
+                                                       (``m_tready[0]`` buffer in the channel)
+Top flip-flops, own-clock spare within reach           Every flip-flop, least margin 45.5 um
+=====================================================  ===========================================
+
+10.7.4 Rules
+~~~~~~~~~~~~
+
+* Spares are created after global placement, on their island sites, and are
+  placed firm before detailed placement, the scan stitch and the clock tree.
+  They are not in the synthesized netlist and do not enter the outline's area
+  sum.
+* Every input of a logic spare, and the ``D`` input of each spare
+  flip-flop, is tied to its island's ``TIELOx1``, and every logic output is
+  left open. The ``TIEHIx1`` stays open until a change uses it.
+* Logic spares, tie cells and the tie nets are dont_touch, so that no
+  repair, buffer removal, tie split or final stage removes, moves, resizes
+  or buffers them.
+* Spare flip-flops enter the clock tree and the chains like any free
+  register. Their ``CLK`` is on the clock port's net before the tree is
+  built, ``SE`` on ``scan_en``, and ``SI`` and ``QN`` in the chains. They
+  cannot be dont_touch while the tree is built, because the builder then
+  stops with ODB-0370.
+* Once the tree is built and the chains are put in order, each spare
+  flip-flop and the net into its ``SI`` are set dont_touch, so that no later
+  repair resizes, moves or buffers them and the islands stay abutted. The
+  stitch puts each spare after a flip-flop of its own leaf, so its scan
+  input needs no delay cell. In L12 every such link, 2,685 in all, holds at
+  least 11.7 ps of hold slack at FF in the shift mode without one.
+* A spare flip-flop taken into use keeps its leaf and its place in its
+  chain, so it keeps full scan without a new wire to the chain. A lane's
+  3,105 flip-flops and 80 spares make chains of at most 531, and 536 with
+  the late change's five. The top's chain 30 grows from 88 to 140 and chain
+  31 from 89 to 97. Every chain stays within 550.
+* The floorplan check tests on the placed and final databases that every
+  island's cells are present, unmoved and of their size, that every logic
+  input is tied and every logic output open, and that every spare
+  flip-flop sits on an ungated leaf of its island's clock and in a chain,
+  and is dont_touch from the clock tree stage on.
+  On the ink-mask databases it reads the list of spares that the metal-only
+  stage took, tests those for presence, place and size only, and tests the
+  rest in full.
+
+10.7.5 Area and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The following table gives the spares against each level's final database
+(runs L12 and T10). The figures are estimates until the 1.1 base is built
+(section 9.4.5).
+
+===============================  ===================================  ===============================
+Item                             Lane                                 Top
+===============================  ===================================  ===============================
+Islands                          40                                   30
+Spare cells                      920                                  690
+Spare area                       116.6 um2                            87.5 um2
+Share of placed cells            5.4 % of 16,968                      45.7 % of 1,509
+Share of standard-cell area      4.4 % of 2,654.2 um2                 41.3 % of 212.0 um2
+Utilization                      Own core, 70.0 % to 71.5 %           Over the L, 53.5 % to 54.8 %
+Utilization, floorplan check     Die, 69.6 % to 71.1 % final,
+                                 67.1 % to 68.6 % placed
+Outline                          91.584 x 86.400 um, unchanged        306.720 x 190.080 um, unchanged
+===============================  ===================================  ===============================
+
+The lane's outline is computed from its synthesized cell area (2,492 um2,
+section 10.1) at 68% utilization, and would widen by one step of 0.432 um
+above 2,521.5 um2. The spares would pass that, which is why they are
+created after the outline and stay out of its sum. The lane keeps its
+outline, so the top keeps its bounding box of 58,301.3 um2, within the
+die-area goal of 58,300 to 58,302 um2. The lane's rows hold 1,992 um2 of
+fill in L12, of which the spares take 6%. Both utilizations stay within the
+placed-design check's targets (68 +- 4% of the lane's die, 54 +- 2% over the
+L), the lane's final figure with 0.9 points to spare. The block holds 5,290
+spare cells in all (670.7 um2). Being LVT, they lower the block's SLVT share
+slightly. The 80 spare flip-flops of a lane are clocked like any free
+register, which adds 2.6% to its clock sinks.
