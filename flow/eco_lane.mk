@@ -37,25 +37,4 @@ lane-eco-route: lane-final
 # Final database, parasitics, clock slew and GDS, as for the base
 # ----------------------------------------------------------------------------
 lane-eco-final: lane-eco-route
-	$(LANE_STAGE) final $(LANE_ECO_BUILD) \
-	    --in $(LANE_ECO_BUILD)/5_2_route.odb flow/edh_lane/final.tcl flow/common/names.tcl \
-	         $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
-	    --out $(LANE_ECO_BUILD)/6_final.odb $(LANE_ECO_BUILD)/6_final.def $(LANE_ECO_BUILD)/6_final.v \
-	          $(LANE_ECO_BUILD)/6_final.spef \
-	    -- env BUILD_DIR=$(LANE_ECO_BUILD) TARGETS=$(LANE_TARGETS) QT_QPA_PLATFORM=offscreen \
-	       openroad -no_init -exit -threads 4 flow/edh_lane/final.tcl
-	$(LANE_STAGE) clock_slew $(LANE_ECO_BUILD) \
-	    --in $(LANE_ECO_BUILD)/6_final.odb $(LANE_ECO_BUILD)/6_final.spef flow/common/clock_slew.tcl \
-	         $(LANE_COMMON) $(LANE_SDC) \
-	    --out $(LANE_ECO_BUILD)/reports/6_final_clock_slew.rpt \
-	    -- env SLEW_ODB=$(LANE_ECO_BUILD)/6_final.odb SLEW_SPEF=$(LANE_ECO_BUILD)/6_final.spef \
-	       SLEW_SDC=$(LANE_SDC) SLEW_FLAVOURS="L R SL" SLEW_CORNER=tt SLEW_LIMIT_PS=60 \
-	       SLEW_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
-	       SLEW_REPORT=$(LANE_ECO_BUILD)/reports/6_final_clock_slew.rpt \
-	       openroad -no_init -exit -threads 4 flow/common/clock_slew.tcl
-	$(LANE_STAGE) gds $(LANE_ECO_BUILD) \
-	    --in $(LANE_ECO_BUILD)/6_final.def flow/common/stream_gds.sh \
-	    --out $(LANE_ECO_BUILD)/6_final.gds \
-	    -- flow/common/stream_gds.sh edh_lane $(LANE_ECO_BUILD)/6_final.def $(LANE_ECO_BUILD)/6_final.gds \
-	       --lef $(LANE_KIT_LEFS) $(LANE_KIT)/lef/fakeram_256x64.lef \
-	       --gds $(LANE_KIT_GDS)
+	$(call lane_final_steps,$(LANE_ECO_BUILD))

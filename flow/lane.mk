@@ -58,7 +58,7 @@ lane-place: lane-pdn
 lane-cts: lane-place
 	$(LANE_STAGE) cts $(LANE_BUILD) \
 	    --in $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/scan_chains_place.txt flow/edh_lane/cts.tcl \
-	         $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
+	         flow/edh_lane/clock_balance.tcl $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
 	    --out $(LANE_BUILD)/4_cts.odb $(LANE_BUILD)/scan_chains.txt \
 	    -- $(LANE_OPENROAD) flow/edh_lane/cts.tcl
 
@@ -75,29 +75,35 @@ lane-route: lane-grt
 	    --out $(LANE_BUILD)/5_2_route.odb \
 	    -- $(LANE_OPENROAD) flow/edh_lane/detail_route.tcl
 
-# The clock-pin slew is read at the typical corner, in a session of its own
-lane-final: lane-route
-	$(LANE_STAGE) final $(LANE_BUILD) \
-	    --in $(LANE_BUILD)/5_2_route.odb flow/edh_lane/final.tcl flow/common/names.tcl \
+# Final database, parasitics, clock-pin slew and GDS of the lane build
+# folder $(1), which the ECO revision uses too. The clock-pin slew is read
+# at the typical corner, in a session of its own.
+define lane_final_steps
+	$(LANE_STAGE) final $(1) \
+	    --in $(1)/5_2_route.odb flow/edh_lane/final.tcl flow/common/names.tcl \
 	         $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
-	    --out $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v \
-	          $(LANE_BUILD)/6_final.spef \
-	    -- $(LANE_OPENROAD) flow/edh_lane/final.tcl
-	$(LANE_STAGE) clock_slew $(LANE_BUILD) \
-	    --in $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef flow/common/clock_slew.tcl \
+	    --out $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef \
+	    -- env BUILD_DIR=$(1) TARGETS=$(LANE_TARGETS) QT_QPA_PLATFORM=offscreen \
+	       openroad -no_init -exit -threads 4 flow/edh_lane/final.tcl
+	$(LANE_STAGE) clock_slew $(1) \
+	    --in $(1)/6_final.odb $(1)/6_final.spef flow/common/clock_slew.tcl \
 	         $(LANE_COMMON) $(LANE_SDC) \
-	    --out $(LANE_BUILD)/reports/6_final_clock_slew.rpt \
-	    -- env SLEW_ODB=$(LANE_BUILD)/6_final.odb SLEW_SPEF=$(LANE_BUILD)/6_final.spef \
+	    --out $(1)/reports/6_final_clock_slew.rpt \
+	    -- env SLEW_ODB=$(1)/6_final.odb SLEW_SPEF=$(1)/6_final.spef \
 	       SLEW_SDC=$(LANE_SDC) SLEW_FLAVOURS="L R SL" SLEW_CORNER=tt SLEW_LIMIT_PS=60 \
 	       SLEW_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
-	       SLEW_REPORT=$(LANE_BUILD)/reports/6_final_clock_slew.rpt \
+	       SLEW_REPORT=$(1)/reports/6_final_clock_slew.rpt \
 	       openroad -no_init -exit -threads 4 flow/common/clock_slew.tcl
-	$(LANE_STAGE) gds $(LANE_BUILD) \
-	    --in $(LANE_BUILD)/6_final.def flow/common/stream_gds.sh \
-	    --out $(LANE_BUILD)/6_final.gds \
-	    -- flow/common/stream_gds.sh edh_lane $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds \
+	$(LANE_STAGE) gds $(1) \
+	    --in $(1)/6_final.def flow/common/stream_gds.sh \
+	    --out $(1)/6_final.gds \
+	    -- flow/common/stream_gds.sh edh_lane $(1)/6_final.def $(1)/6_final.gds \
 	       --lef $(LANE_KIT_LEFS) $(LANE_KIT)/lef/fakeram_256x64.lef \
 	       --gds $(LANE_KIT_GDS)
+endef
+
+lane-final: lane-route
+	$(call lane_final_steps,$(LANE_BUILD))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

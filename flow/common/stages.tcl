@@ -9,21 +9,29 @@ proc set_flow_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 }
 
-# Hold repair with delay cells. The margin is kept because hold inside a
-# lane reads 4 to 6 ps worse in flat timing of the whole block than in the
-# lane alone.
-proc repair_hold {margin} {
+# Hold repair with delay cells. The hold margin is kept because hold inside
+# a lane reads 4 to 6 ps worse in flat timing of the whole block than in
+# the lane alone. Hold repair walks a failing path from its start and puts
+# the delay cell on the first driver whose loads have setup slack for it:
+# in L11 that was K's result register, whose other loads form C's resolve
+# loop, and the cell cost that loop 147 ps at ss. A delay cell goes only
+# where the setup margin remains beside its own delay, so it lands on the
+# branch to the register that needs it. 60 ps suits the routed estimate.
+proc repair_hold {margin {setup_margin 60}} {
     unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 30
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 30
     set_flow_dont_use
 }
 
-# Setup and hold repair after the clock tree, then legalization
-proc repair_after_tree {hold_margin} {
+# Setup and hold repair after the clock tree, then legalization. Cells are
+# not mirrored here: after the repairs, optimize_mirroring turned one
+# flip-flop of K's line buffer in one run of three from the same database
+# (run record "Rebuilds and the resolve loops' margin"), and every later
+# stage followed that difference.
+proc repair_after_tree {hold_margin {setup_margin 60}} {
     repair_timing -setup -repair_tns 100
-    repair_hold $hold_margin
+    repair_hold $hold_margin $setup_margin
     detailed_placement
-    optimize_mirroring
     check_placement -verbose
     global_connect
     estimate_parasitics -placement

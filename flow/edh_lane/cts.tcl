@@ -6,6 +6,7 @@ source flow/common/views.tcl
 source flow/common/report.tcl
 source flow/common/stages.tcl
 source flow/common/scan.tcl
+source flow/edh_lane/clock_balance.tcl
 
 set build $::env(BUILD_DIR)
 set reports $build/reports
@@ -38,6 +39,28 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Resolve-loop clock gates
+# ============================================================================
+# Each ink hands its result to the next ink's loop in the same cycle, and
+# each ink's result and candidate registers hang below gates of their own.
+# As sinks of the tree builder those gates sat on different branches, and
+# the loop paths between inks read launch and capture clocks up to 44 ps
+# apart at ss with OCV (L10: K's result 224.8 ps, C's 181.2 ps), little of
+# it given back as common path. The eight gates are taken off the clock
+# net here and hung together on one net of the built tree.
+set resolve_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] &&
+        [regexp {^g_ink\\?\[\d\\?\]\.u_resolve\.(u_result|u_candidates)\.} [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+        lappend resolve_gates $inst
+    }
+}
+if {[llength $resolve_gates] != 8} {
+    error "found [llength $resolve_gates] resolve-loop clock gates, not 8"
+}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 # The builder makes the tree on the clock port's net alone, down to the
@@ -56,6 +79,60 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets \
     -dont_use_dummy_load
+
+# The resolve-loop gates hang on one BUFx16f of their own at their centre,
+# fed from the tree net that drives clock gates and whose driver stands
+# nearest that centre. Hung straight on that net with its other loads, the
+# gates read up to 68.1 ps of slew at tt (trial of run L16).
+set sum_x 0
+set sum_y 0
+foreach gate $resolve_gates {
+    lassign [$gate getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {$sum_x / 8}]
+set centre_y [expr {$sum_y / 8}]
+set resolve_parent NULL
+set nearest inf
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set drives_gate 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_gate 1
+            break
+        }
+    }
+    if {!$drives_gate} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$distance < $nearest} {
+        set nearest $distance
+        set resolve_parent $net
+    }
+}
+if {$resolve_parent eq "NULL"} {
+    error "no tree net drives a clock gate"
+}
+set resolve_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_resolve]
+set resolve_net [odb::dbNet_create $block clknet_resolve]
+$resolve_net setSigType CLOCK
+[$resolve_buffer findITerm A] connect $resolve_parent
+[$resolve_buffer findITerm Y] connect $resolve_net
+foreach gate $resolve_gates {
+    [$gate findITerm CLK] connect $resolve_net
+}
+$resolve_buffer setLocation $centre_x $centre_y
+$resolve_buffer setPlacementStatus PLACED
+puts [format "cts: resolve-loop gates on clkbuf_resolve, fed from %s, %.1f um from their centre" \
+    [$resolve_parent getName] [expr {double($nearest) / [$block getDefUnits]}]]
 
 # ============================================================================
 # Trees below the clock gates
@@ -132,17 +209,9 @@ proc build_leaves {gate_net groups name} {
 }
 
 # Takes the leaf buffers out again, their loads back on the gate's net
-proc remove_leaves {gate_net nets} {
+proc remove_leaves {nets} {
     foreach net $nets {
-        set buffer [[$net getFirstOutput] getInst]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] ne $buffer} {
-                $iterm disconnect
-                $iterm connect $gate_net
-            }
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+        remove_clock_buffer [[$net getFirstOutput] getInst]
     }
 }
 
@@ -172,7 +241,7 @@ foreach inst [$block getInsts] {
         if {$worst <= $leaf_slew || $parts == 8} {
             break
         }
-        remove_leaves $gate_net $nets
+        remove_leaves $nets
     }
     if {[llength $nets] > 1 && [worst_clock_slew $gate_net] > $leaf_slew} {
         set sum_x 0
@@ -217,45 +286,6 @@ foreach entry $over {
 # buffers. The earlier tree is delayed at its root, one buffer at a time,
 # until the two means are within 10 ps.
 
-# Centre of a box, in database units
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The register's clock pin walked up through buffers: the clock gate on the
-# way, or NULL, and the topmost buffer's input pin below the clock port's net
-proc clock_branch {iterm port_net} {
-    set gate NULL
-    set root $iterm
-    set net [$iterm getNet]
-    while {$net ne $port_net} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            error "clock net [$net getName] has no driver"
-        }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            if {$gate eq "NULL"} {
-                set gate $inst
-            }
-            set root [$inst findITerm CLK]
-        } else {
-            set root [$inst findITerm A]
-        }
-        set net [$root getNet]
-    }
-    return [list $gate $root]
-}
-
-# Mean ss arrival over a list of pin names
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [clock_arrival $pin ss]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
 set_propagated_clock [all_clocks]
 set port_net [[$block findBTerm clk] getNet]
 set pins [dict create gated {} free {}]
@@ -278,20 +308,6 @@ foreach group {gated free} {
 }
 if {[dict get $roots gated] eq [dict get $roots free]} {
     error "the gated and free registers share one root"
-}
-
-# Takes a buffer out again, its loads back on its input net
-proc remove_clock_buffer {inst} {
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
 }
 
 # Gap between the two trees' mean arrivals, and the earlier tree
@@ -479,7 +495,11 @@ report_stage tree $reports/4_cts_tree_summary.rpt
 # ============================================================================
 # Repair
 # ============================================================================
-repair_after_tree 10
+# The placement estimate reads the resolve loops about 100 ps better than
+# the first global route (run L13: +88.6 ps after this stage, -10.3 ps
+# there), so delay cells here keep 200 ps of setup slack beside them, which
+# no loop path has at this stage.
+repair_after_tree 10 200
 write_db $build/4_cts.odb
 
 # ============================================================================
