@@ -273,18 +273,141 @@ commit names the sources of the run, where they were committed.
      - 0
      - 306.720 x 190.080 um, L at 53.5%
 
+   * - L13
+     - edh_lane
+     - ``6b740c9`` with hold repair's setup margin of 60 ps
+     - final
+     - +13.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 18,491 cells
+   * - L14
+     - edh_lane
+     - as L13, hold repaired after global routing alone
+     - final
+     - +43.5
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 18,499 cells
+   * - L15
+     - edh_lane
+     - as L14 with 30 ps of hold margin, loop gates on one tree net
+     - final
+     - +82.6
+     - 0
+     - +19.9
+     - 0
+     - 0
+     - 20,882 cells
+   * - L16
+     - edh_lane
+     - hold at both stages, 200 ps setup margin at the tree stage
+     - final
+     - +77.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,516 cells
+   * - T11
+     - grapnel_edh
+     - ``a79a140`` on L16's views, long clock nets with double spacing
+     - final
+     - +30.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 306.720 x 190.080 um
+   * - E4
+     - edh_lane
+     - late-change ECO of L16
+     - final
+     - +77.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 18,559 cells, 80 changed
+   * - L17
+     - edh_lane
+     - ``9a88ee7``
+     - final
+     - +103.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 18,475 cells
+
+   * - L18
+     - edh_lane
+     - clean checkout of ``9a88ee7``, ``make signoff``
+     - full sign-off, all but ``record`` passed
+     - +103.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 91.584 x 86.400 um, 18,475 cells
+   * - T13
+     - grapnel_edh
+     - the same run, on L18's views
+     - full sign-off, all but ``levels`` passed
+     - +76.3
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 306.720 x 190.080 um, L at 53.5%
+   * - E5
+     - edh_lane
+     - late-change ECO of L18 in the same run
+     - full sign-off
+     - +105.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 43 logic cells changed
+   * - L18b, T13b, E5b
+     - both
+     - a second clean checkout of ``9a88ee7``, flow stages only
+     - final
+     - as L18, T13, E5
+     - 0
+     - as L18, T13, E5
+     - 0
+     - 0
+     - DEF, netlists and GDS equal to L18, T13, E5
+
 2 Records
 =========
 
 The records below give the cause and the fix behind each change of course.
 
-* Lane placement, first RTL and restructure (L1 to L3): ``lane_place_first.rst``
-* Top placement and the outline (T1, T2): ``top_place_outline.rst``
-* First clock tree and routing (L4 to L6, T3): ``back_end_first.rst``
-* First full pass to GDS and sign-off (L7, L8, T4): ``back_end_full.rst``
-* Cause of the lane's routing hot spot (L8): ``lane_hotspot.rst``
-* Cause of the top's VSS drop (T4): ``top_ir.rst``
-* Closure of both levels (L9b to L11, T5 to T9): ``back_end_closure.rst``
+* Lane placement, first RTL and restructure (L1 to L3): "Lane placement,
+  first RTL and restructure"
+* Top placement and the outline (T1, T2): "Top placement and the outline"
+* First clock tree and routing (L4 to L6, T3): "First clock tree and
+  routing of both levels"
+* First full pass to GDS and sign-off (L7, L8, T4): "First full pass of both
+  levels, to GDS and sign-off"
+* Cause of the lane's routing hot spot (L8): "Lane routing hot spot, L8
+  cause"
+* Cause of the top's VSS drop (T4): "Top-level VSS IR drop at the channel
+  edge"
+* Closure of both levels (L9b to L11, T5 to T9): "Closure of both levels to
+  sign-off"
+* The late change's ECO (E1 to E3): "Late-change ECO of the lane and the
+  top, runs E1 to E3"
+* Rebuilds that parted, and the resolve loops' margin (L13 to L17, T11,
+  E4): "Rebuilds and the resolve loops' margin, L13-L17"
+* Mutants of the second draw: "Lane mutants at seed 3 and their tests"
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 level; ``signoff run --record`` writes it, and sign-off's check ``record``
