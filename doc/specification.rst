@@ -825,8 +825,17 @@ free registers are balanced at their roots to within 10 ps at the slow
 corner, by BUFx4 or BUFx2 delay buffers, each kept only where it brings the
 two closer. Each SRAM is clocked by a BUFx8 beside its clock pin, on the net
 above the earliest free leaf that has a register within 30 um of the pin.
+The eight gates of the resolve registers (each ink's result and candidates)
+are left out of the builder's tree and hang on one BUFx16f of their own at
+their centre, fed from the tree net nearest it, so that the loop paths
+between inks share their clock path down to that buffer.
+
 Hold is repaired with delay cells, with 10 ps to spare after the tree and
-15 ps after global routing.
+15 ps after global routing. A delay cell is put in only where setup slack
+remains beside its own delay: 200 ps after the tree, whose placement
+estimate reads the resolve loops about 100 ps better than global routing
+does, and 60 ps after global routing. No delay cell then sits on a resolve
+loop.
 
 10.7 Spare cells
 ----------------

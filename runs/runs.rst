@@ -413,18 +413,35 @@ The records below give the cause and the fix behind each change of course.
 level; ``signoff run --record`` writes it, and sign-off's check ``record``
 compares later runs with it.
 
-3 Release runs
-==============
+3 Release 1.0
+=============
 
-``signoff run --release`` ran at every level of both revisions on the final
-databases of the working build, whose stage reports equal those of L12, T10
-and E3. The following table gives their verdicts.
+Release 1.0 is commit ``a8eab1a``: the sources and flow of ``9a88ee7`` with
+the figures recorded from its clean run. The runs behind it were made as
+follows, each from a new clone with an empty build folder.
+
+* L18, T13 and E5: ``make signoff`` of ``9a88ee7``. Every flow stage, the
+  sign-off run of each configuration and the own scripts ran. Every sign-off
+  check passed but ``record`` at ``edh_lane`` and ``edh_lane_eco``, whose
+  recorded figures were those of L12 and E3, and ``levels`` at both tops,
+  which read the lanes' verdicts. Every own script passed.
+* L18b, T13b and E5b: ``make lane-final top-final lane-eco top-eco`` of
+  ``9a88ee7`` in a second clone. Every stage report, DEF and netlist equals
+  the first run's, and so does every GDS with its time stamps aside.
+* ``signoff run --record`` on those builds wrote ``signoff.csv``, and
+  ``signoff run`` of ``a8eab1a`` on the second clone's databases, with every
+  flow stage skipped on its unchanged content hash, gave the following
+  verdicts.
 
 =====================  ==========  ==============  =============
 Configuration          Layout      Verdict         Checks passed
 =====================  ==========  ==============  =============
-``edh_lane``           L12         SIGNOFF PASS    28
-``grapnel_edh``        T10         SIGNOFF PASS    30
-``edh_lane_eco``       E3, lane    SIGNOFF PASS    30
-``grapnel_edh_eco``    E3, top     SIGNOFF PASS    30
+``edh_lane``           L18b        SIGNOFF PASS    28
+``grapnel_edh``        T13b        SIGNOFF PASS    30
+``edh_lane_eco``       E5b, lane   SIGNOFF PASS    30
+``grapnel_edh_eco``    E5b, top    SIGNOFF PASS    30
 =====================  ==========  ==============  =============
+
+The release runs (``--release``) of the previous build, on L12, T10 and E3,
+gave SIGNOFF PASS at all four configurations; they were not repeated on
+release 1.0's databases.

@@ -9,47 +9,64 @@ its error line buffer, and placed five times in the L-shaped top
 
 ![Routed top level: five lanes in two rows around the channel, notch at north-east](runs/top_final.png)
 
-The base revision is **signed off**: one `make signoff` from a clean
-checkout of commit `f2f20a1` (runs L12 and T10) gave SIGNOFF PASS for
-`edh_lane` and for `grapnel_edh`, and the project's own scripts passed on
-its final files. The run's checkout was brought to commit `697db7b`, which
-adds only the simulation model of the ICGx5 clock gate, before the own
-scripts ran. The ECO revision, which adds the late change (the low-bleed
-yellow cap), is signed off too: the scripted ECO stage on the routed base
-lane (run E3) and the top on the ECO lane's views both gave SIGNOFF PASS,
-and the own scripts passed on them. Its steps were run one at a time: the
-clean run's `make signoff` did not yet include `make signoff-eco`, which now
-follows the base's steps in it and has not been run end to end. Sign-off's
-release run (`--release`) said SIGNOFF PASS at every level of both revisions
-(`runs/runs.rst`, section 3).
+Release 1.0 is commit `a8eab1a`: the sources and flow of commit `9a88ee7`
+with the figures recorded from its clean run. One `make signoff` from a
+clone of `9a88ee7` with an empty build folder (runs L18, T13 and E5) built
+both levels of both revisions, and every sign-off check passed at every level
+but one: `record` at the lane, whose recorded figures were still those of
+L12 (the top then failed `levels` on the lane's verdict, as did the ECO
+revision's pair). The project's own scripts passed on the final files of
+both revisions. A second clean rebuild of the same commit in another folder
+(L18b, T13b, E5b) gave the same stage reports, DEF, netlists and GDS (GDS
+compared with their time stamps aside). Sign-off recorded the figures from
+these builds, and on the second rebuild's databases, with every flow stage
+skipped on its unchanged content hash, `signoff run` of release 1.0 gave
+SIGNOFF PASS for `edh_lane`, `grapnel_edh`, `edh_lane_eco` and
+`grapnel_edh_eco` (Grapnel-EDH runs, section 3). The rebuilds were compared
+on one machine of this kind (15 cores, AMD EPYC, Debian 13, OpenROAD 26Q2),
+with every stage at four threads and the detailed router at eight.
+
+The ECO revision adds the late change (the low-bleed yellow cap) by a
+scripted stage on the routed base lane; the top of that revision is placed
+on the ECO lane's views. The next release (1.1, spare cells and a
+metal-only ink mask) is specified and reviewed, but not built.
 
 The RTL is frozen at commit `e790c79` (the last commit that changed
 `rtl/`). The late change is a patch on a copy of the RTL (`eco/`), so
 `make` still rebuilds the base revision.
 
+## Releases
+
+The following table gives each release and the run that signed it off.
+
+| Release | Commit | Contents | Sign-off |
+|---|---|---|---|
+| 1.0 | `a8eab1a` | Base and late-change revisions; resolve loops without delay cells; rebuilds equal on this machine | SIGNOFF PASS at every level of both revisions, on the databases of L18b, T13b, E5b |
+| 1.1 | not released | Spare cells in the base, ink mask as a metal-only change (specification 9.4 and 10.7) | plan reviewed, not built |
+
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure of the base revision's clean sign-off run (L12 for the lane, T10 for
-the top) and of the ECO revision (E3). Slack is at the slow corner with 5%
-OCV for setup, at the fast corner for hold.
+figures of release 1.0's sign-off run, for the base revision (L18 for the
+lane, T13 for the top) and for the ECO revision (E5). Slack is at the slow
+corner with 5% OCV for setup, at the fast corner for hold.
 
-| Target | Specification | Base revision (L12, T10) | ECO revision (E3) |
+| Target | Specification | Base revision (L18, T13) | ECO revision (E5) |
 |---|---|---|---|
-| Clock, `core_clk` | 1.176 ns at SS, 0.63 V, 100 C | setup slack: lane +18.0 ps, top +93.6 ps; flat +18.0 ps | setup slack: lane +21.8 ps, top +93.0 ps; flat +21.8 ps |
-| Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive, worst +18.0 ps (C), from sign-off's parasitics | every loop endpoint positive, worst +21.8 ps (C) |
-| Hold | no violation at FF or SS | lane +10.5 ps, top +9.5 ps; flat +3.5 ps | lane +10.8 ps, top +9.5 ps; flat +4.5 ps |
+| Clock, `core_clk` | 1.176 ns at SS, 0.63 V, 100 C | setup slack: lane +103.5 ps, top +76.3 ps; flat +61.9 ps | setup slack: lane +105.7 ps, top +75.0 ps; flat +60.2 ps |
+| Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive, worst +114.0 ps (M), from sign-off's parasitics | every loop endpoint positive, worst +119.2 ps (M) |
+| Hold | no violation at FF or SS | lane +10.2 ps, top +11.4 ps; flat +7.4 ps | lane +9.4 ps, top +11.4 ps; flat +8.2 ps |
 | Throughput | at least 4,250 Mpixel/s | 4,251.7 Mpixel/s | 4,251.7 Mpixel/s |
 | Latency | at most 8 cycles | 7 cycles, checked on every pixel | 7 cycles |
 | Cells | about 48,000 | 16,019 per lane at synthesis (about 81,000 for the block) | 43 added per lane |
-| ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block); 76 per lane with the fill cells removed and added (380) |
-| Utilization | 54% over the L | 53.5% over the L; lane core 70.0% | as base |
-| SLVT share | at most 35% of instances | 14.4% of the block's cells (lane 14.6%, top 0%) | not measured for the ECO revision |
+| ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block); 75 per lane with the fill cells removed and added (375) |
+| Utilization | 54% over the L | 53.5% over the L | as base |
+| SLVT share | at most 35% of instances | 14.4% of the block's cells (lane 14.6%, top 0%) | 14.3% of the block's cells (lane 14.6%, top 0%) |
 | Scan | full scan, 32 chains, at most 550 each | 6 chains of at most 518 per lane, 2 at the top; every chain shifts in the final netlists | chain 2 of each lane at 522; every chain shifts |
-| Static IR drop | 1.5% per level, 3% summed | lane 0.28%, top 0.46%, summed 0.75% (at most 3%) | lane 0.28%, top 0.46% |
-| Clock-pin slew | 60 ps at TT | lane 35.6 ps, top 30.0 ps | lane 35.2 ps, top 30.0 ps |
-| Port-register skew | at most 58.8 ps | lane 35.9 ps, top 21.3 ps, across levels at most 28.0 ps | lane 36.2 ps, top 21.3 ps |
-| Power | none | lane 20.05 mW, block 100.86 mW at TT on the workload | lane 20.06 mW, block 100.90 mW |
+| Static IR drop | 1.5% per level, 3% summed | lane 0.28%, top 0.46%, summed 0.75% | lane 0.28%, top 0.46%, summed 0.75% |
+| Clock-pin slew | 60 ps at TT | lane 32.9 ps, top 49.5 ps (sign-off's register clock pins) | lane 35.4 ps, top 49.5 ps |
+| Port-register skew | at most 58.8 ps | lane 36.6 ps, top 7.6 ps, across levels at most 28.1 ps | lane 36.9 ps, top 7.6 ps, across levels at most 28.1 ps |
+| Power | none | lane 20.05 mW, block 100.87 mW at TT on the workload | lane 20.06 mW, block 100.92 mW |
 | Gate-level simulation | every bench run on both netlists | passes at both levels | passes at both levels |
 
 ## Tools
@@ -74,9 +91,9 @@ their self-tests, the scan shift simulation of the placed lane, and
 | `make bench` | The top-level bench on the RTL |
 | `make lane-place`, `make top-place` | A level through placement |
 | `make lane-final`, `make top-final` | A level through routing and GDS |
-| `make signoff` | Both levels of the base revision to GDS, the full sign-off run of each, then the project's own scripts on the final files: flat timing, targets, resolve loops, scan shift and the four-state reset simulation (about 70 minutes on 15 cores); then `make signoff-eco` |
+| `make signoff` | Both levels of both revisions to GDS, the full sign-off run of each configuration, and the project's own scripts on the final files: flat timing, targets, resolve loops, scan shift and the four-state reset simulation. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed (about 2 hours on 15 cores) |
 | `make eco-tests` | The late change's model tests, lane comparison and directed cases on the patched copy |
-| `make signoff-eco` | The ECO stage on the routed base lane, the top on the ECO lane's views, the sign-off run of both and the own scripts on them |
+| `make signoff-eco` | The ECO stage on the routed base lane, the top on the ECO lane's views, the sign-off run of both and the own scripts on them, with its own summary |
 | `make views` | The hand-off views of both revisions from their routed databases: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and the SDC of each mode (`make views REVISIONS=base` for the base alone) |
 
 ## Documents
@@ -93,36 +110,51 @@ their self-tests, the scan shift simulation of the placed lane, and
 
 The following items are open or weak, and each is also in its run record.
 
-- The lane's setup slack at SS is +18.0 ps (+21.8 ps in the ECO revision),
-  on a loop path from K's level register to C's result. Run L10, with the
-  same flow but for the output ports' own drivers, had +58.8 ps: the
-  placement moved. Flat timing reads hold at FF 3.5 ps inside the block,
-  against 10.5 ps for the lane alone.
-- The top's `reg_clk` tree must run round lane 1, and the next tree
-  buffer's input reads 61.0 ps at TT in the flow's own clock report, which
-  counts buffer inputs. Sign-off's check of the clock pins passes at
-  30.0 ps.
+- The resolve loops keep 64 to 114 ps at SS in every run since L17, and no
+  delay cell sits on them, but their worst slack still moves by 10 to 50 ps
+  when an unrelated cell is added before placement, with the placement of
+  the data paths between the inks' resolve cells. A placement region for
+  each ink's loop cone was not tried.
+- The top's `reg_clk` tree runs round lane 1 twice, and the flow's own clock
+  report reads 75.7 ps at TT at one tree buffer's input in T13, over its 60 ps
+  limit (sign-off's register clock pins: 49.5 ps). Three trials failed and
+  are recorded; the tree is to be rebuilt from a root in the port's gap.
+- Flat timing reads the block's worst hold, +7.4 ps at FF, at the top's
+  register-port synchronizer scan input; inside the lanes the worst is at
+  the SRAMs' data pins, as in the lane alone.
+- Rebuilds were compared on one machine only. On the second machine, L12's
+  flow parted from L12 after placement; the tie that `optimize_mirroring`
+  broke after the tree stage's repairs is the only variation found here,
+  and that step is gone from the flow.
+- The first clean `make signoff` of the flow commit failed only `record`,
+  because the recorded figures were L12's. The release commit records the
+  new figures; its sign-off runs were made on the second clean rebuild's
+  databases, whose stages equal those of a clean run of it, but no
+  `make signoff` of the release commit itself started from an empty folder.
+- With mutant seed 3, one lane mutant survives in both revisions: it moves
+  C's previous-word register to the falling edge, where it loads the value
+  it would load at the next rising edge, so no register, port or SRAM pin
+  differs at any clock edge. The other two survivors of that draw are now
+  caught.
 - The ECO stage reroutes every signal net of the lane from its guides,
   because the router stopped on an untouched scan-enable pin when it
-  worked on top of the base wiring (run E1). It gives the four large
-  scan-enable nets double spacing to keep their slew at 258.8 ps. The top
-  of the ECO revision has no `[frozen]` table, since its database is the
-  base's byte for byte (sign-off refuses a start equal to the final
-  layout); `make top-eco` stops unless the ECO lane's LEF equals the base's.
-- The ECO size goal counts the 43 logic cells; the stage's own count of
-  76 a lane includes the fill cells it removes and adds.
+  worked on top of the base wiring (run E1). The top of the ECO revision
+  has no `[frozen]` table, since its database is the base's byte for byte
+  (sign-off refuses a start equal to the final layout); `make top-eco`
+  stops unless the ECO lane's LEF equals the base's.
+- The ECO size goal counts the 43 logic cells; the stage's own count of 75
+  a lane includes the fill cells it removes and adds.
 - The top's Liberty view gives `core_clk`'s clock-tree path as the arrival
   at the lanes' clock pins, not at the registers; the integration notes
   say which insertion delay to use.
 - The kit has one set of extraction rules, so the three SPEF files of a
   level are the same.
-- `lock` reads as not applicable in a checkout without the specification's
-  lock folder beside it (the clean run and CI); it passes in the working
-  checkout.
-- With mutant seed 3, three lane mutants in the line buffer and clock-gate
-  logic survive the bench, in both revisions; sign-off's own draw catches
-  every mutant. The top bench's random test did not catch an off-by-one
-  late-change compare; `test=tables` and the lane's directed cases did.
+- Release 1.1 (spare cells and the ink mask) is specified and reviewed
+  (findings M1 to M12), but nothing of it is built.
 - The placement stage's loop report starts only from each ink's own
   resolve registers; `make lane-loops` covers the paths from the previous
-  ink's level register.
+  ink's result register.
+- The integration notes' clock insertion delays, chain lengths, IR and power
+  figures name L12 and T10, and `make views` was not run on release 1.0's
+  databases; the pin order and macro placement are unchanged, the clock
+  figures are not.
