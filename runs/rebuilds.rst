@@ -56,9 +56,37 @@ that varied, and only in this step.
 Fix: the clock-tree stage no longer mirrors cells after its repairs. Mirroring
 had shortened the wire by 1.4% there (HPWL 94,134 um to 92,857 um in L12). The
 placement stage still mirrors, and it gave the same DEF in every rebuild and
-six runs from one database. Three runs of the changed clock-tree stage gave
-the same DEF after every step. The thread counts were already pinned: four for
-every stage and eight for the detailed router.
+in six runs from one database. The thread counts were already pinned: four
+for every stage and eight for the detailed router. Three runs of an
+intermediate version of the stage, mirroring still in it, happened to agree
+at every step, so a few equal runs show little by themselves.
+
+The proof is two clean rebuilds of ``9a88ee7``, each from its own clone with
+an empty build folder, run side by side on this machine (L18, T13, E5 and
+L18b, T13b, E5b). The following table compares their outputs, with the first
+eight characters of each file's SHA-256. The GDS files differ only in the
+time stamps of their library and structure records, and are compared with
+those set to zero. The SPEF files differ only in their ``*DATE`` line.
+
+=============================  ==============  ==============
+Output                         First clone     Second clone
+=============================  ==============  ==============
+Lane synthesis netlist         89843d99        89843d99
+Lane final DEF                 e3db19f4        e3db19f4
+Lane final netlist             30e318d9        30e318d9
+Lane GDS, no time stamps       103daf28        103daf28
+Top synthesis netlist          111942a4        111942a4
+Top final DEF                  03f5d1c6        03f5d1c6
+Top final netlist              259ad297        259ad297
+Top GDS, no time stamps        c9fca597        c9fca597
+ECO lane final DEF             4166d915        4166d915
+ECO lane final netlist         a1e864a7        a1e864a7
+ECO lane GDS, no time stamps   4dc33b71        4dc33b71
+=============================  ==============  ==============
+
+Every stage report of the lane, the top and the ECO lane is equal between
+the two (``diff -r`` of the report folders), and the lane's final DEF also
+equals that of L17, built in the working folder from the same scripts.
 
 2 The resolve loops' margin
 ===========================
@@ -101,8 +129,8 @@ Slack is from the flow's final report, sign-off's parasitics aside.
 ========  =================================================  ============  =======  =======  =======
 Run       Flow                                               Worst loop    Trial x  Hold FF  Cells
 ========  =================================================  ============  =======  =======  =======
-L12       release 1.0 candidate of the last build            +18.0         not run  +7.7     18,484
-L13       setup margin of 60 ps on the tree stage's hold     +13.8         not run  +8.3     18,491
+L12       flow of ``f2f20a1``                                +18.0         not run  +7.7     18,484
+L13       60 ps setup margin on hold repair at both stages   +13.8         not run  +8.3     18,491
 L14       hold after global routing alone, 15 ps             +43.5         +53.4    -0.7     18,499
 L15       as L14 with 30 ps, loop gates on one tree net      +95.0         +84.4    +19.9    20,882
 L16       200 ps setup margin on the tree stage's hold       +77.0         +50.7    +7.3     18,516
