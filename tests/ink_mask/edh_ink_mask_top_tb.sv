@@ -24,82 +24,12 @@ module edh_ink_mask_top_tb;
   // meets a clock edge in the same time step
   localparam realtime OFF_GRID = 0.000137;
 
-  // ==========================================================================
-  // Device under test
-  // ==========================================================================
-  logic                core_clk   = 1'b0;
-  logic                reg_clk    = 1'b0;
-  logic                core_rst_n = 1'b1;
-  logic                reg_rst_n  = 1'b1;
+  localparam logic INITIAL_RESET_N = 1'b1;
+  localparam logic INITIAL_READY   = 1'b1;
 
-  logic [LANES-1:0]    s_tvalid = '0;
-  logic [LANES-1:0]    s_tready;
-  logic [32*LANES-1:0] s_tdata  = '0;
-  logic [LANES-1:0]    s_tlast  = '0;
-  logic [LANES-1:0]    s_tuser  = '0;
-  logic [LANES-1:0]    m_tvalid;
-  logic [LANES-1:0]    m_tready = '1;
-  logic [8*LANES-1:0]  m_tdata;
-  logic [LANES-1:0]    m_tlast;
-  logic [LANES-1:0]    m_tuser;
+  realtime reg_phase = 3.3;
 
-  logic                reg_req   = 1'b0;
-  logic                reg_we    = 1'b0;
-  logic [15:0]         reg_addr  = '0;
-  logic [31:0]         reg_wdata = '0;
-  logic                reg_ack;
-  logic [31:0]         reg_rdata;
-  logic                reg_err;
-  logic [31:0]         scan_out;
-
-  grapnel_edh #(
-    .LANES (LANES)
-  ) dut (
-    .core_clk   (core_clk),
-    .reg_clk    (reg_clk),
-    .core_rst_n (core_rst_n),
-    .reg_rst_n  (reg_rst_n),
-    .s_tvalid   (s_tvalid),
-    .s_tready   (s_tready),
-    .s_tdata    (s_tdata),
-    .s_tlast    (s_tlast),
-    .s_tuser    (s_tuser),
-    .m_tvalid   (m_tvalid),
-    .m_tready   (m_tready),
-    .m_tdata    (m_tdata),
-    .m_tlast    (m_tlast),
-    .m_tuser    (m_tuser),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .reg_err    (reg_err),
-    .scan_en    (1'b0),
-    .scan_in    (32'h0),
-    .scan_out   (scan_out)
-  );
-
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-  bit running = 1'b1;
-
-  initial begin
-    while (running) begin
-      #(CORE_PERIOD / 2.0);
-      core_clk = ~core_clk;
-    end
-  end
-
-  initial begin
-    #(3.3);
-    while (running) begin
-      #(REG_PERIOD / 2.0);
-      reg_clk = ~reg_clk;
-    end
-  end
+  `include "grapnel_edh_harness.svh"
 
   // ==========================================================================
   // Results

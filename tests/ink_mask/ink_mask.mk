@@ -12,6 +12,7 @@ INK_MASK_CASES   := $(INK_MASK_DIR)/cases.hex
 INK_MASK_SIM     := $(wildcard sim/*.sv)
 INK_MASK_LANE_TB := tests/ink_mask/edh_ink_mask_tb.sv
 INK_MASK_TOP_TB  := tests/ink_mask/edh_ink_mask_top_tb.sv
+INK_MASK_TOP_INC := tests/common/grapnel_edh_harness.svh
 
 # Run name, RTL folder and revision of each run
 INK_MASK_RUNS := ink_mask:$(INK_MASK_SRC):ink_mask eco:$(ECO_SRC):eco base:.:base
@@ -48,11 +49,11 @@ $(call ink_mask_work,$(1))/lane/Vedh_ink_mask_tb: $(wildcard $(2)/rtl/*.sv) $(IN
 	    $(wildcard $(2)/rtl/*.sv) $(INK_MASK_SIM) $(INK_MASK_LANE_TB) \
 	    > $$(@D)/build.log 2>&1 || { tail -n 30 $$(@D)/build.log; exit 1; }
 
-$(call ink_mask_work,$(1))/top/Vedh_ink_mask_top_tb: $(wildcard $(2)/rtl/*.sv) $(INK_MASK_SIM) $(INK_MASK_TOP_TB)
+$(call ink_mask_work,$(1))/top/Vedh_ink_mask_top_tb: $(wildcard $(2)/rtl/*.sv) $(INK_MASK_SIM) $(INK_MASK_TOP_TB) $(INK_MASK_TOP_INC)
 	mkdir -p $$(@D)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --x-assign unique --x-initial unique \
-	    --top-module edh_ink_mask_top_tb -Mdir $$(@D) \
+	    --top-module edh_ink_mask_top_tb -Mdir $$(@D) -Itests/common \
 	    $(wildcard $(2)/rtl/*.sv) $(INK_MASK_SIM) $(INK_MASK_TOP_TB) \
 	    > $$(@D)/build.log 2>&1 || { tail -n 30 $$(@D)/build.log; exit 1; }
 endef

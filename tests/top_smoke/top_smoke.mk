@@ -7,6 +7,8 @@ TOP_SMOKE_SEED ?= 1
 TOP_SMOKE_LANE ?= tests/top_smoke/edh_lane_stub.sv
 TOP_SMOKE_ARGS ?= +stub_lane
 
+TOP_SMOKE_INC := tests/common/grapnel_edh_harness.svh
+
 TOP_SMOKE_RTL := rtl/edh_sync2.sv \
                  rtl/edh_reset_sync.sv \
                  rtl/edh_reg_port.sv \
@@ -19,11 +21,11 @@ top-smoke-lane: TOP_SMOKE_LANE := $(filter-out $(TOP_SMOKE_RTL),$(wildcard rtl/*
 top-smoke-lane: TOP_SMOKE_ARGS :=
 
 .PHONY: top-smoke top-smoke-lane
-top-smoke top-smoke-lane:
+top-smoke top-smoke-lane: $(TOP_SMOKE_INC)
 	@mkdir -p $(TOP_SMOKE_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique --timescale 1ns/1ps \
-	  --top-module top_smoke_tb -Mdir $(TOP_SMOKE_DIR) -o top_smoke \
+	  --top-module top_smoke_tb -Mdir $(TOP_SMOKE_DIR) -o top_smoke -Itests/common \
 	  $(TOP_SMOKE_RTL) $(TOP_SMOKE_LANE) tests/top_smoke/top_smoke_tb.sv \
 	  > $(TOP_SMOKE_DIR)/build.log 2>&1 || { tail -n 30 $(TOP_SMOKE_DIR)/build.log; false; }
 	@status=0; \

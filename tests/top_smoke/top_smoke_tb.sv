@@ -21,91 +21,13 @@ module top_smoke_tb;
   localparam logic [7:0] TARGET_OFFSET = 8'h0B;
   localparam logic [7:0] WITNESS_OFFSET = 8'h34;
 
-  // ==========================================================================
-  // Device under test
-  // ==========================================================================
+  localparam logic INITIAL_RESET_N = 1'b1;
+  localparam logic INITIAL_READY   = 1'b1;
 
-  logic                core_clk = 1'b0;
-  logic                reg_clk  = 1'b0;
-  logic                core_rst_n = 1'b1;
-  logic                reg_rst_n  = 1'b1;
+  // Register clock at a random phase to the core clock
+  realtime reg_phase = real'($urandom_range(999)) / 100.0;
 
-  logic [LANES-1:0]    s_tvalid = '0;
-  logic [LANES-1:0]    s_tready;
-  logic [32*LANES-1:0] s_tdata  = '0;
-  logic [LANES-1:0]    s_tlast;
-  logic [LANES-1:0]    s_tuser  = '0;
-  logic [LANES-1:0]    m_tvalid;
-  logic [LANES-1:0]    m_tready = '1;
-  logic [8*LANES-1:0]  m_tdata;
-  logic [LANES-1:0]    m_tlast;
-  logic [LANES-1:0]    m_tuser;
-
-  logic                reg_req   = 1'b0;
-  logic                reg_we    = 1'b0;
-  logic [15:0]         reg_addr  = '0;
-  logic [31:0]         reg_wdata = '0;
-  logic                reg_ack;
-  logic [31:0]         reg_rdata;
-  logic                reg_err;
-
-  logic                scan_en = 1'b0;
-  logic [31:0]         scan_in = '0;
-  logic [31:0]         scan_out;
-
-  grapnel_edh #(
-    .LANES (LANES)
-  ) dut (
-    .core_clk   (core_clk),
-    .reg_clk    (reg_clk),
-    .core_rst_n (core_rst_n),
-    .reg_rst_n  (reg_rst_n),
-    .s_tvalid   (s_tvalid),
-    .s_tready   (s_tready),
-    .s_tdata    (s_tdata),
-    .s_tlast    (s_tlast),
-    .s_tuser    (s_tuser),
-    .m_tvalid   (m_tvalid),
-    .m_tready   (m_tready),
-    .m_tdata    (m_tdata),
-    .m_tlast    (m_tlast),
-    .m_tuser    (m_tuser),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .reg_err    (reg_err),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
-
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-
-  realtime reg_phase;
-  bit      running = 1'b1;
-
-  // Both clocks stop at the end, so that the simulation ends with the
-  // result as its last line.
-  initial begin
-    while (running) begin
-      #(CORE_PERIOD / 2.0);
-      core_clk = ~core_clk;
-    end
-  end
-
-  initial begin
-    reg_phase = real'($urandom_range(999)) / 100.0;
-    #(reg_phase);
-    while (running) begin
-      #(REG_PERIOD / 2.0);
-      reg_clk = ~reg_clk;
-    end
-  end
+  `include "grapnel_edh_harness.svh"
 
   // ==========================================================================
   // Results
@@ -307,8 +229,11 @@ module top_smoke_tb;
   logic [11:0]      column      [LANES];
   int               core_up_cycles;
 
-  for (genvar n = 0; n < LANES; n++) begin : g_stream
-    assign s_tlast[n] = (32'(column[n]) >= line_length[n] - 1);
+  // Driven from a process, because the harness gives s_tlast an initial value
+  always @* begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      s_tlast[lane] = (32'(column[lane]) >= line_length[lane] - 1);
+    end
   end
 
   always @(posedge core_clk) begin

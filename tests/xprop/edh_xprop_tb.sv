@@ -6,87 +6,22 @@
 
 module edh_xprop_tb;
 
-  localparam int  LANES        = 5;
-  localparam real CORE_HALF    = 0.588;
-  localparam real REG_HALF     = 5.0;
-  localparam real REG_OFFSET   = 3.7;
-  localparam int  CORE_MINIMUM = 16;
-  localparam int  REG_MINIMUM  = 4;
-  localparam int  CHECK_CYCLES = 500;
-  localparam int  ACK_TIMEOUT  = 200;
+  localparam int      LANES        = 5;
+  localparam realtime CORE_PERIOD  = 1.176;
+  localparam realtime REG_PERIOD   = 10.0;
+  localparam int      CORE_MINIMUM = 16;
+  localparam int      REG_MINIMUM  = 4;
+  localparam int      CHECK_CYCLES = 500;
+  localparam int      ACK_TIMEOUT  = 200;
 
-  // ==========================================================================
-  // Design
-  // ==========================================================================
-  logic                core_clk   = 1'b0;
-  logic                reg_clk    = 1'b0;
-  logic                core_rst_n = 1'b0;
-  logic                reg_rst_n  = 1'b0;
-  logic [LANES-1:0]    s_tvalid   = '0;
-  logic [32*LANES-1:0] s_tdata    = '0;
-  logic [LANES-1:0]    s_tlast    = '0;
-  logic [LANES-1:0]    s_tuser    = '0;
-  logic [LANES-1:0]    m_tready   = '0;
-  logic                reg_req    = 1'b0;
-  logic                reg_we     = 1'b0;
-  logic [15:0]         reg_addr   = '0;
-  logic [31:0]         reg_wdata  = '0;
-  logic                scan_en    = 1'b0;
-  logic [31:0]         scan_in    = '0;
-
-  wire  [LANES-1:0]    s_tready;
-  wire  [LANES-1:0]    m_tvalid;
-  wire  [8*LANES-1:0]  m_tdata;
-  wire  [LANES-1:0]    m_tlast;
-  wire  [LANES-1:0]    m_tuser;
-  wire                 reg_ack;
-  wire  [31:0]         reg_rdata;
-  wire                 reg_err;
-  wire  [31:0]         scan_out;
-
-  grapnel_edh dut (
-    .core_clk   (core_clk),
-    .reg_clk    (reg_clk),
-    .core_rst_n (core_rst_n),
-    .reg_rst_n  (reg_rst_n),
-    .s_tvalid   (s_tvalid),
-    .s_tready   (s_tready),
-    .s_tdata    (s_tdata),
-    .s_tlast    (s_tlast),
-    .s_tuser    (s_tuser),
-    .m_tvalid   (m_tvalid),
-    .m_tready   (m_tready),
-    .m_tdata    (m_tdata),
-    .m_tlast    (m_tlast),
-    .m_tuser    (m_tuser),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .reg_err    (reg_err),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
-
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-  bit running = 1'b1;
-
-  initial begin
-    while (running)
-      #(CORE_HALF) core_clk = ~core_clk;
-  end
+  // Resets held from time zero, and the formatter not ready until it starts
+  localparam logic INITIAL_RESET_N = 1'b0;
+  localparam logic INITIAL_READY   = 1'b0;
 
   // The register clock starts out of phase with the core clock
-  initial begin
-    #(REG_OFFSET);
-    while (running)
-      #(REG_HALF) reg_clk = ~reg_clk;
-  end
+  realtime reg_phase = 3.7;
+
+  `include "grapnel_edh_harness.svh"
 
   // ==========================================================================
   // Results
@@ -142,8 +77,8 @@ module edh_xprop_tb;
   // Both resets are low from time zero for 16 core_clk and 4 reg_clk periods,
   // whichever is longer, and each then rises at the next falling edge of its
   // own clock.
-  localparam real RESET_NS = CORE_MINIMUM * 2.0 * CORE_HALF > REG_MINIMUM * 2.0 * REG_HALF
-                           ? CORE_MINIMUM * 2.0 * CORE_HALF : REG_MINIMUM * 2.0 * REG_HALF;
+  localparam realtime RESET_NS = CORE_MINIMUM * CORE_PERIOD > REG_MINIMUM * REG_PERIOD
+                               ? CORE_MINIMUM * CORE_PERIOD : REG_MINIMUM * REG_PERIOD;
 
   initial begin
     #(RESET_NS);

@@ -4,6 +4,7 @@
 
 XPROP_DIR    ?= build/xprop
 XPROP_TB     := tests/xprop/edh_xprop_tb.sv
+XPROP_INC    := tests/common/grapnel_edh_harness.svh
 XPROP_MODELS := sim/fakeram_256x64.sv sim/asap7_icg.sv
 XPROP_CELLS  := $(XPROP_DIR)/asap7_cells.v
 
@@ -59,10 +60,10 @@ XPROP_QUIET := grep -v -e 'sorry: constant selects' -e 'sorry: ifnone' -e 'Timin
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-xprop:
+xprop: $(XPROP_INC)
 	mkdir -p $(XPROP_DIR)
 	$(if $(XPROP_GATES),tests/xprop/asap7_cells.sh $(XPROP_CELLS))
-	iverilog -g2012 -s edh_xprop_tb -o $(XPROP_DIR)/xprop.vvp \
+	iverilog -g2012 -Itests/common -s edh_xprop_tb -o $(XPROP_DIR)/xprop.vvp \
 		$(XPROP_RTL) $(XPROP_GATES) $(XPROP_MODELS) $(XPROP_TB) \
 		> $(XPROP_DIR)/build.log 2>&1 || { $(XPROP_QUIET) $(XPROP_DIR)/build.log; exit 1; }
 	timeout 600 vvp -n $(XPROP_DIR)/xprop.vvp > $(XPROP_DIR)/run.log 2>&1; \
@@ -77,11 +78,11 @@ xprop:
 # unknown until the first pixel. The run must report failures.
 XPROP_PLANTED := $(XPROP_DIR)/selftest/edh_outq.sv
 
-xprop-selftest:
+xprop-selftest: $(XPROP_INC)
 	mkdir -p $(XPROP_DIR)/selftest
 	sed -e '/m_tlast  *<= 1.b0;/d' -e '/m_tuser  *<= 1.b0;/d' rtl/edh_outq.sv > $(XPROP_PLANTED)
 	! cmp -s rtl/edh_outq.sv $(XPROP_PLANTED)
-	iverilog -g2012 -s edh_xprop_tb -o $(XPROP_DIR)/selftest/xprop.vvp \
+	iverilog -g2012 -Itests/common -s edh_xprop_tb -o $(XPROP_DIR)/selftest/xprop.vvp \
 		$(filter-out rtl/edh_outq.sv,$(XPROP_DESIGN)) $(XPROP_PLANTED) $(XPROP_MODELS) $(XPROP_TB) \
 		> $(XPROP_DIR)/selftest/build.log 2>&1 || { $(XPROP_QUIET) $(XPROP_DIR)/selftest/build.log; exit 1; }
 	timeout 600 vvp -n $(XPROP_DIR)/selftest/xprop.vvp > $(XPROP_DIR)/selftest/run.log 2>&1; \
