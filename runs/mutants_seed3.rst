@@ -9,11 +9,10 @@ Lane mutants at seed 3 and their tests
 Sign-off's mutant check draws 30 mutants over the lane's RTL and 20 more in
 its control logic. The usual draw (seed 1) catches all of them. A second
 draw, with ``--seed 3``, left three survivors in both revisions, two in Y's
-line buffer and one at a clock gate of C's line buffer. Two of them now fail
-new tests. The third changes no value that any port, SRAM pin or register
-holds at a clock edge, and stays a survivor. The runs were made with the
-following command, on ``signoff/edh_lane.toml`` and on
-``signoff/edh_lane_eco.toml`` after ``make eco-src``.
+line buffer and one at a clock gate of C's line buffer. All three now fail
+new tests. The runs were made with the following command, on
+``signoff/edh_lane.toml``, on ``signoff/edh_lane_eco.toml`` after ``make
+eco-src`` and on ``signoff/edh_lane_mask.toml`` after ``make mask-src``.
 
 .. code-block:: text
 
@@ -101,14 +100,47 @@ high, and the register loads on the falling edge of the same cycle. Its
 enable is the shift at slot 5 and its input is the current window's slot 5,
 which holds still through the cycle, so the register takes the same value
 half a cycle early. It is read only at slot 0, never in the cycle of a
-shift, so every value at a rising edge is the same as without the mutant.
-No bench can tell them apart in zero-delay simulation with ``scan_en`` low.
-With ``scan_en`` high every gate is open and the difference shows, but the
-lane's function is not defined there. A trial with ``scan_en`` held high
-gave 111,650 port mismatches between the lane and the reference lane
-without any mutant. Sign-off's proof cuts latches out and reports the miter
-satisfiable, so the mutant is counted as a survivor. No test was added, and
-the bars allow it.
+shift, so no port, SRAM pin or register differs at any rising edge, and no
+comparison of values can catch it. Sign-off's proof cuts latches out and
+reports the miter satisfiable, so the mutant is counted as a survivor.
+
+The defect is a register on the wrong edge, which halves the time of every
+path into it. The Grapnel-EDH specification makes every lane register a
+rising-edge register of ``clk``, and a clock gate passes rising edges only.
+The lane's sign-off bench, ``tests/lane_compare/edh_lane_bench_tb.sv``, now
+binds a watch to every instance of the kit's clock gates (``ICGx1`` to
+``ICGx4``), in the lane and in the reference lane. At each rising edge of a
+gated clock the watch reads the bench's ``clk``, and the run fails if it is
+low, or if no gated clock rose in the whole run. The cell names are the only
+names inside the lane that the RTL and the flattened netlist of the mutant
+check share, so the watch works in both. A clock gate passes rising edges
+only in scan mode as well, so the watch does not depend on ``scan_en``,
+which the bench holds low. Each run of the lane comparison at seed 1
+watches 3,578,285 gated clock edges.
+
+The check was first run on two broken copies. With ``u_window_previous``
+clocked from ``~clk`` in every ink of a copy of the RTL, ``make
+lane-compare`` fails on the watch alone, and a copy of the bench bound only
+to the unused ``ICGx5`` fails with ``no gated clock edge was seen``:
+
+.. code-block:: text
+
+   MISMATCH: 79168 gated clock rises at a falling edge of clk, the first at 88200 ps in
+       edh_lane_compare_tb.u_bench.dut.g_ink[0].u_linebuf.u_window_previous.u_gate.g_x1.u_icg.u_gate_watch
+
+The mutant now fails the bench's four runs in all three revisions. The run
+with seed 4 gives:
+
+.. code-block:: text
+
+   MISMATCH: 9807 gated clock rises at a falling edge of clk, the first at 89376 ps in
+       edh_lane_bench_tb.dut.g_ink[1].u_linebuf.u_window_previous.u_gate.g_x1.u_icg.u_gate_watch
+
+The watch covers the clock-gated register groups only. A register on the
+ungated clock becomes a plain flip-flop in the flattened netlist, with no
+name that a bench can bind to. Extra benches do not count at a release, so
+the release bars judge the mutants by the top bench alone, which has no
+watch.
 
 2 Results
 =========
@@ -118,23 +150,37 @@ The following table gives the mutant check of each run, made with
 made after the change to show that nothing else moved. In each top run one
 more control mutant was proved to change no output and was replaced.
 
-============================  =====  ========  ========  ==========
-Configuration and draw        Bench  All       Control   Survivors
-============================  =====  ========  ========  ==========
-Lane, base, seed 3, before    pass   28 of 30  19 of 20  6, 14, 90
-Lane, ECO, seed 3, before     pass   28 of 30  19 of 20  6, 14, 90
-Lane, base, seed 3, after     pass   29 of 30  20 of 20  6
-Lane, ECO, seed 3, after      pass   29 of 30  20 of 20  6
-Lane, base, seed 1, after     pass   30 of 30  20 of 20  none
-Lane, ECO, seed 1, after      pass   30 of 30  20 of 20  none
-Top, base, seed 1, after      pass   30 of 30  20 of 20  none
-Top, ECO, seed 1, after       pass   30 of 30  20 of 20  none
-============================  =====  ========  ========  ==========
+========================================  =====  ========  ========  ==========
+Configuration and draw                    Bench  All       Control   Survivors
+========================================  =====  ========  ========  ==========
+Lane, base, seed 3, before                pass   28 of 30  19 of 20  6, 14, 90
+Lane, ECO, seed 3, before                 pass   28 of 30  19 of 20  6, 14, 90
+Lane, base, seed 3, after                 pass   29 of 30  20 of 20  6
+Lane, ECO, seed 3, after                  pass   29 of 30  20 of 20  6
+Lane, base, seed 1, after                 pass   30 of 30  20 of 20  none
+Lane, ECO, seed 1, after                  pass   30 of 30  20 of 20  none
+Top, base, seed 1, after                  pass   30 of 30  20 of 20  none
+Top, ECO, seed 1, after                   pass   30 of 30  20 of 20  none
+Lane, base, seed 3, with watch            pass   30 of 30  20 of 20  none
+Lane, ECO, seed 3, with watch             pass   30 of 30  20 of 20  none
+Lane, ink mask, seed 3, with watch        pass   30 of 30  20 of 20  none
+Lane, base, seed 1, with watch            pass   30 of 30  20 of 20  none
+Lane, base, ``--seed 1``, with watch      pass   30 of 30  19 of 20  105
+========================================  =====  ========  ========  ==========
+
+The rows with watch are the runs after the clock-gate watch of section
+1.3. An explicit ``--seed 1`` draws another set than the default, and left
+one survivor in control logic, mutant 105 (``rtl/edh_lane.sv:162:
+g_ink[3].u_linebuf.ahead_last stuck at 0``), which no test answers yet.
 
 The new resets take the lane comparison from 233 to 275 lines and, at
 seed 1, from 137,242 to 140,089 cycles. In the lane's seed 1 runs, the top
 bench's runs take 6.4 s together in both revisions and the lane
-comparison's four 5.3 s (base) and 5.9 s (ECO), on one thread each.
+comparison's four 5.3 s (base) and 5.9 s (ECO), on one thread each. The
+watch adds about 13% to the lane comparison: its four runs took 4.87 s of
+processor time against 4.31 s without it, the mean of three repeats on one
+thread each. In the base run at seed 1 with the watch, the four runs of the
+mutant check took 5.3 s.
 
 Sign-off's gate-level simulation of the top bench, with the read check,
 passed on the lane's synthesized and final netlists in both revisions (18

@@ -2,6 +2,51 @@
 // edh_lane_bench_tb.sv : lane sign-off bench against reference and model
 // ============================================================================
 
+// ============================================================================
+// Clock-gate watch
+// ============================================================================
+// Every lane register is a rising-edge register of clk, so a gated clock may
+// rise only while clk is high. The watch is bound to the kit's clock gates,
+// whose names the RTL and the flattened netlist of the mutant check both
+// keep. It reads the bench's clk, not a copy, so that clk has its new value
+// whenever a gated clock follows it, and the gates of the reference lane are
+// watched too.
+package edh_gate_watch_pkg;
+  int    gated_edges;
+  int    late_edges;
+  time   first_late;
+  string first_gate;
+endpackage
+
+module edh_gate_watch (
+  input logic clk,
+  input logic gated_clk
+);
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  always @(posedge gated_clk) begin
+    edh_gate_watch_pkg::gated_edges++;
+    if (!clk) begin
+      if (edh_gate_watch_pkg::late_edges == 0) begin
+        edh_gate_watch_pkg::first_late = $time;
+        edh_gate_watch_pkg::first_gate = $sformatf("%m");
+      end
+      edh_gate_watch_pkg::late_edges++;
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R edh_gate_watch u_gate_watch (.clk(edh_lane_bench_tb.clk), .gated_clk(GCLK));
+bind ICGx2_ASAP7_75t_R edh_gate_watch u_gate_watch (.clk(edh_lane_bench_tb.clk), .gated_clk(GCLK));
+bind ICGx3_ASAP7_75t_R edh_gate_watch u_gate_watch (.clk(edh_lane_bench_tb.clk), .gated_clk(GCLK));
+bind ICGx4_ASAP7_75t_R edh_gate_watch u_gate_watch (.clk(edh_lane_bench_tb.clk), .gated_clk(GCLK));
+
+// ============================================================================
+// Bench
+// ============================================================================
 module edh_lane_bench_tb;
 
   timeunit 1ps;
@@ -487,6 +532,16 @@ module edh_lane_bench_tb;
         random_write(cfg_addr, cfg_wdata);
 
       accepted = s_tvalid && lane.s_tready;
+
+      // Clock gates, in the last cycle
+      if (drain == 64) begin
+        `CHECK(edh_gate_watch_pkg::gated_edges > 0, "no gated clock edge was seen")
+        `CHECK(edh_gate_watch_pkg::late_edges == 0,
+              $sformatf("%0d gated clock rises at a falling edge of clk, the first at %0d ps in %s",
+                        edh_gate_watch_pkg::late_edges, edh_gate_watch_pkg::first_late,
+                        edh_gate_watch_pkg::first_gate))
+        $display("%0d gated clock edges watched", edh_gate_watch_pkg::gated_edges);
+      end
     end
 
     `CHECK(expected.size() == 0, $sformatf("%0d pixels never handed over", expected.size()))
