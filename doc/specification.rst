@@ -632,11 +632,10 @@ tie net that it cuts or joins, makes the edit, and sets dont_touch again. It
 writes the list of the spares it took, which the floorplan check reads.
 
 No cell is added, removed, moved or resized at either level. Every cell,
-filler and tap cell stays in its place. The island's ``TIEHIx1`` is not
-used: its output has no net in the start database, so sign-off's frozen
-check counts one taken into use as an added cell (run IM0). Each read-back
-AO22 therefore takes the old ``cfg_rdata`` input on both inputs of its
-second pair. Signals route from M2 upward in every run of both levels
+filler and tap cell stays in its place. Each read-back AO22 takes the old
+``cfg_rdata`` input on both inputs of its second pair, so the lane's change
+needs no ``TIEHIx1``. At the top a term cut by a one would take the island's
+TIEHI through its own net (section 10.7.4). Signals route from M2 upward in every run of both levels
 (section 10.5), but each new ``V1`` via has its enclosure on ``M1``, so M1
 changes at the pins that the change joins (92 vias in run IM0). The layers
 below M1 (wells, fins, active, gate, the threshold implants, SDT, LIG,
@@ -914,23 +913,23 @@ an AO22) fit in one island, so each compare's path passes through one
 island only.
 
 ==========  ============  ============  ==================  =================
-Cell        One change    Four islands  Lane (40 islands)   Top (30 islands)
+Cell        One change    Four islands  Lane (49 islands)   Top (30 islands)
 ==========  ============  ============  ==================  =================
-INV         6             8             80                  60
-BUF         0             4             40                  30
-NAND2       9             12            120                 90
-NOR2        9             12            120                 90
-AOI22       12            12            120                 90
-AO22        14            16            160                 120
-XOR2        12            12            120                 90
-SDFH        5             8             80                  60
-TIEHI       4             4             40                  30
-TIELO       0             4             40                  30
-All         71            92            920                 690
+INV         6             8             98                  60
+BUF         0             4             49                  30
+NAND2       9             12            147                 90
+NOR2        9             12            147                 90
+AOI22       12            12            147                 90
+AO22        14            16            196                 120
+XOR2        12            12            147                 90
+SDFH        5             8             98                  60
+TIEHI       4             4             49                  30
+TIELO       0             4             49                  30
+All         71            92            1127                690
 ==========  ============  ============  ==================  =================
 
 The number of islands, and with it the count, is set by the reach of
-section 10.7.3 and not by the total. A lane holds enough for ten changes of
+section 10.7.3 and not by the total. A lane holds enough for twelve changes of
 the late change's size, but a change in any unit must find four islands near
 it. The ink mask takes 43 or 44 cells, among them the AO22 cells of four
 islands.
@@ -942,10 +941,13 @@ A spare joins a change through a new net at its input and one at its output.
 With the flow's signal wire model (0.173 fF and 32.3 ohm per um) and a
 ``NAND2x1_ASAP7_75t_L`` driving each net (5.1 ps per fF at SS, 40 ps input
 slew, rising output), an island at a Manhattan distance of ``d`` um adds
-about ``1.77 d + 0.0056 d^2`` ps to a path through the spare. A change may
-take a quarter of the setup slack of the paths that it touches, so a cell
-can reach the islands within the distance at which that cost equals a
-quarter of the least slack through it. The following table gives that
+about ``1.77 d + 0.0056 d^2`` ps to a path through the spare. The wires to
+and from the islands may take a quarter of the setup slack of the paths
+that a change touches, so a cell can reach the islands within the distance
+at which that cost equals a quarter of the least slack through it. The
+delay of the gates that a change puts into a path comes on top of this
+budget, since it is the change's own and the same wherever the spare
+stands. The change's sign-off judges the sum. The following table gives the
 reach.
 
 ========================================  ==========
@@ -981,12 +983,16 @@ Islands sit on the points of the following table. All figures are in um.
 ==========================================  =======  ==============================================
 Region                                      Islands  Centres
 ==========================================  =======  ==============================================
-Lane, above the SRAM row                    32       ``x = 5.724 + 11.448 i``, ``y = 47.768 +
+Lane, above the SRAM row                    32       ``x`` = 6.32, 18.74, 31.16, 43.58, 56.00,
+                                                     68.42, 78.40 and 88.00, ``y = 47.768 +
                                                      10.961 j`` (8 x 4)
-Lane, north-east corner, output register    4        (88.8, 84.6), (83.4, 84.6), (88.8, 79.2),
-                                                     (77.0, 79.0)
+Lane, north-east corner, output register    2        (88.8, 84.6), (83.4, 84.6)
 Lane, north-west corner, input register     4        (2.8, 84.6), (8.2, 84.6), (2.8, 72.0),
                                                      (2.8, 64.8)
+Lane, output-queue and port paths           11       (55.5, 77.5), (53.0, 65.6), (58.0, 82.4),
+                                                     (86.5, 73.2), (54.5, 64.0), (59.0, 73.7),
+                                                     (85.0, 79.1), (56.5, 71.0), (45.5, 84.0),
+                                                     (14.0, 74.8), (78.0, 60.8)
 Top, gaps between lanes 0, 1 and 2          4 each   ``x = 99.792`` and 196.560,
                                                      ``y = 12.960 + 21.600 k``
 Top, channel                                8        ``x = 12.461 + 24.921 k``, ``y = 95.052``
@@ -995,8 +1001,17 @@ Top, strip between lane 4 and notch         3        ``x = 196.668``, ``y = 116.
 Top, west margin by the contone inputs      3        ``x = 2.808``, ``y`` = 78.0, 95.0 and 112.0
 ==========================================  =======  ==============================================
 
-The corner islands serve the lane's ports, whose paths have the least slack
-outside the loops (``m_tvalid`` 91.1 ps, ``s_tready`` 113.2 ps in L12). The
+The lattice's columns stand two to a space between the lane's tap columns
+(x = 24.948, 49.896 and 74.844 um), so that no island of 5.4 um crosses a
+tap column and every island stands on its point. The corner islands serve
+the lane's ports, whose paths have the least slack outside the loops
+(``m_tvalid`` 91.1 ps, ``s_tready`` 113.2 ps in L12). The eleven islands of
+the output-queue and port paths were placed on the cells of L21 that had
+fewer than four islands within reach, with 2.5 um of margin on every reach
+and 0.5 um on the 12 um rule. Each was put, one at a time, where it served
+the most such cells. Nine of them stand between x = 45 and 60 um and around
+x = 86 um, where the paths from the inks' result registers into the output
+queue and the output register run, and two close gaps of the 12 um rule. The
 top's least slack is on the path from ``m_tready[0]`` by the notch into
 lane 0 (93.6 ps in T10's sign-off), whose buffers stand at the notch's south
 edge and in the channel. The strip under the notch therefore has its row at
@@ -1059,10 +1074,10 @@ they are.
   ``global_connect`` skips a dont_touch cell (ODB-0383).
 * Every input of a logic spare, and the ``D`` input of each spare
   flip-flop, is tied to its island's ``TIELOx1``, and every logic output is
-  left open. The ``TIEHIx1`` stays open until a change uses it. Its output
-  has no net in the base, so sign-off's frozen check counts one taken into
-  use as an added cell (run IM0), and the ink mask does without it. The
-  next base is to give it a net of its own.
+  left open. The ``TIEHIx1`` drives a net of its own
+  (``spare_<island>_high``) that has no load until a change takes it. In
+  the first 1.1 base its output had no net, and sign-off's frozen check
+  counted a TIEHI taken into use as an added cell (run IM0).
 * Logic spares, tie cells and the tie nets are dont_touch, so that no
   repair, buffer removal, tie split or final stage removes, moves, resizes
   or buffers them.

@@ -144,4 +144,5 @@ floorplan-check-selftest: lane-place
 	grep -q '^FAIL spares in place .*spare_i05_nand2_0' $(CHECK_BUILD)/spoiled_spares.log
 	grep -q '^FAIL spare inputs tied .*spare_i10_ao22_1/A1' $(CHECK_BUILD)/spoiled_spares.log
 	grep -q '^FAIL spare outputs open .*spare_i20_inv_0/Y' $(CHECK_BUILD)/spoiled_spares.log
+	grep -q '^FAIL spare outputs open .*spare_i25_tie_hi/H' $(CHECK_BUILD)/spoiled_spares.log
 	@echo "floorplan check selftest: every bad input failed as expected"

@@ -88,8 +88,10 @@ proc spare_island {name x y row_width clock_ports enable_net} {
     }
     lassign $spot left rows
 
-    # Cells, tie net and connections
+    # Cells, tie nets and connections. The TIEHI drives a net of its own
+    # with no load, so that a change takes it by connecting a load only.
     set tie_net [odb::dbNet_create $block "spare_${name}_tie"]
+    set high_net [odb::dbNet_create $block "spare_${name}_high"]
     set cells {}
     foreach line $lines row $rows {
         set cursor $left
@@ -112,6 +114,7 @@ proc spare_island {name x y row_width clock_ports enable_net} {
             continue
         }
         if {[string match TIEHI* $master_name]} {
+            [$inst findITerm H] connect $high_net
             continue
         }
         if {[string match SDFH* $master_name]} {
@@ -241,6 +244,7 @@ proc spare_islands {islands row_width enable_net list_file} {
     }
     foreach island $islands {
         [$block findNet "spare_[lindex $island 0]_tie"] setDoNotTouch 1
+        [$block findNet "spare_[lindex $island 0]_high"] setDoNotTouch 1
     }
     spare_write_list $all $list_file
     return [llength $all]

@@ -571,9 +571,9 @@ for {set bit 0} {$bit < 4} {incr bit} {
 # Read-back
 # ----------------------------------------------------------------------------
 # cfg_rdata[n] takes D | read & bit on an AO22 with D on both inputs of its
-# second pair. The island's TIEHI is left alone: a TIEHI has no connection
-# in the ECO database, so sign-off's frozen check counts one taken into use
-# as an added cell.
+# second pair, which needs no tie cell. (In the 1.1 base a TIEHI had no
+# output net, and sign-off's frozen check counted one taken into use as an
+# added cell, run IM0; the bases since give it a net of its own.)
 for {set bit 0} {$bit < 4} {incr bit} {
     set read_flop [lindex $read_flops $bit]
     set d_pin [$read_flop findITerm D]

@@ -316,8 +316,12 @@ foreach inst [$block getInsts] {
     if {![regexp "^spare_(.+)_${tie_kind}\$" [$inst getName] -> island]} {
         continue
     }
-    if {$tie_kind eq "tie_hi" && [[$inst findITerm H] getNet] ne "NULL"} {
-        continue
+    # A TIEHI is free while its own net has no load
+    if {$tie_kind eq "tie_hi"} {
+        set high [[$inst findITerm H] getNet]
+        if {$high eq "NULL" || [llength [$high getITerms]] != 1} {
+            continue
+        }
     }
     lassign [eco_location $inst] x y
     set distance [expr {abs($x - [lindex $term_point 0]) + abs($y - [lindex $term_point 1])}]
@@ -341,16 +345,9 @@ set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3-$target(max_routing_layer) 0.25
 global_route -start_incremental
 
-if {$tie_kind eq "tie_lo"} {
-    set tie_net [[$tie findITerm L] getNet]
-} else {
-    set tie_net [odb::dbNet_create $block ink_mask_high_$island]
-}
+set tie_net [[$tie findITerm [expr {$tie_kind eq "tie_lo" ? "L" : "H"}]] getNet]
 $tie setDoNotTouch 0
 $tie_net setDoNotTouch 0
-if {$tie_kind eq "tie_hi"} {
-    [$tie findITerm H] connect $tie_net
-}
 $term_pin disconnect
 $term_pin connect $tie_net
 $tie setDoNotTouch 1

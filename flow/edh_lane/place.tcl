@@ -100,21 +100,30 @@ global_placement -timing_driven -routability_driven -density $density
 # ============================================================================
 # Spare islands
 # ============================================================================
-# Eight by four over the logic above the SRAM row, four at the output
-# register in the north-east corner and four at the input register in the
-# north-west, each as two rows of 5.4 um (Grapnel-EDH specification,
+# Eight by four over the logic above the SRAM row, on columns that keep
+# clear of the tap columns at x = 24.948, 49.896 and 74.844 um; two at the
+# output register in the north-east corner and four at the input register
+# in the north-west; and eleven where the output-queue and port paths have
+# the least slack. Each is two rows of 5.4 um (Grapnel-EDH specification,
 # section 10.7.3).
+set columns {6.32 18.74 31.16 43.58 56.0 68.42 78.4 88.0}
 set islands {}
 for {set j 0} {$j < 4} {incr j} {
     for {set i 0} {$i < 8} {incr i} {
         lappend islands [list [format i%02d [expr {8 * $j + $i}]] \
-            [expr {5.724 + 11.448 * $i}] [expr {47.768 + 10.961 * $j}] {clk clk}]
+            [lindex $columns $i] [expr {47.768 + 10.961 * $j}] {clk clk}]
     }
 }
 lappend islands {i32 88.8 84.6 {clk clk}} {i33 83.4 84.6 {clk clk}}
-lappend islands {i34 88.8 79.2 {clk clk}} {i35 77.0 79.0 {clk clk}}
-lappend islands {i36  2.8 84.6 {clk clk}} {i37  8.2 84.6 {clk clk}}
-lappend islands {i38  2.8 72.0 {clk clk}} {i39  2.8 64.8 {clk clk}}
+lappend islands {i34  2.8 84.6 {clk clk}} {i35  8.2 84.6 {clk clk}}
+lappend islands {i36  2.8 72.0 {clk clk}} {i37  2.8 64.8 {clk clk}}
+foreach {name x y} {
+    i38 55.5 77.5  i39 53.0 65.6  i40 58.0 82.4  i41 86.5 73.2
+    i42 54.5 64.0  i43 59.0 73.7  i44 85.0 79.1  i45 56.5 71.0
+    i46 45.5 84.0  i47 14.0 74.8  i48 78.0 60.8
+} {
+    lappend islands [list $name $x $y {clk clk}]
+}
 
 set enable_net ""
 foreach inst [$block getInsts] {

@@ -370,8 +370,8 @@ result [expr {$loose == 0}] "flip-flops in chains" "[dict size $chained] of $sca
 # Spare cells
 # ============================================================================
 # CHECK_SPARES names the list that placement wrote. Every spare must stand
-# where and as it was laid, with its inputs on its island's tie net and its
-# outputs open, and every spare flip-flop must hang on an ungated branch of
+# where and as it was laid, with its inputs on its island's tie net, its
+# TIEHI on a net of its own without a load, and its other outputs open, and every spare flip-flop must hang on an ungated branch of
 # its own clock port and sit in a chain. From the tree stage on
 # (CHECK_SPARES_HELD = 1) the flip-flops are dont_touch too. Spares that a
 # later change took (CHECK_SPARES_TAKEN) are held to place and size only.
@@ -444,6 +444,15 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
                 if {[string match TIELO* $master_name]} {
                     if {$net eq "NULL" || [$net getName] ne $tie_name} {
                         lappend untied "$name/$pin"
+                    }
+                } elseif {[string match TIEHI* $master_name]} {
+                    # Its own net, with no load until a change takes it
+                    if {$net eq "NULL" || [$net getName] ne "${island}_high"} {
+                        lappend untied "$name/$pin"
+                    } elseif {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+                        lappend driven "$name/$pin"
+                    } elseif {![$net isDoNotTouch]} {
+                        lappend loose_hold "net ${island}_high"
                     }
                 } elseif {$net ne "NULL"} {
                     lappend driven "$name/$pin"
