@@ -109,6 +109,16 @@ proc global_route_and_repair {reports hold_margin {max_wire_length {}}} {
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
     estimate_parasitics -global_routing
 
+    # Setup repair removes buffers, which on the lane's scan enable tree
+    # merged branches into one net of 82 spare flip-flops and 517 ps of slew
+    # (run L22), so the electrical repair runs again.
+    repair_design -slew_margin 20 -cap_margin 10 {*}$length_option
+    global_route -start_incremental
+    spare_keep_flops
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design_2.rpt
+    estimate_parasitics -global_routing
+
     repair_hold $hold_margin
     global_route -start_incremental
     spare_keep_flops
