@@ -21,8 +21,9 @@ include flow/eco_top.mk
 include flow/mask_lane.mk
 include flow/mask_top.mk
 
-SIGNOFF      := signoff run
-SIGNOFF_JOBS ?= 8
+SIGNOFF       := signoff run
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci own-tests function-lane function-top early-lane early-top signoff signoff-lane signoff-top own-signoff views
 
@@ -64,11 +65,12 @@ early-top: top-place
 # then the same for the ECO and ink-mask revisions. The driver goes on after
 # a failed step, runs every step whose inputs were built, and ends with a
 # summary. It fails if any step failed or was not run. The step tables are exported, because
-# make would split a multi-line argument into recipe lines.
+# make would split a multi-line argument into recipe lines. SIGNOFF_FLAGS
+# goes to every whole sign-off run (--release --record for a release).
 SIGNOFF_DRIVER  := tests/signoff_driver/run_steps.sh
 SIGNOFF_SUMMARY ?= build/signoff_summary.txt
-SIGNOFF_LANE    := $(SIGNOFF) signoff/edh_lane.toml -j $(SIGNOFF_JOBS)
-SIGNOFF_TOP     := $(SIGNOFF) signoff/grapnel_edh.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_LANE    := $(SIGNOFF) signoff/edh_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+SIGNOFF_TOP     := $(SIGNOFF) signoff/grapnel_edh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Step, steps that must pass, steps that must have run, command
 define SIGNOFF_BUILD_STEPS

@@ -78,13 +78,15 @@ revision_loops   = LOOPS_DIR=$(OWN_DIR)/loops_$(3) \
 revision_xprop   = XPROP_DIR=build/xprop_$(3) \
                    XPROP_NETLIST="$(2)/6_final.v $(1)/6_final.v" XPROP_RTL=
 
-# A revision made on routed databases has no placed lane, so utilization
-# counts its final cells, and the top's from its final database, clock tree
-# and hold buffers included.
+# A revision made on routed databases has no floorplan or placed lane of
+# its own, so utilization is measured on the base's, with each lane's logic
+# area changed by what the revision's final database adds over the base's.
 revision_targets = TARGETS_DIR=$(OWN_DIR)/targets_$(3) \
                    FLAT_DIR=$(OWN_DIR)/flat_timing_$(3) \
-                   TOP_FLOORPLAN_ODB=$(2)/6_final.odb \
-                   LANE_PLACED_ODB=$(1)/6_final.odb \
+                   TOP_FLOORPLAN_ODB=$(TOP_BUILD)/2_1_floorplan.odb \
+                   LANE_PLACED_ODB=$(LANE_BUILD)/3_place.odb \
+                   LANE_BASE_FINAL_ODB=$(LANE_BUILD)/6_final.odb \
+                   LANE_REVISION_ODB=$(1)/6_final.odb \
                    TOP_FINAL_ODB=$(2)/6_final.odb \
                    LANE_FINAL_ODB=$(1)/6_final.odb \
                    TOP_SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/grapnel_edh_$(3)/report.json \
@@ -98,9 +100,9 @@ ECO_TARGETS = $(call revision_targets,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco)
 
 define SIGNOFF_ECO_STEPS
 lane-eco                lane-final            -                                 $(MAKE) lane-eco
-signoff-lane-eco        lane-eco              -                                 $(SIGNOFF) signoff/edh_lane_eco.toml -j $(SIGNOFF_JOBS)
+signoff-lane-eco        lane-eco              -                                 $(SIGNOFF) signoff/edh_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 top-eco                 lane-eco,top-final    -                                 $(MAKE) top-eco
-signoff-top-eco         top-eco               signoff-lane-eco                  $(SIGNOFF) signoff/grapnel_edh_eco.toml -j $(SIGNOFF_JOBS)
+signoff-top-eco         top-eco               signoff-lane-eco                  $(SIGNOFF) signoff/grapnel_edh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 scan-shift-eco          lane-eco,top-eco      -                                 $(MAKE) scan-shift $(ECO_SCAN)
 flat-timing-eco         -                     signoff-lane-eco,signoff-top-eco  $(MAKE) flat-timing $(ECO_FLAT)
 targets-check-eco       -                     flat-timing-eco                   $(MAKE) targets-check $(ECO_TARGETS)

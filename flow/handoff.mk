@@ -1,12 +1,13 @@
 # ============================================================================
-# handoff.mk : hand-off views of the base and ECO revisions
+# handoff.mk : hand-off views of the base, ECO and ink-mask revisions
 # ============================================================================
 
-REVISIONS ?= base eco
+REVISIONS ?= base eco mask
 REVISION  ?= base
 
 # The base revision is the flow's own build folders. Any other revision has
-# folders of its own beside them (build/edh_lane_eco, build/grapnel_edh_eco),
+# folders of its own beside them (build/edh_lane_eco, build/grapnel_edh_eco,
+# build/edh_lane_mask, build/grapnel_edh_mask),
 # each holding 6_final.odb, .v, .gds and .spef as the flow leaves them.
 HANDOFF_SUFFIX := $(if $(filter base,$(REVISION)),,_$(REVISION))
 HANDOFF_LANE   := build/edh_lane$(HANDOFF_SUFFIX)

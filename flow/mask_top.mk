@@ -110,9 +110,9 @@ MASK_TARGETS = $(call revision_targets,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask
 
 define SIGNOFF_MASK_STEPS
 lane-mask               lane-eco              -                                   $(MAKE) lane-mask
-signoff-lane-mask       lane-mask             -                                   $(SIGNOFF) signoff/edh_lane_mask.toml -j $(SIGNOFF_JOBS)
+signoff-lane-mask       lane-mask             -                                   $(SIGNOFF) signoff/edh_lane_mask.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 top-mask                lane-mask,top-eco     -                                   $(MAKE) top-mask
-signoff-top-mask        top-mask              signoff-lane-mask                   $(SIGNOFF) signoff/grapnel_edh_mask.toml -j $(SIGNOFF_JOBS)
+signoff-top-mask        top-mask              signoff-lane-mask                   $(SIGNOFF) signoff/grapnel_edh_mask.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 floorplan-check-masks   lane-mask,top-mask    -                                   $(MAKE) floorplan-check-lane-mask floorplan-check-top-mask
 scan-shift-mask         lane-mask,top-mask    -                                   $(MAKE) scan-shift $(MASK_SCAN)
 flat-timing-mask        -                     signoff-lane-mask,signoff-top-mask  $(MAKE) flat-timing $(MASK_FLAT)

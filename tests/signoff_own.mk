@@ -24,6 +24,8 @@ TOP_FLOORPLAN_ODB   ?= build/grapnel_edh/2_1_floorplan.odb
 LANE_PLACED_ODB     ?= build/edh_lane/3_place.odb
 TOP_FINAL_ODB       ?= build/grapnel_edh/6_final.odb
 LANE_FINAL_ODB      ?= build/edh_lane/6_final.odb
+LANE_REVISION_ODB   ?=
+LANE_BASE_FINAL_ODB ?=
 TOP_SIGNOFF_REPORT  ?= $(SIGNOFF_DIR)/grapnel_edh/report.json
 LANE_SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/edh_lane/report.json
 TARGETS_DIR         ?= $(OWN_DIR)/targets
@@ -34,6 +36,7 @@ FLAT_RUN := env TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) ALLOW_NO
             LANE_SPEF_SS=$(LANE_SPEF_SS) LANE_SPEF_FF=$(LANE_SPEF_FF)
 
 TARGETS_ENV := TOP_FLOORPLAN_ODB=$(TOP_FLOORPLAN_ODB) LANE_PLACED_ODB=$(LANE_PLACED_ODB) \
+               LANE_REVISION_ODB=$(LANE_REVISION_ODB) LANE_BASE_FINAL_ODB=$(LANE_BASE_FINAL_ODB) \
                TOP_FINAL_ODB=$(TOP_FINAL_ODB) LANE_FINAL_ODB=$(LANE_FINAL_ODB) FLAT_DIR=$(FLAT_DIR) \
                TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) LANE_SIGNOFF_REPORT=$(LANE_SIGNOFF_REPORT) \
                CONSTRAINTS_DIR=constraints TARGETS_OUT=$(TARGETS_DIR)
@@ -94,7 +97,8 @@ targets-check:
 
 # One run with a bad input for every item: lanes counted by their outline,
 # a lane with every cell in SLVT, a port register 1 ns late in the shift
-# mode, a lane drop of 1.7%, and an SDC with a clock-path slew limit.
+# mode, a lane drop of 1.7%, and an SDC with a clock-path slew limit; and
+# a second run of a revision whose final lane database is absent.
 TARGETS_SELF := $(OWN_DIR)/targets_selftest
 
 targets-check-selftest:
@@ -132,6 +136,10 @@ targets-check-selftest:
 	grep -q '^PASS ir drop grapnel_edh ' $(TARGETS_SELF)/selftest.log
 	grep -q '^FAIL ir drop lane and top ' $(TARGETS_SELF)/selftest.log
 	grep -q '^FAIL clock-path slew .*grapnel_edh.func.sdc' $(TARGETS_SELF)/selftest.log
+
+	! env $(TARGETS_ENV) TARGETS_OUT=$(TARGETS_SELF)/revision LANE_REVISION_ODB=$(TARGETS_SELF)/absent.odb \
+	    LANE_BASE_FINAL_ODB=$(LANE_FINAL_ODB) $(TARGETS_RUN) > $(TARGETS_SELF)/revision.log 2>&1
+	grep -q '^FAIL utilization .*absent\.odb' $(TARGETS_SELF)/revision.log
 	@echo "targets check selftest: every bad input failed on its own item"
 
 # ----------------------------------------------------------------------------

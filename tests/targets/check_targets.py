@@ -63,7 +63,10 @@ out_dir.mkdir(parents=True, exist_ok=True)
 # ============================================================================
 # The top's floorplan database with each lane counted as its own cells and
 # SRAMs after placement. The floorplan check measures it, so it is called
-# here and only its utilization items are read.
+# here and only its utilization items are read. A revision built on the
+# routed databases (LANE_REVISION_ODB) has no floorplan or placement of its
+# own: it is measured on the base's, with the lane's logic area changed by
+# what the revision's final database adds over the base's.
 area_file = os.environ.get("LANE_AREA_FILE", "")
 missing = [path for path in (setting("TOP_FLOORPLAN_ODB"), setting("LANE_PLACED_ODB")) if not os.path.isfile(path)]
 if missing:
@@ -74,9 +77,28 @@ else:
         dbu = lane.getDbUnitsPerMicron()
         content = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                       for inst in lane.getInsts() if inst.getMaster().getType() != "CORE_SPACER") / dbu ** 2
+        source = os.environ["LANE_PLACED_ODB"]
+        # A revision made on the routed base adds to the base's placed lane
+        # the logic area by which its final database differs from the base's
+        revision = os.environ.get("LANE_REVISION_ODB", "")
+        if revision:
+            base_final = setting("LANE_BASE_FINAL_ODB")
+            absent = [path for path in (revision, base_final) if not os.path.isfile(path)]
+            if absent:
+                result(False, "utilization", f"missing {', '.join(absent)}")
+                raise SystemExit(1)
+            areas = []
+            for path in (base_final, revision):
+                block = read_block(path)
+                areas.append(sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                                 for inst in logic_cells(block)) / block.getDbUnitsPerMicron() ** 2)
+            delta = areas[1] - areas[0]
+            content += delta
+            source += f" and {delta:+.3f} um2 of logic from {base_final} to {revision}"
+            print(f"NOTE {'revision area':<28} {delta:+.3f} um2 a lane of logic over the base's final database")
         area_file = str(out_dir / "edh_lane.area.tcl")
         pathlib.Path(area_file).write_text(
-            f"# Written by tests/targets/check_targets.py from {os.environ['LANE_PLACED_ODB']}\n"
+            f"# Written by tests/targets/check_targets.py from {source}\n"
             f"set content_area(edh_lane) {content:.3f}\n")
     run = subprocess.run(
         ["openroad", "-no_init", "-exit", UTILIZATION_CHECK],
