@@ -60,7 +60,7 @@ for {set k 0} {$k < 8} {incr k} {
 for {set k 0} {$k < 3} {incr k} {
   lappend islands [list strip_$k 196.668 [expr {116.300 + 29.512 * $k}] {core_clk core_clk} 2.808]
 }
-foreach y {78.0 95.0 112.0 14.0 38.0} k {0 1 2 3 4} {
+foreach y {78.0 95.0 112.0 10.0 30.0} k {0 1 2 3 4} {
   lappend islands [list west_$k 2.808 $y {core_clk core_clk} 2.808]
 }
 set enable_net [[$block findBTerm scan_en] getNet]
