@@ -41,9 +41,8 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # Spare islands
 # ============================================================================
 # Four in each gap between lanes 0, 1 and 2, with one flip-flop of each
-# clock, three between lane 4 and the notch, three by the contone inputs
-# and two by lane 0's port repeaters further south, each as four rows that
-# fit between the end taps there. Eight
+# clock, three between lane 4 and the notch and three by the contone
+# inputs, each as four rows that fit between the end taps there. Eight
 # along the channel and eight under the notch as two rows. Islands outside
 # the gaps have two core_clk flip-flops (Grapnel-EDH specification, section
 # 10.7.3). They join the chains below.
@@ -60,7 +59,7 @@ for {set k 0} {$k < 8} {incr k} {
 for {set k 0} {$k < 3} {incr k} {
   lappend islands [list strip_$k 196.668 [expr {116.300 + 29.512 * $k}] {core_clk core_clk} 2.808]
 }
-foreach y {78.0 95.0 112.0 10.0 30.0} k {0 1 2 3 4} {
+foreach y {78.0 95.0 112.0} k {0 1 2} {
   lappend islands [list west_$k 2.808 $y {core_clk core_clk} 2.808]
 }
 set enable_net [[$block findBTerm scan_en] getNet]
