@@ -284,9 +284,10 @@ The plan of release 1.1 (the Grapnel-EDH specification, sections 9.4 and
 10.7, and interface, section 3.5) was reviewed against the requirements by
 working concrete cases through it, before any 1.1 run. Every finding below
 was accepted, and the specification carries its fix. The Cover column
-gives the test or run of the 1.1 base (L21, T19), of the late change on it
-(E10) and of the ink mask (IM1), where it has been run, and says so where it
-has not.
+gives the test or run of the 1.1 base (L23, T21), of the late change on it
+(E12) and of the ink mask (IM3), where it has been run, and says so where it
+has not. The first base (L21, T19, E10, IM1) is named where it gave a
+finding.
 
 .. list-table::
    :header-rows: 1
@@ -308,11 +309,14 @@ has not.
        slack.
        Changes inside the resolve loops are stated to be out of reach.
      - Reach check of the islands (``make spare-reach-lane``) and floorplan
-       check of spare islands on L21. The floorplan check passes. The reach
-       check fails two rules: two cells lie 12.03 and 12.05 um from an
-       island, and 46 cells on the output-queue paths have fewer than four
-       islands within reach. Both are open findings against the plan
-       (specification, section 10.7.3).
+       check of spare islands. On L21 the reach check failed two rules (two
+       cells 12.03 and 12.05 um from an island, 46 cells on the
+       output-queue paths with fewer than four islands within reach). The
+       lattice now keeps clear of the tap columns and eleven islands serve
+       those paths. On L23 both checks pass (nearest island at most
+       11.63 um, least reach margin 0.8 um). At the top three length
+       repeaters of T21 are out of reach, an open finding (specification,
+       section 10.7.3).
    * - M2
      - The 249 cells beside the SRAMs lie up to 52.8 um from an island, over
        the stated 12 um.
@@ -321,9 +325,9 @@ has not.
        the clock tree has at least 359.0 ps (L12), and four islands above
        the row lie within each cell's reach, so no island goes into the pin
        channels.
-     - Reach check of the islands on L21: 245 cells beside the SRAMs, at
-       most 53.1 um from an island, each with four islands within reach
-       (least margin 10.5 um)
+     - Reach check of the islands on L23: 249 cells beside the SRAMs, at
+       most 52.6 um from an island, each with four islands within reach
+       (least margin 11.6 um)
    * - M3
      - The leaf, chain link, tie cell and slack figures of the plan name
        objects of L12, E3 and T10, which have no spares, although firm
@@ -343,11 +347,14 @@ has not.
        given for every ``take`` and ``m_tvalid`` endpoint, before and after
        an edit of the gating (flat T10 61.7 ps after, estimate). In E3
        ``take`` drives the output register's data gates alone.
-     - Ink-mask stage's timing report and sign-off of IM1. The gating costs
-       the code-bit inputs 40.6 ps (105.4 to 64.8 ps at SS), over the
-       quarter of their slack that the plan allows, which is an open finding.
-       Sign-off of IM1 passes (lane +60.8 ps, top +83.5 ps), and flat timing
-       reads +26.6 ps, from ``m_tready[3]`` through the gating.
+     - Ink-mask stage's timing report, an OpenSTA session on E12 and IM3,
+       and sign-off of IM3. The gating costs the code-bit inputs 50.0 ps
+       (95.6 to 45.6 ps at SS), 28.7 ps of it in the gating ``AO22``. The
+       first plan let a change take a quarter of the slack in all, which no
+       added gate on such a path can meet (IM1: 40.6 ps). The plan now
+       bounds the wires by the quarter (21.3 ps against 23.9 ps) and lets
+       sign-off judge the gates. Sign-off of IM3's lane passes with
+       +78.0 ps of setup.
    * - M5
      - Layers up to M1 are said to stay as they are, but a cut net with M1
        shapes would change M1.
@@ -428,6 +435,10 @@ has not.
        west islands lie within 10.1 um of every contone input buffer, and the
        notch strip's row moves towards the ``m_tready`` buffers, so every own
        cell of T10 has an island within its reach.
-     - Reach check on T19: every own cell has an island within its reach
-       (least margin 2.6 um) and every flip-flop an own-clock spare (least
-       margin 30.4 um). Floorplan check of the top's islands: pass
+     - Reach check of the top. On T19 every own cell had an island within
+       its reach (least margin 2.6 um). On T21 every flip-flop has an
+       own-clock spare (least margin 29.8 um), but three length repeaters
+       that the second electrical repair put on lane 0's port nets in the
+       west margin are 19 to 36 um out of reach, an open finding
+       (specification, section 10.7.3). Floorplan check of the top's
+       islands: pass

@@ -356,48 +356,50 @@ via layers alone. The logic spares and tie cells are dont_touch. The
 following table gives the cells of one island and the count at each level.
 
 =======================  ==========  ====================  ====================
-Cell                     One island  ``edh_lane``, 40      ``grapnel_edh``, 30
+Cell                     One island  ``edh_lane``, 49      ``grapnel_edh``, 30
 =======================  ==========  ====================  ====================
-``INVx2_ASAP7_75t_L``    2           80                    60
-``BUFx4_ASAP7_75t_L``    1           40                    30
-``NAND2x1_ASAP7_75t_L``  3           120                   90
-``NOR2x1_ASAP7_75t_L``   3           120                   90
-``AOI22x1_ASAP7_75t_L``  3           120                   90
-``AO22x1_ASAP7_75t_L``   4           160                   120
-``XOR2xp5_ASAP7_75t_L``  3           120                   90
-``SDFHx1_ASAP7_75t_L``   2           80                    60
-``TIEHIx1_ASAP7_75t_L``  1           40                    30
-``TIELOx1_ASAP7_75t_L``  1           40                    30
-All                      23          920                   690
+``INVx2_ASAP7_75t_L``    2           98                    60
+``BUFx4_ASAP7_75t_L``    1           49                    30
+``NAND2x1_ASAP7_75t_L``  3           147                   90
+``NOR2x1_ASAP7_75t_L``   3           147                   90
+``AOI22x1_ASAP7_75t_L``  3           147                   90
+``AO22x1_ASAP7_75t_L``   4           196                   120
+``XOR2xp5_ASAP7_75t_L``  3           147                   90
+``SDFHx1_ASAP7_75t_L``   2           98                    60
+``TIEHIx1_ASAP7_75t_L``  1           49                    30
+``TIELOx1_ASAP7_75t_L``  1           49                    30
+All                      23          1,127                 690
 =======================  ==========  ====================  ====================
 
-The block holds 5,290 spare cells in all. Every logic input and every spare
-flip-flop's ``D`` input is tied to the island's ``TIELOx1``, and every logic
-output is open. The spare flip-flops sit on ungated clock leaves and in the
-scan chains. Every island of the top's gaps carries one ``core_clk`` and one
-``reg_clk`` spare flip-flop, and every other island two ``core_clk`` ones.
-The floorplan check of L21 and T19 counts the lane's chains at 530 and
-531 flip-flops and the top's chains 30 and 31 at 140 and 97. The late
-change's five flip-flops join one lane chain, which the specification's
-plan puts at 536; that length was not read from E10.
+The block holds 6,325 spare cells in all. Every logic input and every spare
+flip-flop's ``D`` input is tied to the island's ``TIELOx1``, every logic
+output is open, and each ``TIEHIx1`` drives a net of its own
+(``spare_<island>_high``) that has no load. The spare flip-flops sit on
+ungated clock leaves and in the scan chains. Every island of the top's gaps
+carries one ``core_clk`` and one ``reg_clk`` spare flip-flop, and every
+other island two ``core_clk`` ones. The floorplan check of L23 and T21
+counts the lane's longest chain at 534 flip-flops and the top's chains 30
+and 31 at 140 and 97.
 
-The islands are placed by reach. A change may take a quarter of the setup
-slack of the paths that it touches, and each new net to an island costs
-about 1.77 ps per um at SS, so a cell can use the islands within the
-distance that this allows. In the lane every cell above the SRAM row must
-have an island within 12 um, and every cell four islands within its reach.
-No island sits in the SRAM row, and changes inside the resolve loops are out
-of reach, so they need new cells. At the top every own cell must have an
-island within its reach, and every flip-flop a spare flip-flop of its own
-clock. The following table gives the islands of each region, whose centres
-are listed in the Grapnel-EDH specification, section 10.7.3.
+The islands are placed by reach. The wires to and from an island may take a
+quarter of the setup slack of the paths that a change touches, and each new
+net costs about 1.77 ps per um at SS, so a cell can use the islands within
+the distance that this allows. The gates of a change come on top of that
+budget. In the lane every cell above the SRAM row must have an island within
+12 um, and every cell four islands within its reach. No island sits in the
+SRAM row, and changes inside the resolve loops are out of reach, so they
+need new cells. At the top every own cell must have an island within its
+reach, and every flip-flop a spare flip-flop of its own clock. The
+following table gives the islands of each region, whose centres are listed
+in the Grapnel-EDH specification, section 10.7.3.
 
 ==========================================  =======
 Region                                      Islands
 ==========================================  =======
 Lane, lattice above the SRAM row (8 x 4)    32
-Lane, north-east corner, output register    4
+Lane, north-east corner, output register    2
 Lane, north-west corner, input register     4
+Lane, output-queue and port paths           11
 Top, gaps between lanes 0, 1 and 2          8
 Top, channel                                8
 Top, strip under the notch                  8
@@ -405,30 +407,29 @@ Top, strip between lane 4 and the notch     3
 Top, west margin by the contone inputs      3
 ==========================================  =======
 
-The following table gives the spares as built in the 1.1 base (L21 and T19),
-from their sign-off runs and the reach check.
+The following table gives the spares as built in the 1.1 base (L23 and T21),
+from their final databases and the reach check.
 
 =====================================  ==============================  ==============================
-Item                                   ``edh_lane`` (L21)              ``grapnel_edh`` (T19)
+Item                                   ``edh_lane`` (L23)              ``grapnel_edh`` (T21)
 =====================================  ==============================  ==============================
-Spare area                             116.6 um2                       87.5 um2
-Share of placed cells                  5.1 % of 17,893                 30.6 % of 2,255
-Share of standard-cell area            4.2 % of 2,772.8 um2            28.6 % of 305.4 um2
-Utilization                            71.5 % of its own core          54.7 % over the L
+Spare area                             142.9 um2                       87.5 um2
+Share of placed cells                  6.1 % of 18,362                 30.5 % of 2,261
+Share of standard-cell area            5.1 % of 2,827.0 um2            28.5 % of 307.1 um2
+Utilization                            71.8 % of its own core          54.9 % over the L
 Outline                                91.584 x 86.400 um, unchanged   306.720 x 190.080 um,
                                                                        unchanged
-Island within 12 um                    Fails: 2 of 16,289 cells at     No such rule
-                                       12.03 and 12.05 um
-Islands within reach                   Fails: 46 of 12,034 cells       1,458 own cells, least margin
-                                       without four, worst short by    2.6 um
-                                       5.2 um
+Island within 12 um                    16,541 cells, at most 11.63 um  No such rule
+Islands within reach                   12,284 cells with four, least   Fails: 3 of 1,464 own cells,
+                                       margin 0.8 um                   short by up to 36.2 um
 Spare flip-flop within reach           No such rule                    181 flip-flops, least margin
-                                                                       30.4 um
+                                                                       29.8 um
 =====================================  ==============================  ==============================
 
-The two lane rules that fail on L21 are open. The 46 cells lie on the
-output-queue paths, most of them along the lane's north edge, and the
-islands are to be mended in the next base.
+The top's failing cells are three length repeaters on lane 0's port nets in
+the west margin, between y = 2 and 37 um, 19 to 36 um beyond the reach of
+their slack (178 to 329 ps) from the lowest west island. A change on those
+nets would take a spare at that cost, or new cells.
 
 11.2 Ink-mask register
 ----------------------
@@ -486,9 +487,10 @@ V7, M8, V8, M9                                 Unchanged         Unchanged
 
 Sign-off's frozen check of the ink-mask revision holds the base layers, the
 clock tree, the ports, the pins, the pin order and the outline to those of
-release 1.1's ECO revision. The gating takes 40.6 ps of setup slack at SS
-from the inputs of the lane's output register (105.4 to 64.8 ps in IM1), and flat timing of the ink-mask revision
-reads +26.6 ps at SS, from ``m_tready[3]`` into lane 3. Against release
+release 1.1's ECO revision. The gating takes 50.0 ps of setup slack at SS
+from the inputs of the lane's output register (95.6 to 45.6 ps in IM3, on
+the flow's timing), 28.7 ps of it in the gating ``AO22``, and flat timing of
+the ink-mask revision reads FLATMASK. Against release
 1.1's base, the ECO revision changes every
 layer of the lane, because its 43 new cells per lane take the place of
 fill, and no layer of the top.

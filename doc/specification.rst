@@ -202,8 +202,11 @@ at hand for the pixels of word ``w``.
   and Y take every error from the SRAM.
 * The line-above terms are selected, masked beyond the recorded length and
   registered one stage ahead of pre-sum.
-* No read is issued beyond word 255, or for a word that no column of the
-  line needs.
+* No read is issued beyond word 255. A read of word ``w+1`` that no column
+  of the line needs is skipped where the line's end is known in time: for M
+  and Y, when column ``6w+1`` is the line's last pixel or the last pixel is
+  already in a stage between S1 and the ink's pre-sum. Otherwise, and
+  always for K and C, the word is read and its data goes unused.
 * A word is complete when its sixth error leaves resolve, or when the error
   of the line's last pixel does. Unused slots of the last word are written
   as zero. Words are written in line order, so a counter gives the address.
@@ -597,11 +600,15 @@ In T10 the least slack through ``take`` is on the path from the block's
 ``m_tready`` port into the farthest lanes, where the top's wire from the
 notch is longest. The gating takes about 31 ps of it, which is a gate delay
 and not island distance, and the ink-mask revision's sign-off, flat timing
-included, judges the result. In IM1 the gating took the code-bit inputs
-from 105.4 to 64.8 ps at SS in the lane's own timing, and flat timing read
-+26.6 ps on the path from ``m_tready[3]`` into lane 3, both positive but
-over the quarter of slack that section 10.7.3 allows a change. That is an
-open finding against the plan. The register's load and read paths are like
+included, judges the result. In IM3 the gating took the code-bit inputs
+from 95.6 to 45.6 ps at SS in the lane's own timing (OpenSTA sessions on
+E12 and IM3, worst path from ``m_tready`` through ``take``). The gating
+``AO22`` takes 28.7 ps of that. The loads of the new nets take the other
+21.3 ps, within the quarter of 23.9 ps that section 10.7.3 allows the
+wires, and most of it is the tap of ``take``, which slows its inverter and
+the next gate by 14.6 ps. Flat timing reads FLATMASK. The ink-mask stage's
+own timing report compares the whole cost with the quarter and marks these
+paths over, as the first plan's rule did. The register's load and read paths are like
 those of the late-change register, which have over 700 ps in E3. The change
 touches no resolve loop, and the latency remains 7 cycles.
 
@@ -1029,37 +1036,48 @@ islands in the channels would take routing room there for no gain.
 
 The following table gives the result of the rules, first as estimated on
 L12 and T10, which have no spares, and then as measured by the reach check
-(``make spare-reach-lane``, ``make spare-reach-top``) on the 1.1 base, L21
-and T19. The estimate of the top's slack comes from an OpenSTA session on T10
+(``make spare-reach-lane``, ``make spare-reach-top``) on the 1.1 base, L23
+and T21. The estimate of the top's slack comes from an OpenSTA session on T10
 lowered by 11.5 ps, the amount by which that session reads sign-off's worst
 path high. The reach check times each level alone from its final parasitics.
 
 =====================================================  ====================================  ========================================
-Check                                                  Estimate, L12 and T10                 Measured, L21 and T19
+Check                                                  Estimate, L12 and T10                 Measured, L23 and T21
 =====================================================  ====================================  ========================================
-Lane cells above the SRAM row, nearest island          16,290 outside the clock tree, at     **Fails**: 2 of 16,289 at 12.03 and
-                                                       most 11.1 um                          12.05 um
-Lane cells on timed paths above the row, four          Every one, least margin 1.3 um        **Fails**: 46 of 12,034, worst short
-islands within reach                                                                         by 5.2 um
-Lane cells beside the SRAMs, four islands within       Every one, least margin 10.3 um       245 cells, least margin 10.5 um
+Lane cells above the SRAM row, nearest island          16,290 outside the clock tree, at     16,541 cells, at most 11.63 um
+                                                       most 11.1 um
+Lane cells on timed paths above the row, four          Every one, least margin 1.3 um        12,284 cells, least margin 0.8 um
+islands within reach
+Lane cells beside the SRAMs, four islands within       Every one, least margin 10.3 um       249 cells, least margin 11.6 um
 reach
-Lane cells only on resolve-register or scan-out paths  4,237, nearest island rule only       4,278
-Lane cells beside the SRAMs, nearest island            246 cells, at most 52.8 um            245 cells, at most 53.1 um
-Top own cells, nearest island within reach             Every cell, least margin 0.5 um       1,458 cells, least margin 2.6 um
-Top flip-flops, own-clock spare within reach           Every flip-flop, least margin         181 flip-flops, least margin 30.4 um
+Lane cells only on resolve-register or scan-out paths  4,237, nearest island rule only       4,280
+Lane cells beside the SRAMs, nearest island            246 cells, at most 52.8 um            249 cells, at most 52.6 um
+Top own cells, nearest island within reach             Every cell, least margin 0.5 um       **Fails**: 3 of 1,464, short by up to
+                                                                                             36.2 um
+Top flip-flops, own-clock spare within reach           Every flip-flop, least margin         181 flip-flops, least margin 29.8 um
                                                        45.5 um
 =====================================================  ====================================  ========================================
 
-Two lane rules fail on the 1.1 base, and both are findings against this
-plan. The four islands of lattice column 6 stand 1.97 um west of their
-lattice point, because a tap column covers it, which leaves a gap of
-13.7 um to column 7. The 46 cells out of reach lie on the output-queue
-paths from the inks' result registers (106 to 137 ps of slack, against the
-146 ps that L12 gave), most of them along the north edge between x = 47 and
-60 um, where only the top lattice row (y = 80.75 um) is near. The plan is
-to be mended in the next base by islands along the north edge and a
-lattice column that avoids the tap columns. The 1.1 base keeps them as
-they are.
+The first 1.1 base (L21, T19) failed two lane rules, which were findings
+against the first plan: two cells lay 12.03 and 12.05 um from an island,
+because tap columns pushed two lattice columns off their points, and 46
+cells on the output-queue paths had fewer than four islands within reach.
+The lattice's columns now keep clear of the tap columns, and the eleven
+islands of the output-queue and port paths were added for those cells.
+
+One top rule fails on T21, and it is an open finding against this plan.
+The flow's second electrical repair, which follows the setup repair after
+global routing, puts length repeaters on lane 0's port nets along the west
+margin, between y = 2 and 37 um. Three of them (178 to 329 ps of slack)
+stand 19 to 36 um beyond their reach, because the west margin's islands
+begin at y = 78 um. Two more west islands were tried (runs T22 to T24), but
+each pair moved the top's placement. In T22 a gap spare flip-flop then drove
+a scan link of 100.6 um at 333 ps of slew, over the 320 ps limit, and in
+T23 the new island's spare flip-flop became the register of a scan port,
+with its clock 118 ps from the port's mean, over the port-skew limit. The
+base keeps the three west islands. The mend for the next base is a west
+island of logic spares alone, which cannot take a chain's end, with the
+slew of every spare flip-flop's scan link judged before routing.
 
 10.7.4 Rules
 ~~~~~~~~~~~~
@@ -1103,9 +1121,9 @@ they are.
   needs a delay cell.
 * A spare flip-flop taken into use keeps its leaf and its place in its
   chain, so it keeps full scan without a new wire to the chain. A lane's
-  3,105 flip-flops and 80 spares make chains of at most 531, and 536 with
-  the late change's five. The top's chain 30 grows from 88 to 140 and chain
-  31 from 89 to 97. Every chain stays within 550.
+  3,105 flip-flops and 98 spares make chains of at most 534, and 539 with
+  the late change's five (L23, E12). The top's chain 30 grows from 88 to
+  140 and chain 31 from 89 to 97 (T21). Every chain stays within 550.
 * The floorplan check tests on the placed and final databases that every
   island's cells are present, unmoved and of their size, that every logic
   input is tied and every logic output open, and that every spare
@@ -1119,32 +1137,31 @@ they are.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The following table gives the spares against each level's final database,
-as estimated on L12 and T10 and as built in the 1.1 base (L21 and T19, from
-their sign-off runs).
+as estimated on L12 and T10 and as built in the 1.1 base (L23 and T21).
 
 ===============================  ===================================  ===================================
-Item                             Lane, estimate (L12) / built (L21)   Top, estimate (T10) / built (T19)
+Item                             Lane, estimate (L12) / built (L23)   Top, estimate (T10) / built (T21)
 ===============================  ===================================  ===================================
-Islands                          40 / 40                              30 / 30
-Spare cells                      920 / 920                            690 / 690
-Spare area                       116.6 um2                            87.5 um2
-Share of placed cells            5.4 % of 16,968 / 5.1 % of 17,893    45.7 % of 1,509 / 30.6 % of 2,255
+Islands                          40 / 49                              30 / 30
+Spare cells                      920 / 1,127                          690 / 690
+Spare area                       116.6 / 142.9 um2                    87.5 / 87.5 um2
+Share of placed cells            5.4 % of 16,968 / 6.1 % of 18,362    45.7 % of 1,509 / 30.5 % of 2,261
 Share of standard-cell area      4.4 % of 2,654.2 um2 /               41.3 % of 212.0 um2 /
-                                 4.2 % of 2,772.8 um2                 28.6 % of 305.4 um2
-Utilization                      Own core, 71.5 % built               Over the L, 54.7 % built (targets
-                                                                      check on T19 and L21's placement)
+                                 5.1 % of 2,827.0 um2                 28.5 % of 307.1 um2
+Utilization                      Own core, 71.8 % built               Over the L, 54.9 % built (targets
+                                                                      check on T21 and L23's placement)
 Outline                          91.584 x 86.400 um, unchanged        306.720 x 190.080 um, unchanged
 ===============================  ===================================  ===================================
 
-The lane's outline is computed from its synthesized cell area (2,492 um2,
-section 10.1) at 68% utilization, and would widen by one step of 0.432 um
-above 2,521.5 um2. The spares would pass that, which is why they are
-created after the outline and stay out of its sum. The lane keeps its
-outline, so the top keeps its bounding box of 58,301.3 um2, within the
+The estimate was made for the first plan of 40 lane islands. The lane's outline is computed from its synthesized cell area
+(2,492 um2, section 10.1) at 68% utilization, and would widen by one step
+of 0.432 um above 2,521.5 um2. The spares would pass that, which is why
+they are created after the outline and stay out of its sum. The lane keeps
+its outline, so the top keeps its bounding box of 58,301.3 um2, within the
 die-area goal of 58,300 to 58,302 um2. The lane's rows hold 1,992 um2 of
-fill in L12, of which the spares take 6%. Both utilizations stay within the
-placed-design check's targets (68 +- 4% of the lane's die, 54 +- 2% over the
-L), the lane's final figure with 0.9 points to spare. The block holds 5,290
-spare cells in all (670.7 um2). Being LVT, they lower the block's SLVT share
-slightly. The 80 spare flip-flops of a lane are clocked like any free
-register, which adds 2.6% to its clock sinks.
+fill in L12, of which the spares take 7%. Both utilizations stay within the
+placed-design check's targets (68 +- 4% of the lane's die, 54 +- 2% over
+the L), the lane's final figure with 0.2 points to spare. The block holds
+6,325 spare cells in all (802.0 um2). Being LVT, they lower the block's
+SLVT share slightly. The 98 spare flip-flops of a lane are clocked like any
+free register, which adds 3.2% to its clock sinks.
