@@ -504,6 +504,96 @@ commit names the sources of the run, where they were committed.
      - 0
      - 0
      - 43 spares taken in each lane, no cell changed
+   * - L22
+     - edh_lane
+     - mended islands, TIEHI nets, ``3c1b5a8``
+     - full sign-off with ``--release``, SIGNOFF FAIL (electrical)
+     - +97.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 1,127 spares; 54 spare ``SE`` pins over the slew limit
+   * - T20
+     - grapnel_edh
+     - TIEHI nets, on L22's views
+     - full sign-off with ``--release``, FAIL on ``levels`` alone
+     - +108.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 690 spares
+   * - L23
+     - edh_lane
+     - second electrical repair, ``ad364ea``
+     - full sign-off with ``--release``, SIGNOFF PASS
+     - +99.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 18,362 cells, reach check passes
+   * - T21
+     - grapnel_edh
+     - on L23's views, ``ad364ea``
+     - full sign-off with ``--release``, SIGNOFF PASS
+     - +104.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 690 spares; reach check fails on 3 west-margin repeaters
+   * - E12
+     - edh_lane
+     - late change on L23
+     - ECO stage and final
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 43 logic cells added
+   * - IM3
+     - edh_lane
+     - ink mask on E12
+     - full sign-off with ``--release``, SIGNOFF PASS
+     - +78.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 43 spares taken, 100 nets rerouted
+   * - T22
+     - grapnel_edh
+     - west islands at y = 14 and 38 um, ``75a47e8``
+     - sign-off's electrical check, FAIL
+     - +78.8 (flow)
+     - 0
+     - not run
+     - 0
+     - not run
+     - ``place674/A`` at 333 ps
+   * - T23
+     - grapnel_edh
+     - west islands at y = 10 and 30 um, ``6f22704``
+     - full sign-off with ``--release``, SIGNOFF FAIL (``clocks``, port skew)
+     - +78.6 (flow)
+     - 0
+     - not read
+     - 0
+     - 0
+     - a west spare flip-flop on a scan port, 118 ps from the port's mean
+   * - T24
+     - grapnel_edh
+     - west islands at y = 20 and 45 um
+     - routing
+     - +78.4 (flow)
+     - 0
+     - not run
+     - 0
+     - not run
+     - two slew violations in the flow's report
 
 2 Records
 =========
@@ -528,12 +618,16 @@ The records below give the cause and the fix behind each change of course.
 * Rebuilds that parted, and the resolve loops' margin (L13 to L17, T11,
   E4): "Rebuilds and the resolve loops' margin, L13-L17"
 * Mutants of the second draw: "Lane mutants at seed 3 and their tests"
+* Mutants that the top bench alone missed: "Lane mutants missed by the top
+  bench alone"
 * The late change routed on the changed nets alone (E6 to E8):
   "Incremental route of the late change, runs E6 to E8"
 * The top's ``reg_clk`` tree (T14 to T17): "Top reg_clk tree from the
   port's gap, T14 to T17"
 * Spare islands in the base (L19 to L21, T18, E9): "Spare islands in the
   base layers, runs L19 to L21, T18"
+* The spare plan mended (L22, L23, T20 to T24): "Spare plan mended in the
+  base, runs L22, L23 and T20 to T24"
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 level; ``signoff run --record`` writes it, and sign-off's check ``record``

@@ -178,6 +178,7 @@ package edh_tb_pkg;
     int         carry [INKS];
     bit         page_pending;
     bit         overlong;
+    int         saturated [INKS][4];
 
     function new(edh_tables shared_tables);
       tables = shared_tables;
@@ -198,6 +199,7 @@ package edh_tb_pkg;
       copy.carry             = carry;
       copy.page_pending      = page_pending;
       copy.overlong          = overlong;
+      copy.saturated         = saturated;
     endfunction
 
     // Element by element, because Verilator 5.046 finds two equal queues of
@@ -238,6 +240,7 @@ package edh_tb_pkg;
       column            = 0;
       page_pending      = 1;
       overlong          = 0;
+      saturated         = '{default: '{default: 0}};
       for (int ink = 0; ink < INKS; ink++)
         carry[ink] = 0;
     endfunction
@@ -321,6 +324,10 @@ package edh_tb_pkg;
         level = reached;
         while (level > 0 && coverage + ink_tables.volume[ink][level] > ink_tables.ink_limit)
           level--;
+
+        // Errors clamped at the top of the range, by ink and level
+        if (value - ink_tables.volume[ink][level] > 511)
+          saturated[ink][level]++;
 
         error          = saturate(value - ink_tables.volume[ink][level]);
         carry[ink]     = share(7, error);

@@ -290,7 +290,7 @@ module grapnel_edh_tb;
     edh_lane_queues queue;
     edh_lane_model  model;
     queue = queues[lane];
-    note_accept(lane, queue.hypotheses[0].column);
+    note_accept(lane, queue.hypotheses[0].column, s_tlast[lane]);
     foreach (queue.hypotheses[index]) begin
       model = queue.hypotheses[index];
       code  = model.pixel(s_tdata[32 * lane +: 32], s_tlast[lane], s_tuser[lane], core_cycle);
@@ -417,11 +417,43 @@ module grapnel_edh_tb;
 
   longint accept_cycle  [LANES][HISTORY];
   int     accept_column [LANES][HISTORY] = '{default: '{default: -1}};
+  bit     accept_last   [LANES][HISTORY];
   int     accept_next   [LANES];
+  int     ends_seen     [INKS];
 
-  function automatic void note_accept(int lane, int column);
+  // A line that ends before column 6w+5 needs no word w+1. Ink i's select
+  // stage S(i) holds column 6w+1 in the cycle before the SRAM sees the read,
+  // and the lane knows of the end if that pixel is the last or the last lies
+  // in S1 to S(i-1), accepted 1 to i-1 cycles later. An end still in S0 may
+  // go unseen. Returns the column of a known end, or -1.
+  function automatic int known_line_end(int lane, int index, int ink);
+    int other;
+    if (accept_last[lane][index])
+      return accept_column[lane][index];
+    for (int step = 1; step < ink; step++) begin
+      other = (index + step) % HISTORY;
+      if (accept_last[lane][other] && accept_cycle[lane][other] > accept_cycle[lane][index]
+          && accept_cycle[lane][other] < accept_cycle[lane][index] + ink)
+        return accept_column[lane][other];
+    end
+    return -1;
+  endfunction
+
+  // Counts, for each ink, the columns 6w+1 whose line end the ink's select
+  // stage sees in S1 or later
+  function automatic void note_accept(int lane, int column, bit last);
+    int index;
+    if (last)
+      for (int step = 1; step <= 2; step++) begin
+        index = (accept_next[lane] + HISTORY - step) % HISTORY;
+        if (accept_column[lane][index] % 6 == 1 && accept_column[lane][index] < column
+            && accept_cycle[lane][index] >= core_cycle - 2)
+          for (int ink = int'(core_cycle - accept_cycle[lane][index]) + 1; ink < INKS; ink++)
+            ends_seen[ink]++;
+      end
     accept_cycle[lane][accept_next[lane]]  = core_cycle;
     accept_column[lane][accept_next[lane]] = column;
+    accept_last[lane][accept_next[lane]]   = last;
     accept_next[lane]                      = (accept_next[lane] + 1) % HISTORY;
   endfunction
 
@@ -431,19 +463,27 @@ module grapnel_edh_tb;
   task automatic check_line_read(sram_access_t read);
     int  column;
     int  delay;
-    bit  needed;
+    int  found;
+    int  line_end;
 
     line_reads++;
     column = (read.address == 0) ? 0 : 6 * (int'(read.address) - 1) + 1;
     delay  = (read.address == 0) ? 2 : 2 + read.ink;
-    needed = 1'b0;
+    found  = -1;
     for (int index = 0; index < HISTORY; index++)
       if (accept_column[read.lane][index] == column && accept_cycle[read.lane][index] >= core_cycle - delay - 1
           && accept_cycle[read.lane][index] <= core_cycle - delay)
-        needed = 1'b1;
-    if (!needed)
+        found = index;
+    if (found < 0) begin
       fail($sformatf("lane %0d ink %0d: line buffer read word %0d, which no pixel just accepted needs", read.lane,
                      read.ink, read.address));
+      return;
+    end
+
+    line_end = (read.address == 0) ? -1 : known_line_end(read.lane, found, read.ink);
+    if (line_end >= 0)
+      fail($sformatf("lane %0d ink %0d: line buffer read word %0d for a line that ends at column %0d", read.lane,
+                     read.ink, read.address, line_end));
   endtask
 
   // The SRAM model's instance path gives the lane and the ink
@@ -1098,6 +1138,75 @@ module grapnel_edh_tb;
           fail($sformatf("lane %0d: %0d vectors not used", lane, queues[lane].vector_codes.size()));
     end
     check_status_all();
+    saturated_pages();
+  endtask
+
+  // ==========================================================================
+  // Saturated errors
+  // ==========================================================================
+
+  // The model's vectors keep every error inside its range. With the ink
+  // limit at 0 every drop of non-zero volume is capped, so each ink fires
+  // the highest level whose volume is 0 and keeps its whole value as error.
+  // A tone of 224 or more then raises the errors by about 16/9 of the tone
+  // per line, past 511 from the second line of a page. Each page moves
+  // every ink to another level.
+  task automatic saturated_pages();
+    logic [31:0]    volumes [4];
+    int             counted [LANES][INKS][4];
+    int             clamped [4];
+    int             length;
+    beat_t          beat;
+    edh_lane_queues queue;
+    edh_lane_model  model;
+
+    // Volume rows by the level that fires
+    volumes = '{RESET_VOLUME, 32'h00FF_AA00, 32'h00FF_0000, 32'h0000_0000};
+
+    for (int lane = 0; lane < LANES; lane++)
+      counted[lane] = queues[lane].hypotheses[0].saturated;
+
+    set_flow(100, 1'b1);
+    reg_write(OFFSET_INK_LIMIT, 32'd0);
+    for (int page = 0; page < 4; page++) begin
+      for (int ink = 0; ink < INKS; ink++)
+        reg_write(8'(OFFSET_VOLUME + ink), volumes[(ink + page) % 4]);
+      @(negedge core_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        queue  = queues[lane];
+        length = 48 + 7 * lane;
+        for (int line = 0; line < 3; line++)
+          for (int x = 0; x < length; x++) begin
+            beat.data = pack_pixel(random.range(224, 255), random.range(224, 255), random.range(224, 255),
+                                   random.range(224, 255));
+            beat.last = (x == length - 1);
+            beat.user = (line == 0 && x == 0);
+            beat.gap  = 0;
+            queue.stimulus.push_back(beat);
+          end
+      end
+      wait_idle(4000);
+    end
+
+    // A line under the last saturated one, with the limit back at its reset value
+    reg_write(OFFSET_INK_LIMIT, RESET_INK_LIMIT);
+    @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++)
+      queue_line(lane, 48 + 7 * lane, 1'b0, 0, 0, 1);
+    wait_idle(4000);
+
+    clamped = '{0, 0, 0, 0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      model = queues[lane].hypotheses[0];
+      for (int ink = 0; ink < INKS; ink++)
+        for (int level = 0; level < 4; level++) begin
+          clamped[level] += model.saturated[ink][level] - counted[lane][ink][level];
+          if (model.saturated[ink][level] == counted[lane][ink][level])
+            fail($sformatf("lane %0d ink %0d: no error above 511 at level %0d", lane, ink, level));
+        end
+    end
+    $display("saturation: errors above 511 clamped at levels 0 to 3: %0d, %0d, %0d, %0d", clamped[0], clamped[1],
+             clamped[2], clamped[3]);
   endtask
 
   // ==========================================================================
@@ -1506,6 +1615,47 @@ module grapnel_edh_tb;
       for (int index = 0; index < lengths[lane].size(); index++)
         queue_line(lane, lengths[lane][index], index == 0, random.chance(50) ? 0 : 1, 0, 1, index);
     wait_idle(8000);
+    line_end_reads();
+  endtask
+
+  // ==========================================================================
+  // Line ends after a word's second column
+  // ==========================================================================
+
+  // Lines end 0 to 3 columns after column 6w+1, with 0 to 2 idle cycles
+  // before the last pixel and 0 to 2 before the next line. M and Y then hold
+  // column 6w+1 in their select stage with the end in S1 or S2, and the next
+  // line's read of word 0 falls in the cycle of the read they skip, or not.
+  task automatic line_end_reads();
+    int             seen_before [INKS];
+    int             length;
+    beat_t          beat;
+    edh_lane_queues queue;
+
+    seen_before = ends_seen;
+    set_flow(100, 1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue = queues[lane];
+      for (int end_gap = 0; end_gap <= 2; end_gap++)
+        for (int next_gap = 0; next_gap <= 2; next_gap++)
+          for (int tail = 0; tail <= 3; tail++) begin
+            length = 6 * (3 + lane % 2) + 2 + tail;
+            for (int x = 0; x < length; x++) begin
+              beat.data = random.next();
+              beat.last = (x == length - 1);
+              beat.user = 1'b0;
+              beat.gap  = (x == 0) ? next_gap : (x == length - 1) ? end_gap : 0;
+              queue.stimulus.push_back(beat);
+            end
+          end
+    end
+    wait_idle(8000);
+
+    $display("line ends seen at column 6w+1 in the select stage: M %0d, Y %0d", ends_seen[2] - seen_before[2],
+             ends_seen[3] - seen_before[3]);
+    for (int ink = 2; ink < INKS; ink++)
+      if (ends_seen[ink] == seen_before[ink])
+        fail($sformatf("ink %0d never saw a line end at column 6w+1", ink));
   endtask
 
   // ==========================================================================
