@@ -1074,10 +1074,15 @@ begin at y = 78 um. Two more west islands were tried (runs T22 to T24), but
 each pair moved the top's placement. In T22 a gap spare flip-flop then drove
 a scan link of 100.6 um at 333 ps of slew, over the 320 ps limit, and in
 T23 the new island's spare flip-flop became the register of a scan port,
-with its clock 118 ps from the port's mean, over the port-skew limit. The
-base keeps the three west islands. The mend for the next base is a west
-island of logic spares alone, which cannot take a chain's end, with the
-slew of every spare flip-flop's scan link judged before routing.
+with its clock 118 ps from the port's mean, over the port-skew limit.
+Release 1.1 keeps the three west islands. The mend for the next base adds
+two west islands of logic spares alone at y = 10 and 30 um, which cannot
+take a chain's end, and one channel island at (154.2, 98.5) beside the
+repeater of the ``m_tready[0]`` path, whose slack moves with the top's
+placement. ``make top-final TOP_SPARE_MEND=1`` builds it (run T26, 33
+islands and 755 spares at the top). On T26 the reach check passes (least
+margin 5.9 um), and sign-off with ``--release`` passes every check but
+``record``, whose cell area was recorded for T19.
 
 10.7.4 Rules
 ~~~~~~~~~~~~

@@ -25,6 +25,10 @@ LANE_SPEF    :=
 LANE_READY   := lane-place
 endif
 TOP_STAGE    := flow/common/run_stage.sh
+
+# The next base's islands at the top (Grapnel-EDH specification, section
+# 10.7.3), which release 1.1 does not hold: TOP_SPARE_MEND=1
+TOP_SPARE_MEND ?= 0
 TOP_OPENROAD := env BUILD_DIR=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) QT_QPA_PLATFORM=offscreen \
                 openroad -no_init -exit -threads 4
 TOP_COMMON   := flow/common/views.tcl flow/common/stages.tcl flow/grapnel_edh/setup.tcl flow/grapnel_edh/targets.tcl
@@ -96,7 +100,7 @@ top-place: top-pdn
 	    --in $(TOP_BUILD)/2_2_pdn.odb flow/grapnel_edh/scan.tcl flow/common/scan.tcl flow/common/spares.tcl \
 	         $(TOP_COMMON) \
 	    --out $(TOP_BUILD)/2_3_scan.odb $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/spares.txt \
-	    -- $(TOP_OPENROAD) flow/grapnel_edh/scan.tcl
+	    -- env TOP_SPARE_MEND=$(TOP_SPARE_MEND) $(TOP_OPENROAD) flow/grapnel_edh/scan.tcl
 	$(TOP_STAGE) place $(TOP_BUILD) \
 	    --in $(TOP_BUILD)/2_3_scan.odb flow/grapnel_edh/place.tcl $(TOP_COMMON) $(TOP_SDC) \
 	         $(LANE_VIEWS)/edh_lane.area.tcl \

@@ -594,6 +594,26 @@ commit names the sources of the run, where they were committed.
      - 0
      - not run
      - two slew violations in the flow's report
+   * - T25
+     - grapnel_edh
+     - T23 with a channel island by the ``m_tready[0]`` repeater
+     - sign-off's clocks, electrical, slack and corners checks, FAIL (port skew)
+     - +77.0 (flow)
+     - 0
+     - not read
+     - 0
+     - not run
+     - reach check passes
+   * - T26
+     - grapnel_edh
+     - ``TOP_SPARE_MEND=1``: west islands of logic spares, channel island
+     - full sign-off with ``--release``, FAIL on ``record`` alone
+     - +105.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 755 spares, reach check passes; next base, not in release 1.1
 
 2 Records
 =========
@@ -626,8 +646,8 @@ The records below give the cause and the fix behind each change of course.
   port's gap, T14 to T17"
 * Spare islands in the base (L19 to L21, T18, E9): "Spare islands in the
   base layers, runs L19 to L21, T18"
-* The spare plan mended (L22, L23, T20 to T24): "Spare plan mended in the
-  base, runs L22, L23 and T20 to T24"
+* The spare plan mended (L22, L23, T20 to T26): "Spare plan mended in the
+  base, runs L22, L23 and T20 to T26"
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 level; ``signoff run --record`` writes it, and sign-off's check ``record``

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. spares_mended.rst : spare plan mended in the base, runs L22 to T24
+.. spares_mended.rst : spare plan mended in the base, runs L22 to T26
 .. ===========================================================================
 
 ##############################################################
-Spare plan mended in the base, runs L22, L23 and T20 to T24
+Spare plan mended in the base, runs L22, L23 and T20 to T26
 ##############################################################
 
 The first 1.1 base (L21, T19) passed sign-off at both levels, but the
@@ -142,11 +142,26 @@ flow's report of T23 gives the port buffer ``input10`` 14.2 fF of load
 against 11.3 fF in T21 and a launch clock 8.0 ps later, so the path's
 route moved and not the repeater.
 
-The base therefore keeps T21's three west islands and its reach failure,
-which is open. The mend that the specification's section 10.7.3 gives for
-the next base is a west island of logic spares alone, which cannot take a
-chain's end, with the slew of every spare flip-flop's scan link judged
-before routing.
+Release 1.1 therefore keeps T21's three west islands and its reach
+failure. T25 added a channel island beside the ``m_tready[0]`` repeater to
+T23, and its reach check passed, but sign-off's ``clocks`` check failed on
+the same port register (93 ps from the mean). T26 made the two west
+islands of logic spares alone, with the channel island, and is built by
+``make top-final TOP_SPARE_MEND=1``:
+
+.. code-block:: text
+
+   PASS own cell reach         1464 timed own cells, each with an island within reach, least margin 5.9 um (input10, 105.6 ps, reach 14.3 um)
+   FAIL  record       18 of 19 items passed, 0 s
+           fail cell_area_um2: 314.26, recorded as 305.41 (within 6.11)
+
+Its sign-off with ``--release`` passed every other check, with +105.6 ps
+of setup and +8.2 ps of hold. The record fails only because the figures
+were recorded on T19. The bench of that run was the top bench of commit
+``3cc46d5``. A build with the option in a copy of T26's folder rewrote the
+scan stage's database and the DEF byte for byte. T26 is the next base's
+top and not part of release 1.1, and its ECO and ink-mask tops were not
+built.
 
 5 Results
 =========

@@ -21,7 +21,8 @@ set spare_island_cells {
 # ----------------------------------------------------------------------------
 # Lays island $name with its centre as near (x, y) um as the rows allow, in
 # rows of at most $row_width um, and returns its instances. Its flip-flops
-# take the clock ports of $clock_ports in turn. A spot is free
+# take the clock ports of $clock_ports in turn, and an island without clock
+# ports has none. A spot is free
 # when no fixed or firm cell, macro halo or hard blockage overlaps it;
 # movable cells are pushed aside by the next legalization.
 proc spare_island {name x y row_width clock_ports enable_net} {
@@ -36,6 +37,9 @@ proc spare_island {name x y row_width clock_ports enable_net} {
     set cells {}
     foreach entry $spare_island_cells {
         lassign $entry suffix master_name count
+        if {$suffix eq "ff" && ![llength $clock_ports]} {
+            continue
+        }
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spare_island: no master $master_name"

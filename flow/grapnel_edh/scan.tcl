@@ -59,8 +59,20 @@ for {set k 0} {$k < 8} {incr k} {
 for {set k 0} {$k < 3} {incr k} {
   lappend islands [list strip_$k 196.668 [expr {116.300 + 29.512 * $k}] {core_clk core_clk} 2.808]
 }
+set mend [expr {[info exists ::env(TOP_SPARE_MEND)] && $::env(TOP_SPARE_MEND)}]
+if {$mend} {
+  lappend islands [list channel_8 154.2 98.5 {core_clk core_clk}]
+}
 foreach y {78.0 95.0 112.0} k {0 1 2} {
   lappend islands [list west_$k 2.808 $y {core_clk core_clk} 2.808]
+}
+
+# Next base: two islands of logic spares alone by lane 0's port repeaters,
+# since a spare flip-flop there took the end of a scan chain (run T23)
+if {$mend} {
+  foreach y {10.0 30.0} k {3 4} {
+    lappend islands [list west_$k 2.808 $y {} 2.808]
+  }
 }
 set enable_net [[$block findBTerm scan_en] getNet]
 set spares [spare_islands $islands 5.4 $enable_net $build/spares.txt]
