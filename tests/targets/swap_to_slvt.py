@@ -16,6 +16,8 @@ for inst in block.getInsts():
     name = inst.getMaster().getName()
     base, _, flavour = name.rpartition("_")
     if flavour in ("L", "R") and f"{base}_SL" in masters:
+        # Spares are dont_touch, which swapMaster refuses (ODB-0368)
+        inst.setDoNotTouch(False)
         inst.swapMaster(masters[f"{base}_SL"])
         swapped += 1
 
