@@ -10,7 +10,8 @@ LANE_VIEWS   ?= build/lane_views
 # routed lane's views, with its clock tree and parasitics, so those goals
 # take the views from the routed lane, and so does LANE_VIEW_FROM=final.
 TOP_LATE_GOALS := top-cts top-grt top-route top-final top-views top-eco signoff signoff-top own-signoff \
-                  signoff-eco views views-base views-eco release
+                  signoff-eco views views-base views-eco views-mask release floorplan-check-top-final \
+                  top-mask top-mask-route top-mask-final floorplan-check-top-mask signoff-mask
 ifneq ($(filter $(TOP_LATE_GOALS),$(MAKECMDGOALS)),)
 LANE_VIEW_FROM := final
 endif
