@@ -66,7 +66,8 @@ early-top: top-place
 # a failed step, runs every step whose inputs were built, and ends with a
 # summary. It fails if any step failed or was not run. The step tables are exported, because
 # make would split a multi-line argument into recipe lines. SIGNOFF_FLAGS
-# goes to every whole sign-off run (--release --record for a release).
+# goes to every whole sign-off run (--release for a release, which refuses
+# --record).
 SIGNOFF_DRIVER  := tests/signoff_driver/run_steps.sh
 SIGNOFF_SUMMARY ?= build/signoff_summary.txt
 SIGNOFF_LANE    := $(SIGNOFF) signoff/edh_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

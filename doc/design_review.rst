@@ -336,9 +336,10 @@ finding.
      - The runs are spare base, then late change, then ink mask, each on
        the one before. Every figure from L12, E3 or T10 is marked as an
        estimate and recomputed by query on the 1.1 databases.
-     - Sign-off of L21, T19, E10 and IM1 and the runs table. The late
-       change's and the ink mask's stages find every object by query on the
-       1.1 databases. A clean ``make signoff`` of 1.1 has not been run.
+     - Sign-off with ``--release`` of L23c, T21c, E12c and IM3c, from one
+       clean ``make signoff`` of release 1.1 (runs table, section 4). The
+       late change's and the ink mask's stages find every object by query
+       on the 1.1 databases.
    * - M4
      - Four NAND2 gates on ``take`` add load to every path through it, and
        no slack was given for those paths or for ``m_tvalid``.
@@ -406,7 +407,7 @@ finding.
      - Low
      - The metal-only stage writes the list of taken spares, and the check
        tests the rest in full.
-     - Floorplan check of spare islands on IM1 (``make
+     - Floorplan check of spare islands on IM1 and IM3c (``make
        floorplan-check-lane-mask``): 43 taken, the rest tested in full, pass
    * - M10
      - The decode was counted as 5 NAND2, while a read enable qualified by
@@ -415,8 +416,8 @@ finding.
      - The nets are named. The table block has no read enable, so ``read``
        is a NOR2 of ``match_n`` and the registered reset, which exists in
        E3. The count stays at 5 NAND2.
-     - Equivalence of IM1 against the twice-patched RTL, in its sign-off
-       run: passed at both levels
+     - Equivalence of IM1 and IM3c against the twice-patched RTL, in their
+       sign-off runs: passed at both levels
    * - M11
      - The port-level rule let pixels in between carry either mask, which
        passes old, new, old.

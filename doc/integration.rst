@@ -334,18 +334,19 @@ The following points apply to these views.
   without defining it, and the lane's netlist defines it. The lane's netlist
   in turn instantiates ``fakeram_256x64``, which has no netlist.
 
-11 Release 1.1 (not released)
-=============================
+11 Release 1.1
+==============
 
-Release 1.1 is not yet released. It adds spare cells to the base layers of
-both levels and a third revision, the ink mask, made from those spares by a
-metal-only change on the ECO revision (Grapnel-EDH specification, sections
-9.4 and 10.7). Its revisions were built in one working build, not from a
-clean checkout (runs L21 and T19 for the base, E10 for the late change and
-IM1 for the ink mask). Every sign-off configuration passed there, but some
-of the project's own checks still fail, the reach check of section 11.1
-among them. ``make views`` has not been run on any of them, so release 1.1
-has no views yet, and the views of section 10 are release 1.0's.
+Release 1.1 adds spare cells to the base layers of both levels and a third
+revision, the ink mask, made from those spares by a metal-only change on
+the ECO revision (Grapnel-EDH specification, sections 9.4 and 10.7). Its
+figures come from its release run, ``make signoff SIGNOFF_FLAGS=--release``
+in a new clone (runs L23c and T21c for the base, E12c for the late change
+and IM3c for the ink mask). Every sign-off run of it passed with
+``--release``, and every own script passed but the reach check of the
+top's islands (section 11.1). ``make views`` wrote the views of all three
+revisions from that run's databases, and every check of the hand-off
+stage passed on them. The figures of section 10 are release 1.0's.
 
 11.1 Spare cells
 ----------------
@@ -490,7 +491,7 @@ clock tree, the ports, the pins, the pin order and the outline to those of
 release 1.1's ECO revision. The gating takes 50.0 ps of setup slack at SS
 from the inputs of the lane's output register (95.6 to 45.6 ps in IM3, on
 the flow's timing), 28.7 ps of it in the gating ``AO22``, and flat timing of
-the ink-mask revision reads FLATMASK. Against release
+the ink-mask revision reads +47.1 ps of setup at SS in IM3c. Against release
 1.1's base, the ECO revision changes every
 layer of the lane, because its 43 new cells per lane take the place of
 fill, and no layer of the top.

@@ -606,7 +606,7 @@ E12 and IM3, worst path from ``m_tready`` through ``take``). The gating
 ``AO22`` takes 28.7 ps of that. The loads of the new nets take the other
 21.3 ps, within the quarter of 23.9 ps that section 10.7.3 allows the
 wires, and most of it is the tap of ``take``, which slows its inverter and
-the next gate by 14.6 ps. Flat timing reads FLATMASK. The ink-mask stage's
+the next gate by 14.6 ps. Flat timing reads +47.1 ps of setup at SS in IM3c. The ink-mask stage's
 own timing report compares the whole cost with the quarter and marks these
 paths over, as the first plan's rule did. The register's load and read paths are like
 those of the late-change register, which have over 700 ps in E3. The change

@@ -691,50 +691,64 @@ The release runs (``--release``) of the previous build, on L12, T10 and E3,
 gave SIGNOFF PASS at all four configurations; they were not repeated on
 release 1.0's databases.
 
-4 Release 1.1, built in part
-============================
+4 Release 1.1
+=============
 
-Release 1.1 is not released. Its three revisions were built in one working
-folder, each on the databases of the one before: the spare base (L21 and
-T19), the late change on it (E10, with the top T19 on E10's views) and the
-ink mask (IM1, lane and top), and each configuration was signed off with
-``--record`` on them. In IM1 the lane took 43 spares and rerouted 108 nets,
-the top took one tie and rerouted 44, and neither changed a cell. The lane's
-ink-mask stage, run again into a new folder after a procedure moved to a
-shared file, wrote the same DEF and netlist. The following table gives the
-verdicts.
+Release 1.1 is commit ``c640d22`` with the recorded figures and documents
+of later commits. Its revisions were first built in one working folder,
+each on the databases of the one before (L23 and T21 for the base, E12 for
+the late change, IM3 for the ink mask), where the runs of the table above
+found and fixed what stood in the way. The release run was then made as
+follows.
 
-=======================  ===============  ==============  =============  ===========  ==========
-Configuration            Layout           Verdict         Checks passed  Setup, ps    Hold, ps
-=======================  ===============  ==============  =============  ===========  ==========
-``edh_lane``             L21              SIGNOFF PASS    27             +96.6        +4.3
-``grapnel_edh``          T19              SIGNOFF PASS    29             +111.5       +10.4
-``edh_lane_eco``         E10              SIGNOFF PASS    29             +97.9        +3.7
-``grapnel_edh_eco``      T19 on E10       SIGNOFF PASS    29             +111.4       +10.4
-``edh_lane_mask``        IM1, lane        SIGNOFF PASS    29             +60.8        +3.7
-``grapnel_edh_mask``     IM1, top         SIGNOFF PASS    30             +83.5        +10.4
-=======================  ===============  ==============  =============  ===========  ==========
+* L23c, T21c, E12c and IM3c: ``make signoff SIGNOFF_FLAGS=--release
+  SIGNOFF_JOBS=14`` of ``c640d22`` in a new clone with an empty build
+  folder, in which every sign-off run is a release run. 34 of its 35 steps
+  passed, in 2.3 hours of step time on a 15-core machine. Every sign-off
+  run gave SIGNOFF PASS. The failing step is ``spare-reach-top``, which
+  fails on T21c's three west-margin repeaters as on T21 (Grapnel-EDH
+  specification, section 10.7.3).
+* Two earlier starts of the same run were stopped. In the first, of
+  ``a913d0b``, sign-off refused ``--release --record`` together
+  (``SIGNOFF ERROR: CI and releases compare figures with the record; write
+  it in a run of your own``). It was started again in the same clone with
+  ``--release`` alone, and there the base passed both sign-off runs, flat
+  timing, the targets check, scan shift, the four-state simulation and the
+  loops, but ``targets-check-selftest`` stopped on a dont_touch spare
+  (fixed in ``879e321``) and ``floorplan-check-finals`` rebuilt the top on
+  the placed lane's views (fixed in ``c640d22``), so it was stopped and
+  the release run made anew. The commits between them change the top
+  bench (``3cc46d5``), add the next base's islands behind an option that
+  is off (``5ef8f52``) and fix those two steps. The message of ``3cc46d5``
+  says that it is not part of release 1.1, which was true when it was
+  written; ``c640d22`` holds it.
+* The lane and top of the release run equal those of L23 and T21 (DEF and
+  netlist), and so does a build of ``5ef8f52`` with the option off in
+  copies of their folders.
 
-The own scripts ran on the base (L21 and T19): flat timing in both modes at
-both corners (setup +67.0 ps at SS, hold +4.5 ps at FF in the functional
-mode), the targets check (54.7% over the L, SLVT 13.5% of the block, port
-skew 20.8 ps at worst, IR drop 0.75% summed), the lane loops (worst
-+103.6 ps, M), the floorplan check of the final databases and the reach
-check (two lane rules fail, section 10.7.3 of the specification).
-The scan shift simulation through every chain (96 checks) and the
-four-state reset simulation (2,278 checks) passed on the final netlists of
-L21 and T19.
+The following table gives the verdicts of the release run.
 
-On the ECO revision (E10 with T19) flat timing read +64.6 ps of setup at
-SS and +3.9 ps of hold at FF, and the lane loops passed. On the ink-mask
-revision (IM1) flat timing read +26.6 ps of setup at SS, on the path from
-``m_tready[3]`` through the gating to lane 3's ``m_tdata[7]`` register,
-and +3.9 ps of hold at FF; the lane loops, the scan shift simulation
-through every chain (spares taken into use included, 96 checks) and the
-four-state reset simulation passed. The targets check of both revisions
-fails utilization: it counts a revision built on routed databases from its
-final databases, tree and hold buffers included, which read 57.1% over the
-L with the spares, against the 56% bound (the base's placed design reads
-54.7%). Its other items pass (SLVT 13.5%, port skew 20.8 ps, IR drop
-0.75%). No clean ``make signoff`` of 1.1 was run, and ``--release`` was not
-run.
+=======================  =============  ==============  =============  ===========  ==========
+Configuration            Layout         Verdict         Checks passed  Setup, ps    Hold, ps
+=======================  =============  ==============  =============  ===========  ==========
+``edh_lane``             L23c           SIGNOFF PASS    28             +99.4        +3.5
+``grapnel_edh``          T21c           SIGNOFF PASS    30             +104.7       +10.4
+``edh_lane_eco``         E12c, lane     SIGNOFF PASS    30             +98.1        +4.4
+``grapnel_edh_eco``      E12c, top      SIGNOFF PASS    30             +105.4       +10.4
+``edh_lane_mask``        IM3c, lane     SIGNOFF PASS    30             +78.0        +4.5
+``grapnel_edh_mask``     IM3c, top      SIGNOFF PASS    31             +93.7        +10.4
+=======================  =============  ==============  =============  ===========  ==========
+
+The own scripts of the same run read, in the functional mode at SS and FF:
+flat timing +71.2, +70.8 and +47.1 ps of setup and +9.6, +10.4 and
++10.4 ps of hold (base, ECO, ink mask); lane loops worst +101.4, +101.1
+and +102.0 ps (C); utilization 54.9, 55.0 and 55.0% over the L; scan
+shift through every chain (96 checks at the top, 18 in the lane) and the
+four-state reset simulation (2,278 checks) passed in each revision. The
+views of all three revisions were written from the run's databases by
+``make views`` and passed every check of the hand-off stage.
+``runs/signoff.csv`` was written by ``signoff run --record`` runs of the
+recorded checks (bench, size, placement, routing, power, slack,
+constrained, exceptions, and frozen for the revisions), on the run's base
+databases and on the working builds E12, IM3 and their tops, whose DEF and
+netlists equal the run's.

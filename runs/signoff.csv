@@ -3,101 +3,101 @@ edh_lane,bench_cycles,6144
 edh_lane,bench_mpixel_per_s,4251.7
 edh_lane,bench_workload_end_ns,7631.7
 edh_lane,bench_workload_start_ns,396.8
-edh_lane,cell_area_um2,2772.84
+edh_lane,cell_area_um2,2826.96
 edh_lane,core_area_um2,7863.4
 edh_lane,die_area_um2,7912.86
 edh_lane,excepted_endpoints,0
 edh_lane,exceptions,2
-edh_lane,hold_slack_ns,0.004267
+edh_lane,hold_slack_ns,0.003536
 edh_lane,period_ns,1.176
-edh_lane,power_mw,20.2097
-edh_lane,setup_slack_ns,0.096607
+edh_lane,power_mw,20.2556
+edh_lane,setup_slack_ns,0.099425
 edh_lane,synth_cells,16019
-edh_lane,timed_endpoints,13472
-edh_lane,wire_length_um,115863
+edh_lane,timed_endpoints,13508
+edh_lane,wire_length_um,117118
 edh_lane_eco,bench_cycles,6144
 edh_lane_eco,bench_mpixel_per_s,4251.7
 edh_lane_eco,bench_workload_end_ns,7631.7
 edh_lane_eco,bench_workload_start_ns,396.8
-edh_lane_eco,cell_area_um2,2778.92
+edh_lane_eco,cell_area_um2,2833.04
 edh_lane_eco,core_area_um2,7863.4
 edh_lane_eco,die_area_um2,7912.86
 edh_lane_eco,eco_cells_changed,43
 edh_lane_eco,excepted_endpoints,0
 edh_lane_eco,exceptions,2
-edh_lane_eco,hold_slack_ns,0.003681
+edh_lane_eco,hold_slack_ns,0.004444
 edh_lane_eco,period_ns,1.176
-edh_lane_eco,power_mw,20.2197
-edh_lane_eco,setup_slack_ns,0.097924
+edh_lane_eco,power_mw,20.2668
+edh_lane_eco,setup_slack_ns,0.098119
 edh_lane_eco,synth_cells,16159
-edh_lane_eco,timed_endpoints,13492
-edh_lane_eco,wire_length_um,116506
+edh_lane_eco,timed_endpoints,13528
+edh_lane_eco,wire_length_um,117800
 edh_lane_mask,bench_cycles,6144
 edh_lane_mask,bench_mpixel_per_s,4251.7
 edh_lane_mask,bench_workload_end_ns,7631.7
 edh_lane_mask,bench_workload_start_ns,396.8
-edh_lane_mask,cell_area_um2,2778.92
+edh_lane_mask,cell_area_um2,2833.04
 edh_lane_mask,core_area_um2,7863.4
 edh_lane_mask,die_area_um2,7912.86
 edh_lane_mask,eco_cells_changed,0
 edh_lane_mask,excepted_endpoints,0
 edh_lane_mask,exceptions,2
-edh_lane_mask,hold_slack_ns,0.003658
+edh_lane_mask,hold_slack_ns,0.004497
 edh_lane_mask,period_ns,1.176
-edh_lane_mask,power_mw,20.2224
-edh_lane_mask,setup_slack_ns,0.060803
+edh_lane_mask,power_mw,20.269
+edh_lane_mask,setup_slack_ns,0.078026
 edh_lane_mask,synth_cells,16197
-edh_lane_mask,timed_endpoints,13500
-edh_lane_mask,wire_length_um,117318
+edh_lane_mask,timed_endpoints,13536
+edh_lane_mask,wire_length_um,118542
 grapnel_edh,bench_cycles,6144
 grapnel_edh,bench_mpixel_per_s,4251.7
 grapnel_edh,bench_workload_end_ns,7631.7
 grapnel_edh,bench_workload_start_ns,396.8
-grapnel_edh,cell_area_um2,305.407
+grapnel_edh,cell_area_um2,307.099
 grapnel_edh,core_area_um2,57232.9
 grapnel_edh,die_area_um2,58301.3
 grapnel_edh,excepted_endpoints,344
 grapnel_edh,exceptions,22
-grapnel_edh,hold_slack_ns,0.010388
+grapnel_edh,hold_slack_ns,0.010404
 grapnel_edh,max_delays_ns,1.176
 grapnel_edh,period_ns,1.176
-grapnel_edh,power_mw,101.833
-grapnel_edh,setup_slack_ns,0.111537
+grapnel_edh,power_mw,0.778534
+grapnel_edh,setup_slack_ns,0.104736
 grapnel_edh,synth_cells,858
 grapnel_edh,timed_endpoints,1852
-grapnel_edh,wire_length_um,70945.4
+grapnel_edh,wire_length_um,71403.9
 grapnel_edh_eco,bench_cycles,6144
 grapnel_edh_eco,bench_mpixel_per_s,4251.7
 grapnel_edh_eco,bench_workload_end_ns,7631.7
 grapnel_edh_eco,bench_workload_start_ns,396.8
-grapnel_edh_eco,cell_area_um2,305.407
+grapnel_edh_eco,cell_area_um2,307.099
 grapnel_edh_eco,core_area_um2,57232.9
 grapnel_edh_eco,die_area_um2,58301.3
 grapnel_edh_eco,excepted_endpoints,344
 grapnel_edh_eco,exceptions,22
-grapnel_edh_eco,hold_slack_ns,0.010388
+grapnel_edh_eco,hold_slack_ns,0.010404
 grapnel_edh_eco,max_delays_ns,1.176
 grapnel_edh_eco,period_ns,1.176
-grapnel_edh_eco,power_mw,101.883
-grapnel_edh_eco,setup_slack_ns,0.111437
+grapnel_edh_eco,power_mw,0.77855
+grapnel_edh_eco,setup_slack_ns,0.105371
 grapnel_edh_eco,synth_cells,858
 grapnel_edh_eco,timed_endpoints,1852
-grapnel_edh_eco,wire_length_um,70945.4
+grapnel_edh_eco,wire_length_um,71403.9
 grapnel_edh_mask,bench_cycles,6144
 grapnel_edh_mask,bench_mpixel_per_s,4251.7
 grapnel_edh_mask,bench_workload_end_ns,7631.7
 grapnel_edh_mask,bench_workload_start_ns,396.8
-grapnel_edh_mask,cell_area_um2,305.407
+grapnel_edh_mask,cell_area_um2,307.099
 grapnel_edh_mask,core_area_um2,57232.9
 grapnel_edh_mask,die_area_um2,58301.3
 grapnel_edh_mask,eco_cells_changed,0
 grapnel_edh_mask,excepted_endpoints,344
 grapnel_edh_mask,exceptions,22
-grapnel_edh_mask,hold_slack_ns,0.010388
+grapnel_edh_mask,hold_slack_ns,0.010404
 grapnel_edh_mask,max_delays_ns,1.176
 grapnel_edh_mask,period_ns,1.176
-grapnel_edh_mask,power_mw,101.896
-grapnel_edh_mask,setup_slack_ns,0.083492
+grapnel_edh_mask,power_mw,0.778611
+grapnel_edh_mask,setup_slack_ns,0.09371
 grapnel_edh_mask,synth_cells,854
 grapnel_edh_mask,timed_endpoints,1852
-grapnel_edh_mask,wire_length_um,70956
+grapnel_edh_mask,wire_length_um,71412.7

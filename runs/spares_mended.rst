@@ -181,7 +181,8 @@ Spare cells                             920             1,127           690     
 Reach check, failing rules (own)        2               0               0               1
 ======================================  ==============  ==============  ==============  ==============
 
-The late change on L23 (E12) added 43 cells, and the ink mask on E12 (IM3)
-took 43 spares, rerouted 100 nets and passed sign-off with ``--release`` at
-+78.0 ps of setup and +4.5 ps of hold. The clean ``make signoff`` of the
-release is recorded in the runs table, section 4.
+The late change on L23 (E12) added 43 cells and rerouted 125 nets, and the
+ink mask on E12 (IM3) took 43 spares, rerouted 100 nets and passed sign-off
+with ``--release`` at +78.0 ps of setup and +4.5 ps of hold. The release
+run of section 4 of the runs table rebuilt L23, T21 and E12 with equal DEF
+and netlists.

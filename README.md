@@ -9,27 +9,30 @@ its error line buffer, and placed five times in the L-shaped top
 
 ![Routed top level: five lanes in two rows around the channel, notch at north-east](runs/top_final.png)
 
-Release 1.0 is commit `cab847d`: the sources, flow and recorded figures of
-commit `a8eab1a`, with later documents only. One `make signoff` of
-`cab847d` from a new clone with an empty build folder (runs L18c, T13c and
-E5c) built both levels of both revisions, and every step passed: the
-sign-off runs of `edh_lane`, `grapnel_edh`, `edh_lane_eco` and
-`grapnel_edh_eco` each gave SIGNOFF PASS, and every own script passed (21
-of 21 steps, 2.6 hours on a shared machine). Its DEF, netlists and
-stage reports equal those of the two clean rebuilds of the same flow (L18,
-L18b and their tops and ECO lanes). The rebuilds were compared on one
-machine of this kind (15 cores, AMD EPYC, Debian 13, OpenROAD 26Q2), with
-every stage at four threads and the detailed router at eight.
+Release 1.1 is commit `c640d22` with the figures and documents of later
+commits. It adds spare-cell islands to the base layers of both levels,
+re-derives the late change on that base with a stage that reroutes only the
+nets it changes, and adds the ink mask as a third revision, made from the
+spares by a metal-only stage (Grapnel-EDH specification, sections 9.4 and
+10.7). Its release run, `make signoff SIGNOFF_FLAGS=--release` of
+`c640d22` in a new clone with an empty build folder (runs L23c, T21c, E12c
+and IM3c), gave SIGNOFF PASS with `--release` at every level of all three
+revisions, and every own script passed but the reach check of the top's
+spare islands (see the open items). `make views` wrote and checked the
+views of all three revisions from that run's databases. The pictures `runs/lane_spares.png` and
+`runs/top_spares.png` show the 1.1 base (L23, T21) with the islands
+highlighted.
+
+Release 1.0 is commit `cab847d`. One `make signoff` of it from a new clone
+(runs L18c, T13c and E5c) passed all 21 steps, and its DEF, netlists and
+stage reports equal those of two more clean rebuilds. Rebuilds were compared
+on one machine of this kind (15 cores, AMD EPYC, Debian 13, OpenROAD 26Q2),
+with every stage at four threads and the detailed router at eight.
 
 The ECO revision adds the late change (the low-bleed yellow cap) by a
 scripted stage on the routed base lane; the top of that revision is placed
-on the ECO lane's views. Release 1.1, which is being built, adds spare-cell
-islands to the base layers of both levels, re-derives the late change on
-that base with a stage that reroutes only the nets it changes, and adds the
-ink mask as a third revision, made from the spares by a metal-only stage
-(Grapnel-EDH specification, sections 9.4 and 10.7). The pictures
-`runs/lane_spares.png` and `runs/top_spares.png` show the 1.1 base (L21,
-T19) with the islands highlighted.
+on the ECO lane's views. The ink-mask revision edits both levels of the
+ECO revision in the metal and via layers alone.
 
 The RTL is frozen at commit `e790c79` (the last commit that changed
 `rtl/`). The late change and the ink mask are patches on copies of the RTL
@@ -42,35 +45,37 @@ The following table gives each release and the run that signed it off.
 | Release | Commit | Contents | Sign-off |
 |---|---|---|---|
 | 1.0 | `cab847d` | Base and late-change revisions; resolve loops without delay cells; rebuilds equal on this machine | SIGNOFF PASS at every level of both revisions, from one clean `make signoff` (L18c, T13c, E5c) |
-| 1.1 | not released | Spare islands in the base; the late change re-derived on it with a stage that reroutes only its nets; the ink mask as a metal-only third revision (specification 9.4 and 10.7) | Built in one working folder, not from a clean checkout: SIGNOFF PASS at every level of all three revisions (L21, T19, E10, IM1); own scripts pass but for the reach check (base) and utilization (ECO and ink mask); no clean `make signoff` or `--release` run yet |
+| 1.1 | `c640d22` | Spare islands in the base (49 a lane, 30 at the top); the late change re-derived on it with a stage that reroutes only its nets; the ink mask as a metal-only third revision (specification 9.4 and 10.7); the top bench's saturation and line-end cases | SIGNOFF PASS with `--release` at every level of all three revisions, from one clean `make signoff` (L23c, T21c, E12c, IM3c); every own script passes but the top's reach check, which fails on three repeaters |
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-figures of release 1.0's sign-off run, for the base revision (L18 for the
-lane, T13 for the top) and for the ECO revision (E5). Slack is at the slow
-corner with 5% OCV for setup, at the fast corner for hold.
+figures of release 1.1's release run, for the base revision (L23c for the
+lane, T21c for the top), the ECO revision (E12c) and the ink-mask revision
+(IM3c). Slack is at the slow corner with 5% OCV for setup, at the fast
+corner for hold. Flat timing, loops, targets and scan come from the
+project's own scripts in the same run.
 
-| Target | Specification | Base revision (L18, T13) | ECO revision (E5) |
-|---|---|---|---|
-| Clock, `core_clk` | 1.176 ns at SS, 0.63 V, 100 C | setup slack: lane +103.5 ps, top +76.3 ps; flat +61.9 ps | setup slack: lane +105.7 ps, top +75.0 ps; flat +60.2 ps |
-| Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive, worst +114.0 ps (M), from sign-off's parasitics | every loop endpoint positive, worst +119.2 ps (M) |
-| Hold | no violation at FF or SS | lane +10.2 ps, top +11.4 ps; flat +7.4 ps | lane +9.4 ps, top +11.4 ps; flat +8.2 ps |
-| Throughput | at least 4,250 Mpixel/s | 4,251.7 Mpixel/s | 4,251.7 Mpixel/s |
-| Latency | at most 8 cycles | 7 cycles, checked on every pixel | 7 cycles |
-| Cells | about 48,000 | 16,019 per lane at synthesis (about 81,000 for the block) | 43 added per lane |
-| ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block); 75 per lane with the fill cells removed and added (375) |
-| Utilization | 54% over the L | 53.5% over the L | as base |
-| SLVT share | at most 35% of instances | 14.4% of the block's cells (lane 14.6%, top 0%) | 14.3% of the block's cells (lane 14.6%, top 0%) |
-| Scan | full scan, 32 chains, at most 550 each | 6 chains of at most 518 per lane, 2 at the top; every chain shifts in the final netlists | chain 2 of each lane at 522; every chain shifts |
-| Static IR drop | 1.5% per level, 3% summed | lane 0.28%, top 0.46%, summed 0.75% | lane 0.28%, top 0.46%, summed 0.75% |
-| Clock-pin slew | 60 ps at TT | lane 32.9 ps, top 49.5 ps (sign-off's register clock pins) | lane 35.4 ps, top 49.5 ps |
-| Port-register skew | at most 58.8 ps | lane 36.6 ps, top 7.6 ps, across levels at most 28.1 ps | lane 36.9 ps, top 7.6 ps, across levels at most 28.1 ps |
-| Power | none | lane 20.05 mW, block 100.87 mW at TT on the workload | lane 20.06 mW, block 100.92 mW |
-| Gate-level simulation | every bench run on both netlists | passes at both levels | passes at both levels |
+| Target | Specification | Base revision (L23c, T21c) | ECO revision (E12c) | Ink-mask revision (IM3c) |
+|---|---|---|---|---|
+| Clock, `core_clk` | 1.176 ns at SS, 0.63 V, 100 C | setup slack: lane +99.4 ps, top +104.7 ps; flat +71.2 ps | lane +98.1 ps, top +105.4 ps; flat +70.8 ps | lane +78.0 ps, top +93.7 ps; flat +47.1 ps |
+| Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive, worst +101.4 ps (C) | every loop endpoint positive, worst +101.1 ps (C) | every loop endpoint positive, worst +102.0 ps (C) |
+| Hold | no violation at FF or SS | lane +3.5 ps, top +10.4 ps; flat +9.6 ps | lane +4.4 ps, top +10.4 ps; flat +10.4 ps | lane +4.5 ps, top +10.4 ps; flat +10.4 ps |
+| Throughput | at least 4,250 Mpixel/s | 4,251.7 Mpixel/s | 4,251.7 Mpixel/s | 4,251.7 Mpixel/s |
+| Latency | at most 8 cycles | 7 cycles, checked on every pixel | 7 cycles | 7 cycles |
+| Cells | about 48,000 | 16,019 per lane at synthesis (about 81,000 for the block); 1,127 spares a lane and 690 at the top | 43 added per lane | no cell added; 43 spares taken per lane |
+| ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block), 125 nets rerouted | 0 cells changed; 43 spares taken per lane; 100 nets rerouted in the lane, 48 at the top |
+| Utilization | 54% over the L | 54.9% over the L | 55.0% over the L (base placement with the added cells) | 55.0% over the L (no cell added to the ECO revision) |
+| SLVT share | at most 35% of instances | 13.2% of the block's cells (lane 13.5%, top 0%) | 13.2% of the block's cells (lane 13.5%, top 0%) | 13.2% of the block's cells (lane 13.5%, top 0%) |
+| Scan | full scan, 32 chains, at most 550 each | 6 chains of at most 534 per lane, 2 at the top (140 and 97); every chain shifts in the final netlists | the five new flip-flops in lane chain 2, at 539; every chain shifts | chains as in the ECO revision, the spare flip-flops taken into use in theirs; every chain shifts |
+| Static IR drop | 1.5% per level, 3% summed | lane 0.28%, top 0.47%, summed 0.75% | lane 0.28%, top 0.47%, summed 0.75% | lane 0.28%, top 0.47%, summed 0.75% |
+| Clock-pin slew | 60 ps at TT | lane 37.4 ps, top 24.1 ps (sign-off's register clock pins) | lane 37.6 ps, top 24.1 ps | lane 37.6 ps, top 24.1 ps |
+| Port-register skew | at most 58.8 ps | lane 40.1 ps, top 21.4 ps, across levels at most 28.5 ps | lane 40.5 ps, top 21.4 ps, across levels at most 27.6 ps | lane 40.2 ps, top 21.2 ps, across levels at most 27.4 ps |
+| Power | none | lane 20.26 mW, block 102.06 mW at TT on the workload | lane 20.27 mW, block 102.11 mW | lane 20.27 mW, block 102.12 mW |
+| Gate-level simulation | every bench run on both netlists | passes at both levels | passes at both levels | passes at both levels |
 
-The 1.1 revisions' figures, from their sign-off runs on L21, T19, E10 and
-IM1, are in the runs table, section 4.
+Release 1.0's figures (L18c, T13c, E5c) are in the runs table, section 3,
+and in the integration notes of commit `cab847d`.
 
 ## Tools
 
@@ -88,21 +93,21 @@ patched copy, then `signoff run --only lock,design,bench,coverage,mutants`
 at both levels,
 the lane and the top through placement, the floorplan and scan checks with
 their self-tests, the scan shift simulation of the placed lane, and
-`signoff run --early` at both levels. It takes about 13 minutes on 15 cores.
+`signoff run --early` at both levels. It took 17 minutes on 15 cores beside other runs.
 
 | Target | What it does |
 |---|---|
 | `make ci` | Everything above |
 | `make bench` | The top-level bench on the RTL |
 | `make lane-place`, `make top-place` | A level through placement |
-| `make lane-final`, `make top-final` | A level through routing and GDS |
-| `make signoff` | Both levels of all three revisions to GDS, the full sign-off run of each configuration, and the project's own scripts on the final files: flat timing, targets, resolve loops, scan shift and the four-state reset simulation. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed (2.6 hours for release 1.0's two revisions on a shared 15-core machine; not yet run whole with the third) |
+| `make lane-final`, `make top-final` | A level through routing and GDS (`TOP_SPARE_MEND=1` adds the next base's three top islands, which release 1.1 does not hold) |
+| `make signoff` | Both levels of all three revisions to GDS, the full sign-off run of each configuration, and the project's own scripts on the final files: flat timing, targets, resolve loops, scan shift, the four-state reset simulation, the floorplan checks of the final databases and the reach check of the spare islands. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run, and `SIGNOFF_JOBS` sets its parallel jobs (2.3 hours of step time for release 1.1 on a 15-core machine) |
 | `make eco-tests` | The late change's model tests, lane comparison and directed cases on the patched copy |
 | `make mask-tests`, `make mask-cases` | The ink mask's model tests and lane comparison, and its directed cases at the lane and the top in all three revisions |
 | `make signoff-mask` | The ECO and ink-mask revisions on the base's builds: the ink mask's metal-only stages at both levels, their sign-off runs and own scripts |
 | `make spare-reach-lane`, `make spare-reach-top` | The reach check of the spare islands on a level's final database |
 | `make signoff-eco` | The ECO stage on the routed base lane, the top on the ECO lane's views, the sign-off run of both and the own scripts on them, with its own summary |
-| `make views` | The hand-off views of both revisions from their routed databases: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and the SDC of each mode (`make views REVISIONS=base` for the base alone) |
+| `make views` | The hand-off views of all three revisions from their routed databases: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and the SDC of each mode (`make views REVISIONS=base` for the base alone) |
 
 ## Documents
 
@@ -118,59 +123,52 @@ their self-tests, the scan shift simulation of the placed lane, and
 
 The following items are open or weak, and each is also in its run record.
 
-- Release 1.1 is built but not released: its six sign-off runs passed on
-  databases built in one working folder, but no clean `make signoff` of it
-  has run, nor `signoff run --release`, nor `make views` for its three
-  revisions. The integration notes give its spare map, `INK_MASK` and the
-  remade masks from the specification. The own scripts ran on each
-  revision's databases by hand.
-- The reach check of the spare islands fails two of its rules on L21: two
-  lane cells lie 12.03 and 12.05 um from an island (rule: 12 um), and 46
-  cells on the output-queue paths have fewer than four islands within the
-  reach of their slack. The lattice is to be mended in the next base
-  (specification, section 10.7.3). Until then `make signoff` fails at its
-  end on this step.
-- The ink mask's gating costs the output register's code-bit inputs 40.6 ps
-  at SS in IM1 (105.4 to 64.8 ps), over the quarter of their slack that the
-  spare plan allows. Flat timing of the ink-mask revision reads +26.6 ps at
-  SS, from `m_tready[3]` through the gating into lane 3.
-- The targets check of the ECO and ink-mask revisions fails utilization:
-  for a revision built on routed databases it counts the final databases,
-  tree and hold buffers included, at 57.1% over the L with the spares
-  (bound 56%); the base's placed design reads 54.7%.
+- `runs/signoff.csv` was written by `signoff run --record` runs of the
+  recorded checks, on the release run's base databases and on working
+  builds whose DEF and netlists equal its ECO and ink-mask databases,
+  because sign-off refuses `--record` in a release run.
+- The reach check of the top fails on T21c: three length repeaters that
+  the second electrical repair puts on lane 0's port nets in the west
+  margin stand 19 to 36 um beyond the reach of their slack, so
+  `make signoff` fails at its `spare-reach-top` step. Two more west islands
+  with spare flip-flops broke the slew limit (T22) or the port-skew limit
+  (T23). The next base's islands (`TOP_SPARE_MEND=1`, run T26: two west
+  islands of logic spares and one channel island) pass the reach check and
+  every sign-off check but `record`; they are off by default and not in
+  release 1.1, and T26 has no ECO or ink-mask top.
+- The spare plan's quarter of slack now bounds the wires to the islands
+  only. The ink mask's gating takes 50.0 ps from the code-bit inputs on
+  the flow's timing (IM3), of which the gating `AO22` is 28.7 ps; the
+  ink-mask stage's own report still compares the whole cost with the
+  quarter and marks those paths over.
+- Lane hold at FF is +3.5 ps in the base (an SRAM write-data pin), within
+  the 4 to 6 ps by which flat timing has read a lane's hold worse; flat
+  timing of the base reads +9.6 ps.
+- A spare flip-flop that repair upsizes is set back to `SDFHx1`, so a spare
+  on a long scan link can end over the slew limit (T22, 333 ps). No check
+  before routing judges those links.
 - A metal-only change also remakes M1, where each new V1 via has its
-  enclosure. An island's `TIEHIx1` has no output net in the base, so a
-  change that takes it adds a cell in sign-off's frozen count; the ink mask
-  does without it.
-- The lane's hold slack at FF fell from +10.2 ps (L18) to +4.3 ps with the
-  spares (L21), at an SRAM's write-data pin; flat timing of the 1.1 base
-  has not been run.
-- The flow's own clock report reads 66.0 ps at TT at two `clk_regs` leaf
-  buffer inputs of L21, over its 60 ps (sign-off's register clock pins:
-  40.0 ps). The top's `reg_clk` tree now runs from the port's gap and
-  reads 47.7 ps at worst (T19).
-- The resolve loops keep over 100 ps at SS, and the spare islands, an
-  unrelated change, moved their worst slack by 10.4 ps (L18 to L21). A
-  placement region for each ink's loop cone was not tried.
-- Flat timing of release 1.0 reads the block's worst hold, +7.4 ps at FF,
-  at the top's register-port synchronizer scan input; inside the lanes the
-  worst is at the SRAMs' data pins, as in the lane alone.
+  enclosure.
+- At a release, sign-off counts the top bench alone for lane mutants. The
+  top bench now kills every lane mutant of the default and `--seed 1`
+  draws; mutant 6 of the `--seed 3` draw (C's previous-word register on the
+  falling edge) is killed only by the lane comparison's clock-gate watch.
+- The flow's own clock report read 66.0 ps at TT at two `clk_regs` leaf
+  buffers of L21 (sign-off's register clock pins: 37.4 ps on L23c); it was
+  not read again on L23.
+- The resolve loops keep over 100 ps at SS; unrelated changes move their
+  worst slack by about 10 ps (L18 to L21 to L23). A placement region for
+  each ink's loop cone was not tried.
 - Rebuilds were compared on one machine only. On the second machine, L12's
   flow parted from L12 after placement; the tie that `optimize_mirroring`
   broke after the tree stage's repairs is the only variation found here,
   and that step is gone from the flow.
-- With mutant seed 3, one lane mutant survives in both revisions: it moves
-  C's previous-word register to the falling edge, where it loads the value
-  it would load at the next rising edge, so no register, port or SRAM pin
-  differs at any clock edge.
 - The late change's stage retries a route that stops with DRT-1231 by
   stripping that net too; the retry has never run, since no route stopped
   so. The top of the ECO revision has no `[frozen]` table, since its
   database is the base's byte for byte (sign-off refuses a start equal to
   the final layout); `make top-eco` stops unless the ECO lane's LEF equals
   the base's.
-- The ECO size goal counts the 43 logic cells; the stage's own count of 75
-  a lane includes the fill cells it removes and adds.
 - The top's Liberty view gives `core_clk`'s clock-tree path as the arrival
   at the lanes' clock pins, not at the registers; the integration notes
   say which insertion delay to use.
@@ -179,8 +177,5 @@ The following items are open or weak, and each is also in its run record.
 - The placement stage's loop report starts only from each ink's own
   resolve registers; `make lane-loops` covers the paths from the previous
   ink's result register.
-- The integration notes give release 1.0's figures from L18c, T13c and E5c,
-  whose views `make views` wrote and checked in that clean build; the
-  generated pin and macro tables still name L12's database hashes, though
-  a fresh table from release 1.0's databases equals them apart from those
-  lines.
+- `tb/grapnel_edh_tb.sv`, sign-off's bench, still repeats the ports and
+  instance that the three test benches under `tests/` now share.
