@@ -27,9 +27,11 @@ LANE_READY   := lane-place
 endif
 TOP_STAGE    := flow/common/run_stage.sh
 
-# The next base's islands at the top (Grapnel-EDH specification, section
-# 10.7.3), which release 1.1 does not hold: TOP_SPARE_MEND=1
-TOP_SPARE_MEND ?= 0
+# The top's spare plan (Grapnel-EDH specification, section 10.7.3). Its
+# default holds the two west islands of logic spares and the channel island
+# added after release 1.1 (run T26); TOP_SPARE_MEND=0 builds release 1.1's
+# plan, whose reach check fails.
+TOP_SPARE_MEND ?= 1
 TOP_OPENROAD := env BUILD_DIR=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) QT_QPA_PLATFORM=offscreen \
                 openroad -no_init -exit -threads 4
 TOP_COMMON   := flow/common/views.tcl flow/common/stages.tcl flow/grapnel_edh/setup.tcl flow/grapnel_edh/targets.tcl

@@ -67,7 +67,7 @@ foreach y {78.0 95.0 112.0} k {0 1 2} {
   lappend islands [list west_$k 2.808 $y {core_clk core_clk} 2.808]
 }
 
-# Next base: two islands of logic spares alone by lane 0's port repeaters,
+# Two islands of logic spares alone by lane 0's port repeaters,
 # since a spare flip-flop there took the end of a scan chain (run T23)
 if {$mend} {
   foreach y {10.0 30.0} k {3 4} {
