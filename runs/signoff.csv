@@ -53,51 +53,51 @@ grapnel_edh,bench_cycles,6144
 grapnel_edh,bench_mpixel_per_s,4251.7
 grapnel_edh,bench_workload_end_ns,7631.7
 grapnel_edh,bench_workload_start_ns,396.8
-grapnel_edh,cell_area_um2,307.099
+grapnel_edh,cell_area_um2,314.257
 grapnel_edh,core_area_um2,57232.9
 grapnel_edh,die_area_um2,58301.3
 grapnel_edh,excepted_endpoints,344
 grapnel_edh,exceptions,22
-grapnel_edh,hold_slack_ns,0.010404
+grapnel_edh,hold_slack_ns,0.008195
 grapnel_edh,max_delays_ns,1.176
 grapnel_edh,period_ns,1.176
-grapnel_edh,power_mw,0.778534
-grapnel_edh,setup_slack_ns,0.104736
+grapnel_edh,power_mw,102.06
+grapnel_edh,setup_slack_ns,0.105606
 grapnel_edh,synth_cells,858
-grapnel_edh,timed_endpoints,1852
-grapnel_edh,wire_length_um,71403.9
+grapnel_edh,timed_endpoints,1856
+grapnel_edh,wire_length_um,71317
 grapnel_edh_eco,bench_cycles,6144
 grapnel_edh_eco,bench_mpixel_per_s,4251.7
 grapnel_edh_eco,bench_workload_end_ns,7631.7
 grapnel_edh_eco,bench_workload_start_ns,396.8
-grapnel_edh_eco,cell_area_um2,307.099
+grapnel_edh_eco,cell_area_um2,314.257
 grapnel_edh_eco,core_area_um2,57232.9
 grapnel_edh_eco,die_area_um2,58301.3
 grapnel_edh_eco,excepted_endpoints,344
 grapnel_edh_eco,exceptions,22
-grapnel_edh_eco,hold_slack_ns,0.010404
+grapnel_edh_eco,hold_slack_ns,0.008195
 grapnel_edh_eco,max_delays_ns,1.176
 grapnel_edh_eco,period_ns,1.176
-grapnel_edh_eco,power_mw,0.77855
-grapnel_edh_eco,setup_slack_ns,0.105371
+grapnel_edh_eco,power_mw,102.115
+grapnel_edh_eco,setup_slack_ns,0.106241
 grapnel_edh_eco,synth_cells,858
-grapnel_edh_eco,timed_endpoints,1852
-grapnel_edh_eco,wire_length_um,71403.9
+grapnel_edh_eco,timed_endpoints,1856
+grapnel_edh_eco,wire_length_um,71317
 grapnel_edh_mask,bench_cycles,6144
 grapnel_edh_mask,bench_mpixel_per_s,4251.7
 grapnel_edh_mask,bench_workload_end_ns,7631.7
 grapnel_edh_mask,bench_workload_start_ns,396.8
-grapnel_edh_mask,cell_area_um2,307.099
+grapnel_edh_mask,cell_area_um2,314.257
 grapnel_edh_mask,core_area_um2,57232.9
 grapnel_edh_mask,die_area_um2,58301.3
 grapnel_edh_mask,eco_cells_changed,0
 grapnel_edh_mask,excepted_endpoints,344
 grapnel_edh_mask,exceptions,22
-grapnel_edh_mask,hold_slack_ns,0.010404
+grapnel_edh_mask,hold_slack_ns,0.007315
 grapnel_edh_mask,max_delays_ns,1.176
 grapnel_edh_mask,period_ns,1.176
-grapnel_edh_mask,power_mw,0.778611
-grapnel_edh_mask,setup_slack_ns,0.09371
+grapnel_edh_mask,power_mw,102.126
+grapnel_edh_mask,setup_slack_ns,0.095826
 grapnel_edh_mask,synth_cells,854
-grapnel_edh_mask,timed_endpoints,1852
-grapnel_edh_mask,wire_length_um,71412.7
+grapnel_edh_mask,timed_endpoints,1856
+grapnel_edh_mask,wire_length_um,71323.9
