@@ -99,7 +99,7 @@ spare-reach-selftest:
 	-$(REACH_TOP) REACH_OUT=$(REACH_SELF)/good_top $(REACH_RUN) > $(REACH_SELF)/good_top.log 2>&1
 	grep -Eq '^spare reach top: [0-9]+ passed, [0-9]+ failed$$' $(REACH_SELF)/good_top.log
 
-	grep -v '^spare_channel_' $(TOP_SPARE_LIST) > $(REACH_SELF)/no_channel.txt
+	grep -Ev '^spare_channel_[0-7]_' $(TOP_SPARE_LIST) > $(REACH_SELF)/no_channel.txt
 	test "$$(grep -c '^spare_' $(REACH_SELF)/no_channel.txt)" -eq "$$(( $$(grep -c '^spare_' $(TOP_SPARE_LIST)) - 184 ))"
 	! $(REACH_TOP) REACH_SPARES=$(REACH_SELF)/no_channel.txt REACH_OUT=$(REACH_SELF)/no_channel \
 	    $(REACH_RUN) > $(REACH_SELF)/no_channel.log 2>&1
