@@ -284,8 +284,9 @@ The plan of release 1.1 (the Grapnel-EDH specification, sections 9.4 and
 10.7, and interface, section 3.5) was reviewed against the requirements by
 working concrete cases through it, before any 1.1 run. Every finding below
 was accepted, and the specification carries its fix. The Cover column
-gives the test or run of the 1.1 base (L23, T21), of the late change on it
-(E12) and of the ink mask (IM3), where it has been run, and says so where it
+gives the test or run of the spare base (L23 with T21 in release 1.1, T26
+in release 1.2), of the late change on it (E12) and of the ink mask (IM3,
+and IM4 with T26), where it has been run, and says so where it
 has not. The first base (L21, T19, E10, IM1) is named where it gave a
 finding.
 
@@ -315,8 +316,9 @@ finding.
        lattice now keeps clear of the tap columns and eleven islands serve
        those paths. On L23 both checks pass (nearest island at most
        11.63 um, least reach margin 0.8 um). At the top three length
-       repeaters of T21 are out of reach, an open finding (specification,
-       section 10.7.3).
+       repeaters of T21 (release 1.1) were out of reach. Two west islands
+       of logic spares and a channel island were added, and on T26
+       (release 1.2) the top's reach check passes (least margin 5.9 um).
    * - M2
      - The 249 cells beside the SRAMs lie up to 52.8 um from an island, over
        the stated 12 um.
@@ -336,10 +338,11 @@ finding.
      - The runs are spare base, then late change, then ink mask, each on
        the one before. Every figure from L12, E3 or T10 is marked as an
        estimate and recomputed by query on the 1.1 databases.
-     - Sign-off with ``--release`` of L23c, T21c, E12c and IM3c, from one
-       clean ``make signoff`` of release 1.1 (runs table, section 4). The
-       late change's and the ink mask's stages find every object by query
-       on the 1.1 databases.
+     - Sign-off with ``--release`` of L23c, T21c, E12c and IM3c (release
+       1.1) and of L23d, T26c, E12d and IM4c (release 1.2), each from one
+       clean ``make signoff`` (runs table, section 4). The late change's
+       and the ink mask's stages find every object by query on the spare
+       base's databases.
    * - M4
      - Four NAND2 gates on ``take`` add load to every path through it, and
        no slack was given for those paths or for ``m_tvalid``.
@@ -437,9 +440,11 @@ finding.
        notch strip's row moves towards the ``m_tready`` buffers, so every own
        cell of T10 has an island within its reach.
      - Reach check of the top. On T19 every own cell had an island within
-       its reach (least margin 2.6 um). On T21 every flip-flop has an
+       its reach (least margin 2.6 um). On T21 every flip-flop had an
        own-clock spare (least margin 29.8 um), but three length repeaters
        that the second electrical repair put on lane 0's port nets in the
-       west margin are 19 to 36 um out of reach, an open finding
-       (specification, section 10.7.3). Floorplan check of the top's
+       west margin were 19 to 36 um out of reach. With the two west islands
+       of logic spares and the channel island of T26, every own cell has an
+       island within its reach (least margin 5.9 um) and every flip-flop an
+       own-clock spare (least margin 32.3 um). Floorplan check of the top's
        islands: pass

@@ -25,8 +25,8 @@ base revision's routed database, with the SRAM placement and the clock tree
 frozen. Both are handed off as the same set of views (section 10). Unless a
 section says otherwise, the figures of sections 2 to 10 come from release
 1.0's clean build, in which run L18c built and signed off the lane, T13c the
-top and E5c the ECO revision. Release 1.1 is not yet released, and section 11 gives what it
-changes.
+top and E5c the ECO revision. Section 11 gives what releases 1.1 and 1.2
+change.
 
 2 Clocks and resets
 ===================
@@ -334,53 +334,55 @@ The following points apply to these views.
   without defining it, and the lane's netlist defines it. The lane's netlist
   in turn instantiates ``fakeram_256x64``, which has no netlist.
 
-11 Release 1.1
-==============
+11 Releases 1.1 and 1.2
+=======================
 
 Release 1.1 adds spare cells to the base layers of both levels and a third
 revision, the ink mask, made from those spares by a metal-only change on
-the ECO revision (Grapnel-EDH specification, sections 9.4 and 10.7). Its
-figures come from its release run, ``make signoff SIGNOFF_FLAGS=--release``
-in a new clone (runs L23c and T21c for the base, E12c for the late change
-and IM3c for the ink mask). Every sign-off run of it passed with
-``--release``, and every own script passed but the reach check of the
-top's islands (section 11.1). ``make views`` wrote the views of all three
-revisions from that run's databases, and every check of the hand-off
-stage passed on them. The figures of section 10 are release 1.0's.
+the ECO revision (Grapnel-EDH specification, sections 9.4 and 10.7).
+Release 1.2 adds three spare islands to the top, where the reach check of
+release 1.1 failed, and keeps the lane of release 1.1 unchanged. The figures
+of this section come from release 1.2's run, ``make signoff
+SIGNOFF_FLAGS=--release`` in a new clone (runs L23d and T26c for the base,
+E12d for the late change and IM4c for the ink mask). Every sign-off run of it passed with ``--release``, and every own script
+passed, the reach checks of both levels included.
+``make views`` wrote the views of all three revisions from that run's
+databases, and every check of the hand-off stage passed on them. The
+figures of section 10 are release 1.0's.
 
 11.1 Spare cells
 ----------------
 
-Spare cells stand in islands of 23 LVT cells, placed firm on their sites
-after global placement, so that a later change can be made in the metal and
+Spare cells stand in islands of 23 LVT cells (21 in two islands of the top,
+which hold no flip-flop), placed firm on their sites after global placement, so that a later change can be made in the metal and
 via layers alone. The logic spares and tie cells are dont_touch. The
 following table gives the cells of one island and the count at each level.
 
 =======================  ==========  ====================  ====================
-Cell                     One island  ``edh_lane``, 49      ``grapnel_edh``, 30
+Cell                     One island  ``edh_lane``, 49      ``grapnel_edh``, 33
 =======================  ==========  ====================  ====================
-``INVx2_ASAP7_75t_L``    2           98                    60
-``BUFx4_ASAP7_75t_L``    1           49                    30
-``NAND2x1_ASAP7_75t_L``  3           147                   90
-``NOR2x1_ASAP7_75t_L``   3           147                   90
-``AOI22x1_ASAP7_75t_L``  3           147                   90
-``AO22x1_ASAP7_75t_L``   4           196                   120
-``XOR2xp5_ASAP7_75t_L``  3           147                   90
-``SDFHx1_ASAP7_75t_L``   2           98                    60
-``TIEHIx1_ASAP7_75t_L``  1           49                    30
-``TIELOx1_ASAP7_75t_L``  1           49                    30
-All                      23          1,127                 690
+``INVx2_ASAP7_75t_L``    2           98                    66
+``BUFx4_ASAP7_75t_L``    1           49                    33
+``NAND2x1_ASAP7_75t_L``  3           147                   99
+``NOR2x1_ASAP7_75t_L``   3           147                   99
+``AOI22x1_ASAP7_75t_L``  3           147                   99
+``AO22x1_ASAP7_75t_L``   4           196                   132
+``XOR2xp5_ASAP7_75t_L``  3           147                   99
+``SDFHx1_ASAP7_75t_L``   2           98                    62
+``TIEHIx1_ASAP7_75t_L``  1           49                    33
+``TIELOx1_ASAP7_75t_L``  1           49                    33
+All                      23          1,127                 755
 =======================  ==========  ====================  ====================
 
-The block holds 6,325 spare cells in all. Every logic input and every spare
+The block holds 6,390 spare cells in all. Every logic input and every spare
 flip-flop's ``D`` input is tied to the island's ``TIELOx1``, every logic
 output is open, and each ``TIEHIx1`` drives a net of its own
 (``spare_<island>_high``) that has no load. The spare flip-flops sit on
 ungated clock leaves and in the scan chains. Every island of the top's gaps
-carries one ``core_clk`` and one ``reg_clk`` spare flip-flop, and every
-other island two ``core_clk`` ones. The floorplan check of L23 and T21
-counts the lane's longest chain at 534 flip-flops and the top's chains 30
-and 31 at 140 and 97.
+carries one ``core_clk`` and one ``reg_clk`` spare flip-flop, the two
+southern west islands none, and every other island two ``core_clk`` ones.
+The floorplan check of L23 and T26 counts the lane's longest chain at 534
+flip-flops and the top's chains 30 and 31 at 142 and 97.
 
 The islands are placed by reach. The wires to and from an island may take a
 quarter of the setup slack of the paths that a change touches, and each new
@@ -402,35 +404,37 @@ Lane, north-east corner, output register    2
 Lane, north-west corner, input register     4
 Lane, output-queue and port paths           11
 Top, gaps between lanes 0, 1 and 2          8
-Top, channel                                8
+Top, channel                                9
 Top, strip under the notch                  8
 Top, strip between lane 4 and the notch     3
 Top, west margin by the contone inputs      3
+Top, west margin by lane 0's ports, logic   2
 ==========================================  =======
 
-The following table gives the spares as built in the 1.1 base (L23 and T21),
+The following table gives the spares as built in the 1.2 base (L23 and T26),
 from their final databases and the reach check.
 
 =====================================  ==============================  ==============================
-Item                                   ``edh_lane`` (L23)              ``grapnel_edh`` (T21)
+Item                                   ``edh_lane`` (L23)              ``grapnel_edh`` (T26)
 =====================================  ==============================  ==============================
-Spare area                             142.9 um2                       87.5 um2
-Share of placed cells                  6.1 % of 18,362                 30.5 % of 2,261
-Share of standard-cell area            5.1 % of 2,827.0 um2            28.5 % of 307.1 um2
+Spare area                             142.9 um2                       94.8 um2
+Share of placed cells                  6.1 % of 18,362                 32.5 % of 2,326
+Share of standard-cell area            5.1 % of 2,827.0 um2            30.2 % of 314.3 um2
 Utilization                            71.8 % of its own core          54.9 % over the L
 Outline                                91.584 x 86.400 um, unchanged   306.720 x 190.080 um,
                                                                        unchanged
 Island within 12 um                    16,541 cells, at most 11.63 um  No such rule
-Islands within reach                   12,284 cells with four, least   Fails: 3 of 1,464 own cells,
-                                       margin 0.8 um                   short by up to 36.2 um
+Islands within reach                   12,284 cells with four, least   1,464 own cells with one, least
+                                       margin 0.8 um                   margin 5.9 um
 Spare flip-flop within reach           No such rule                    181 flip-flops, least margin
-                                                                       29.8 um
+                                                                       32.3 um
 =====================================  ==============================  ==============================
 
-The top's failing cells are three length repeaters on lane 0's port nets in
-the west margin, between y = 2 and 37 um, 19 to 36 um beyond the reach of
-their slack (178 to 329 ps) from the lowest west island. A change on those
-nets would take a spare at that cost, or new cells.
+In release 1.1 (T21) the top had 30 islands, and three length repeaters on
+lane 0's port nets in the west margin, between y = 2 and 37 um, stood 19 to
+36 um beyond the reach of their slack (178 to 329 ps) from the lowest west
+island. The two southern west islands and the ninth channel island of
+release 1.2 close that gap.
 
 11.2 Ink-mask register
 ----------------------
@@ -488,10 +492,10 @@ V7, M8, V8, M9                                 Unchanged         Unchanged
 
 Sign-off's frozen check of the ink-mask revision holds the base layers, the
 clock tree, the ports, the pins, the pin order and the outline to those of
-release 1.1's ECO revision. The gating takes 50.0 ps of setup slack at SS
-from the inputs of the lane's output register (95.6 to 45.6 ps in IM3, on
-the flow's timing), 28.7 ps of it in the gating ``AO22``, and flat timing of
-the ink-mask revision reads +47.1 ps of setup at SS in IM3c. Against release
-1.1's base, the ECO revision changes every
+the ECO revision. The gating takes 50.0 ps of setup slack at SS from the
+inputs of the lane's output register (95.6 to 45.6 ps in IM3, on the flow's
+timing), 28.7 ps of it in the gating ``AO22``, and flat timing of the
+ink-mask revision reads +39.9 ps of setup at SS in IM4c. Against the
+base, the ECO revision changes every
 layer of the lane, because its 43 new cells per lane take the place of
 fill, and no layer of the top.

@@ -606,9 +606,13 @@ E12 and IM3, worst path from ``m_tready`` through ``take``). The gating
 ``AO22`` takes 28.7 ps of that. The loads of the new nets take the other
 21.3 ps, within the quarter of 23.9 ps that section 10.7.3 allows the
 wires, and most of it is the tap of ``take``, which slows its inverter and
-the next gate by 14.6 ps. Flat timing reads +47.1 ps of setup at SS in IM3c. The ink-mask stage's
-own timing report compares the whole cost with the quarter and marks these
-paths over, as the first plan's rule did. The register's load and read paths are like
+the next gate by 14.6 ps. Flat timing reads +47.1 ps of setup at SS in IM3c, and +39.9 ps in
+IM4c, on the same path from ``m_tready[3]`` with the top of release 1.2. The ink-mask stage's
+own timing report gives each group's gate and wire cost from its worst path
+after the change, with the delay through the spares taken into use as the
+gate cost, and judges the wires against the quarter. On IM3's lane it reads
+28.4 ps in gates and 21.5 ps in wires for the code-bit inputs, within the
+23.9 ps allowed. The register's load and read paths are like
 those of the late-change register, which have over 700 ps in E3. The change
 touches no resolve loop, and the latency remains 7 cycles.
 
@@ -663,7 +667,7 @@ patched RTL.
 9.4.5 Revisions and runs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 delivers three revisions. The following table gives them.
+Releases 1.1 and 1.2 deliver three revisions, which the following table gives.
 
 ==========  =======================  ==================================  ===========================  ==================  ==================
 Revision    Function                 Built as                            Layers changed from the      Offset ``0x35``     Offset ``0x37``
@@ -858,7 +862,8 @@ From release 1.1 the base layers of the lane and of the top carry spare
 cells, so that a later change can be made in the metal and via layers alone.
 The ink mask of section 9.4 is the first such change. The spares are placed
 in islands of 23 cells, so that four islands hold a change of the late
-change's size.
+change's size. Two islands at the top hold the 21 logic spares alone
+(section 10.7.3).
 
 10.7.1 Island
 ~~~~~~~~~~~~~
@@ -920,19 +925,19 @@ an AO22) fit in one island, so each compare's path passes through one
 island only.
 
 ==========  ============  ============  ==================  =================
-Cell        One change    Four islands  Lane (49 islands)   Top (30 islands)
+Cell        One change    Four islands  Lane (49 islands)   Top (33 islands)
 ==========  ============  ============  ==================  =================
-INV         6             8             98                  60
-BUF         0             4             49                  30
-NAND2       9             12            147                 90
-NOR2        9             12            147                 90
-AOI22       12            12            147                 90
-AO22        14            16            196                 120
-XOR2        12            12            147                 90
-SDFH        5             8             98                  60
-TIEHI       4             4             49                  30
-TIELO       0             4             49                  30
-All         71            92            1127                690
+INV         6             8             98                  66
+BUF         0             4             49                  33
+NAND2       9             12            147                 99
+NOR2        9             12            147                 99
+AOI22       12            12            147                 99
+AO22        14            16            196                 132
+XOR2        12            12            147                 99
+SDFH        5             8             98                  62
+TIEHI       4             4             49                  33
+TIELO       0             4             49                  33
+All         71            92            1127                755
 ==========  ============  ============  ==================  =================
 
 The number of islands, and with it the count, is set by the reach of
@@ -1003,9 +1008,11 @@ Lane, output-queue and port paths           11       (55.5, 77.5), (53.0, 65.6),
 Top, gaps between lanes 0, 1 and 2          4 each   ``x = 99.792`` and 196.560,
                                                      ``y = 12.960 + 21.600 k``
 Top, channel                                8        ``x = 12.461 + 24.921 k``, ``y = 95.052``
+Top, channel by the ``m_tready[0]`` path    1        (154.2, 98.5)
 Top, strip under the notch                  8        ``x = 206.079 + 13.419 k``, ``y = 106.000``
 Top, strip between lane 4 and notch         3        ``x = 196.668``, ``y = 116.300 + 29.512 k``
 Top, west margin by the contone inputs      3        ``x = 2.808``, ``y`` = 78.0, 95.0 and 112.0
+Top, west margin by lane 0's ports, logic   2        ``x = 2.808``, ``y`` = 10.0 and 30.0
 ==========================================  =======  ==============================================
 
 The lattice's columns stand two to a space between the lane's tap columns
@@ -1024,9 +1031,15 @@ lane 0 (93.6 ps in T10's sign-off), whose buffers stand at the notch's south
 edge and in the channel. The strip under the notch therefore has its row at
 y = 106.000, nearer that edge than the strip's centre line. The three west
 islands stand within 10.1 um of every contone input buffer, inside the reach
-of 93.6 ps. Every gap island carries one ``core_clk`` and one ``reg_clk``
-spare flip-flop, because the register port and the configuration engine
-share the gaps, and every other island two ``core_clk`` ones.
+of 93.6 ps. Two more west islands, at y = 10 and 30 um, serve the length
+repeaters that the flow puts on lane 0's port nets along the west margin,
+and the channel island at (154.2, 98.5) stands beside the repeater of the
+``m_tready[0]`` path, whose place moves with the top's placement. Every gap
+island carries one ``core_clk`` and one ``reg_clk`` spare flip-flop,
+because the register port and the configuration engine share the gaps. The
+two southern west islands hold logic spares alone, so that no spare
+flip-flop there can take the end of a scan chain, and every other island
+holds two ``core_clk`` ones.
 
 No island sits in the SRAM row. Its pin channels hold the repair and hold
 buffers of the SRAM pins, and a column of line-buffer gates runs between the
@@ -1036,13 +1049,13 @@ islands in the channels would take routing room there for no gain.
 
 The following table gives the result of the rules, first as estimated on
 L12 and T10, which have no spares, and then as measured by the reach check
-(``make spare-reach-lane``, ``make spare-reach-top``) on the 1.1 base, L23
-and T21. The estimate of the top's slack comes from an OpenSTA session on T10
+(``make spare-reach-lane``, ``make spare-reach-top``) on the 1.2 base, L23
+and T26. The estimate of the top's slack comes from an OpenSTA session on T10
 lowered by 11.5 ps, the amount by which that session reads sign-off's worst
 path high. The reach check times each level alone from its final parasitics.
 
 =====================================================  ====================================  ========================================
-Check                                                  Estimate, L12 and T10                 Measured, L23 and T21
+Check                                                  Estimate, L12 and T10                 Measured, L23 and T26
 =====================================================  ====================================  ========================================
 Lane cells above the SRAM row, nearest island          16,290 outside the clock tree, at     16,541 cells, at most 11.63 um
                                                        most 11.1 um
@@ -1052,9 +1065,8 @@ Lane cells beside the SRAMs, four islands within       Every one, least margin 1
 reach
 Lane cells only on resolve-register or scan-out paths  4,237, nearest island rule only       4,280
 Lane cells beside the SRAMs, nearest island            246 cells, at most 52.8 um            249 cells, at most 52.6 um
-Top own cells, nearest island within reach             Every cell, least margin 0.5 um       **Fails**: 3 of 1,464, short by up to
-                                                                                             36.2 um
-Top flip-flops, own-clock spare within reach           Every flip-flop, least margin         181 flip-flops, least margin 29.8 um
+Top own cells, nearest island within reach             Every cell, least margin 0.5 um       1,464 cells, least margin 5.9 um
+Top flip-flops, own-clock spare within reach           Every flip-flop, least margin         181 flip-flops, least margin 32.3 um
                                                        45.5 um
 =====================================================  ====================================  ========================================
 
@@ -1065,24 +1077,21 @@ cells on the output-queue paths had fewer than four islands within reach.
 The lattice's columns now keep clear of the tap columns, and the eleven
 islands of the output-queue and port paths were added for those cells.
 
-One top rule fails on T21, and it is an open finding against this plan.
-The flow's second electrical repair, which follows the setup repair after
-global routing, puts length repeaters on lane 0's port nets along the west
-margin, between y = 2 and 37 um. Three of them (178 to 329 ps of slack)
-stand 19 to 36 um beyond their reach, because the west margin's islands
-begin at y = 78 um. Two more west islands were tried (runs T22 to T24), but
-each pair moved the top's placement. In T22 a gap spare flip-flop then drove
-a scan link of 100.6 um at 333 ps of slew, over the 320 ps limit, and in
-T23 the new island's spare flip-flop became the register of a scan port,
-with its clock 118 ps from the port's mean, over the port-skew limit.
-Release 1.1 keeps the three west islands. The mend for the next base adds
-two west islands of logic spares alone at y = 10 and 30 um, which cannot
-take a chain's end, and one channel island at (154.2, 98.5) beside the
-repeater of the ``m_tready[0]`` path, whose slack moves with the top's
-placement. ``make top-final TOP_SPARE_MEND=1`` builds it (run T26, 33
-islands and 755 spares at the top). On T26 the reach check passes (least
-margin 5.9 um), and sign-off with ``--release`` passes every check but
-``record``, whose cell area was recorded for T19.
+Release 1.1 (T21) failed one top rule, a finding against the plan of 30
+top islands. The flow's second electrical repair, which follows the setup
+repair after global routing, puts length repeaters on lane 0's port nets
+along the west margin, between y = 2 and 37 um. Three of them (178 to
+329 ps of slack) stood 19 to 36 um beyond their reach, because the west
+margin's islands began at y = 78 um. Two west islands with spare
+flip-flops were tried first (runs T22 to T24), and each pair moved the
+top's placement. In T22 a gap spare flip-flop then drove a scan link of
+100.6 um at 333 ps of slew, over the 320 ps limit, and in T23 the new
+island's spare flip-flop became the register of a scan port, with its clock
+118 ps from the port's mean, over the port-skew limit. The two west islands
+of the 1.2 base therefore hold logic spares alone, and the channel island
+was added beside the ``m_tready[0]`` repeater (run T26, 33 islands and 755
+spares at the top). ``make top-final TOP_SPARE_MEND=0`` still builds the
+plan of release 1.1.
 
 10.7.4 Rules
 ~~~~~~~~~~~~
@@ -1128,7 +1137,7 @@ margin 5.9 um), and sign-off with ``--release`` passes every check but
   chain, so it keeps full scan without a new wire to the chain. A lane's
   3,105 flip-flops and 98 spares make chains of at most 534, and 539 with
   the late change's five (L23, E12). The top's chain 30 grows from 88 to
-  140 and chain 31 from 89 to 97 (T21). Every chain stays within 550.
+  142 and chain 31 from 89 to 97 (T26). Every chain stays within 550.
 * The floorplan check tests on the placed and final databases that every
   island's cells are present, unmoved and of their size, that every logic
   input is tied and every logic output open, and that every spare
@@ -1142,19 +1151,19 @@ margin 5.9 um), and sign-off with ``--release`` passes every check but
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The following table gives the spares against each level's final database,
-as estimated on L12 and T10 and as built in the 1.1 base (L23 and T21).
+as estimated on L12 and T10 and as built in the 1.2 base (L23 and T26).
 
 ===============================  ===================================  ===================================
-Item                             Lane, estimate (L12) / built (L23)   Top, estimate (T10) / built (T21)
+Item                             Lane, estimate (L12) / built (L23)   Top, estimate (T10) / built (T26)
 ===============================  ===================================  ===================================
-Islands                          40 / 49                              30 / 30
-Spare cells                      920 / 1,127                          690 / 690
-Spare area                       116.6 / 142.9 um2                    87.5 / 87.5 um2
-Share of placed cells            5.4 % of 16,968 / 6.1 % of 18,362    45.7 % of 1,509 / 30.5 % of 2,261
+Islands                          40 / 49                              30 / 33
+Spare cells                      920 / 1,127                          690 / 755
+Spare area                       116.6 / 142.9 um2                    87.5 / 94.8 um2
+Share of placed cells            5.4 % of 16,968 / 6.1 % of 18,362    45.7 % of 1,509 / 32.5 % of 2,326
 Share of standard-cell area      4.4 % of 2,654.2 um2 /               41.3 % of 212.0 um2 /
-                                 5.1 % of 2,827.0 um2                 28.5 % of 307.1 um2
+                                 5.1 % of 2,827.0 um2                 30.2 % of 314.3 um2
 Utilization                      Own core, 71.8 % built               Over the L, 54.9 % built (targets
-                                                                      check on T21 and L23's placement)
+                                                                      check on T26 and L23's placement)
 Outline                          91.584 x 86.400 um, unchanged        306.720 x 190.080 um, unchanged
 ===============================  ===================================  ===================================
 
@@ -1167,6 +1176,6 @@ die-area goal of 58,300 to 58,302 um2. The lane's rows hold 1,992 um2 of
 fill in L12, of which the spares take 7%. Both utilizations stay within the
 placed-design check's targets (68 +- 4% of the lane's die, 54 +- 2% over
 the L), the lane's final figure with 0.2 points to spare. The block holds
-6,325 spare cells in all (802.0 um2). Being LVT, they lower the block's
+6,390 spare cells in all (809.3 um2). Being LVT, they lower the block's
 SLVT share slightly. The 98 spare flip-flops of a lane are clocked like any
 free register, which adds 3.2% to its clock sinks.

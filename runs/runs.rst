@@ -613,7 +613,27 @@ commit names the sources of the run, where they were committed.
      - +8.2
      - 0
      - 0
-     - 755 spares, reach check passes; next base, not in release 1.1
+     - 755 spares, reach check passes; top of release 1.2
+   * - E13
+     - grapnel_edh
+     - top of the ECO revision on T26 and E12's lane (``c622d39``)
+     - ``--record`` of the recorded checks
+     - +106.2
+     - 0
+     - +8.2
+     - 0
+     - not run
+     - database equal to T26's
+   * - IM4
+     - grapnel_edh
+     - ink mask on E13, lane as IM3 (``c622d39``)
+     - ``--record`` of the recorded checks
+     - +95.8
+     - 0
+     - +7.3
+     - 0
+     - not run
+     - 46 nets rerouted at the top
 
 2 Records
 =========
@@ -752,3 +772,68 @@ recorded checks (bench, size, placement, routing, power, slack,
 constrained, exceptions, and frozen for the revisions), on the run's base
 databases and on the working builds E12, IM3 and their tops, whose DEF and
 netlists equal the run's.
+
+5 Release 1.2
+=============
+
+Release 1.2 is commit ``2840bec`` with the documents of later commits. It
+keeps release 1.1's lane and makes T26's top islands the base's plan
+(``TOP_SPARE_MEND`` now defaults to 1). Its figures were first recorded on
+working builds: copies of the release 1.1 run's lane folders and of T26's
+folder, in which ``make top-final`` of ``c622d39`` rewrote T26's DEF,
+netlist and SPEF byte for byte (the SPEF's date aside), and ``make top-eco
+top-mask`` built E13 and IM4 on it. ``signoff run --record`` of the
+recorded checks on T26, E13 and IM4, with the lanes' sign-off reports of
+the 1.1 release run at hand, wrote the top rows of ``signoff.csv``
+(``37b3a86``). The rows that ``0837e5a`` had written held the top's power
+as 0.78 mW, the top's own cells without the lanes, because those runs
+lacked the lanes' reports. A release run of ``0837e5a`` would have failed
+``record`` on them.
+
+The release run was made as follows.
+
+* A first start of ``37b3a86`` was stopped by hand after its lane's
+  routing began, to take in the ink-mask stage's new report (``fd84ae9``),
+  which leaves the stage's database, DEF, netlist and GDS unchanged.
+* The start of ``fd84ae9`` ran its base steps, every one of which passed
+  but ``spare-reach-selftest``. Its removal of the channel islands counted
+  184 spares, the eight lattice islands, and now found 207 with the ninth
+  island at (154.2, 98.5). That run was stopped, and ``2840bec`` names
+  the eight lattice islands in the self-test.
+* L23d, T26c, E12d and IM4c: ``make signoff SIGNOFF_FLAGS=--release
+  SIGNOFF_JOBS=14`` of ``2840bec`` in a new clone with an empty build
+  folder. All 35 steps passed, in 1.7 hours of step time on a 15-core
+  machine. Every sign-off run gave SIGNOFF PASS, ``record`` included.
+* The run's DEF and netlists equal those of T26, E13 and IM4 and, for the
+  lane in all three revisions, those of release 1.1's run (L23c, E12c and
+  IM3c).
+* ``signoff run --record`` of the recorded checks on the run's own
+  databases, for all six configurations, left ``signoff.csv`` unchanged, so
+  the recorded figures are those of the release run.
+
+The following table gives the verdicts of the release run.
+
+=======================  =============  ==============  =============  ===========  ==========
+Configuration            Layout         Verdict         Checks passed  Setup, ps    Hold, ps
+=======================  =============  ==============  =============  ===========  ==========
+``edh_lane``             L23d           SIGNOFF PASS    28             +99.4        +3.5
+``grapnel_edh``          T26c           SIGNOFF PASS    30             +105.6       +8.2
+``edh_lane_eco``         E12d, lane     SIGNOFF PASS    30             +98.1        +4.4
+``grapnel_edh_eco``      E12d, top      SIGNOFF PASS    30             +106.2       +8.2
+``edh_lane_mask``        IM4c, lane     SIGNOFF PASS    30             +78.0        +4.5
+``grapnel_edh_mask``     IM4c, top      SIGNOFF PASS    31             +95.8        +7.3
+=======================  =============  ==============  =============  ===========  ==========
+
+The own scripts of the same run read, in the functional mode at SS and FF:
+flat timing +65.6, +62.7 and +39.9 ps of setup and +8.2, +8.2 and +7.3 ps
+of hold (base, ECO, ink mask); lane loops worst +101.4, +101.1 and
++102.0 ps (C); utilization 54.9, 55.0 and 55.0% over the L; scan shift
+through every chain (96 checks at the top, 18 in the lane) and the
+four-state reset simulation (2,278 checks) passed in each revision. The
+reach check of the top passed (least margin 5.9 um), as did its self-test.
+The ink-mask stage's report reads every group within the quarter, with the
+code-bit inputs at 28.4 ps in gates and 21.5 ps in wires against 23.9 ps
+allowed. ``make views`` wrote the views of all three revisions from the
+run's databases and passed every check of the hand-off stage, and
+``make pin-tables`` rewrote the generated pin and macro tables, whose
+bodies are unchanged.

@@ -159,9 +159,10 @@ Its sign-off with ``--release`` passed every other check, with +105.6 ps
 of setup and +8.2 ps of hold. The record fails only because the figures
 were recorded on T19. The bench of that run was the top bench of commit
 ``3cc46d5``. A build with the option in a copy of T26's folder rewrote the
-scan stage's database and the DEF byte for byte. T26 is the next base's
-top and not part of release 1.1, and its ECO and ink-mask tops were not
-built.
+scan stage's database and the DEF byte for byte. T26 is not part of
+release 1.1. It became the top of release 1.2, where ``TOP_SPARE_MEND``
+defaults to 1 and its ECO and ink-mask tops were built on it (runs table,
+section 5).
 
 5 Results
 =========

@@ -9,6 +9,20 @@ its error line buffer, and placed five times in the L-shaped top
 
 ![Routed top level: five lanes in two rows around the channel, notch at north-east](runs/top_final.png)
 
+Release 1.2 is commit `2840bec` with the documents of later commits. It
+keeps release 1.1's lane, revisions and RTL, and adds three spare islands
+to the top (two of logic spares alone in the west margin and one in the
+channel), where release 1.1's reach check failed. Its release run,
+`make signoff SIGNOFF_FLAGS=--release` of `2840bec` in a new clone with an
+empty build folder (runs L23d, T26c, E12d and IM4c), passed all 35 steps
+in 1.7 hours of step time: SIGNOFF PASS with `--release` at every level of
+all three revisions, and every own script, the reach checks of both levels
+included.
+`make views` wrote and checked the views of all three revisions from that
+run's databases. The pictures `runs/lane_spares.png` and
+`runs/top_spares.png` show the base (L23, T26) with the islands
+highlighted.
+
 Release 1.1 is commit `c640d22` with the figures and documents of later
 commits. It adds spare-cell islands to the base layers of both levels,
 re-derives the late change on that base with a stage that reroutes only the
@@ -19,9 +33,7 @@ spares by a metal-only stage (Grapnel-EDH specification, sections 9.4 and
 and IM3c), gave SIGNOFF PASS with `--release` at every level of all three
 revisions, and every own script passed but the reach check of the top's
 spare islands (see the open items). `make views` wrote and checked the
-views of all three revisions from that run's databases. The pictures `runs/lane_spares.png` and
-`runs/top_spares.png` show the 1.1 base (L23, T21) with the islands
-highlighted.
+views of all three revisions from that run's databases.
 
 Release 1.0 is commit `cab847d`. One `make signoff` of it from a new clone
 (runs L18c, T13c and E5c) passed all 21 steps, and its DEF, netlists and
@@ -46,36 +58,39 @@ The following table gives each release and the run that signed it off.
 |---|---|---|---|
 | 1.0 | `cab847d` | Base and late-change revisions; resolve loops without delay cells; rebuilds equal on this machine | SIGNOFF PASS at every level of both revisions, from one clean `make signoff` (L18c, T13c, E5c) |
 | 1.1 | `c640d22` | Spare islands in the base (49 a lane, 30 at the top); the late change re-derived on it with a stage that reroutes only its nets; the ink mask as a metal-only third revision (specification 9.4 and 10.7); the top bench's saturation and line-end cases | SIGNOFF PASS with `--release` at every level of all three revisions, from one clean `make signoff` (L23c, T21c, E12c, IM3c); every own script passes but the top's reach check, which fails on three repeaters |
+| 1.2 | `2840bec` | Release 1.1's lane and revisions, with three more top islands (33 at the top, 755 spares) where 1.1's reach check failed; the ink-mask stage's report judges the wires alone against the quarter | SIGNOFF PASS with `--release` at every level of all three revisions, and every own script, from one clean `make signoff` (L23d, T26c, E12d, IM4c); `runs/signoff.csv` equals the `--record` runs on that run's databases |
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-figures of release 1.1's release run, for the base revision (L23c for the
-lane, T21c for the top), the ECO revision (E12c) and the ink-mask revision
-(IM3c). Slack is at the slow corner with 5% OCV for setup, at the fast
+figures of release 1.2's release run, for the base revision (L23d for the
+lane, T26c for the top), the ECO revision (E12d) and the ink-mask revision
+(IM4c). Slack is at the slow corner with 5% OCV for setup, at the fast
 corner for hold. Flat timing, loops, targets and scan come from the
-project's own scripts in the same run.
+project's own scripts in the same run. The lane's DEF in each revision
+equals release 1.1's.
 
-| Target | Specification | Base revision (L23c, T21c) | ECO revision (E12c) | Ink-mask revision (IM3c) |
+| Target | Specification | Base revision (L23d, T26c) | ECO revision (E12d) | Ink-mask revision (IM4c) |
 |---|---|---|---|---|
-| Clock, `core_clk` | 1.176 ns at SS, 0.63 V, 100 C | setup slack: lane +99.4 ps, top +104.7 ps; flat +71.2 ps | lane +98.1 ps, top +105.4 ps; flat +70.8 ps | lane +78.0 ps, top +93.7 ps; flat +47.1 ps |
+| Clock, `core_clk` | 1.176 ns at SS, 0.63 V, 100 C | setup slack: lane +99.4 ps, top +105.6 ps; flat +65.6 ps | lane +98.1 ps, top +106.2 ps; flat +62.7 ps | lane +78.0 ps, top +95.8 ps; flat +39.9 ps |
 | Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive, worst +101.4 ps (C) | every loop endpoint positive, worst +101.1 ps (C) | every loop endpoint positive, worst +102.0 ps (C) |
-| Hold | no violation at FF or SS | lane +3.5 ps, top +10.4 ps; flat +9.6 ps | lane +4.4 ps, top +10.4 ps; flat +10.4 ps | lane +4.5 ps, top +10.4 ps; flat +10.4 ps |
+| Hold | no violation at FF or SS | lane +3.5 ps, top +8.2 ps; flat +8.2 ps | lane +4.4 ps, top +8.2 ps; flat +8.2 ps | lane +4.5 ps, top +7.3 ps; flat +7.3 ps |
 | Throughput | at least 4,250 Mpixel/s | 4,251.7 Mpixel/s | 4,251.7 Mpixel/s | 4,251.7 Mpixel/s |
 | Latency | at most 8 cycles | 7 cycles, checked on every pixel | 7 cycles | 7 cycles |
-| Cells | about 48,000 | 16,019 per lane at synthesis (about 81,000 for the block); 1,127 spares a lane and 690 at the top | 43 added per lane | no cell added; 43 spares taken per lane |
-| ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block), 125 nets rerouted | 0 cells changed; 43 spares taken per lane; 100 nets rerouted in the lane, 48 at the top |
+| Cells | about 48,000 | 16,019 per lane at synthesis (about 81,000 for the block); 1,127 spares a lane and 755 at the top | 43 added per lane | no cell added; 43 spares taken per lane |
+| ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block), 125 nets rerouted | 0 cells changed; 43 spares taken per lane; 100 nets rerouted in the lane, 46 at the top |
 | Utilization | 54% over the L | 54.9% over the L | 55.0% over the L (base placement with the added cells) | 55.0% over the L (no cell added to the ECO revision) |
 | SLVT share | at most 35% of instances | 13.2% of the block's cells (lane 13.5%, top 0%) | 13.2% of the block's cells (lane 13.5%, top 0%) | 13.2% of the block's cells (lane 13.5%, top 0%) |
-| Scan | full scan, 32 chains, at most 550 each | 6 chains of at most 534 per lane, 2 at the top (140 and 97); every chain shifts in the final netlists | the five new flip-flops in lane chain 2, at 539; every chain shifts | chains as in the ECO revision, the spare flip-flops taken into use in theirs; every chain shifts |
+| Scan | full scan, 32 chains, at most 550 each | 6 chains of at most 534 per lane, 2 at the top (142 and 97); every chain shifts in the final netlists | the five new flip-flops in lane chain 2, at 539; every chain shifts | chains as in the ECO revision, the spare flip-flops taken into use in theirs; every chain shifts |
 | Static IR drop | 1.5% per level, 3% summed | lane 0.28%, top 0.47%, summed 0.75% | lane 0.28%, top 0.47%, summed 0.75% | lane 0.28%, top 0.47%, summed 0.75% |
-| Clock-pin slew | 60 ps at TT | lane 37.4 ps, top 24.1 ps (sign-off's register clock pins) | lane 37.6 ps, top 24.1 ps | lane 37.6 ps, top 24.1 ps |
-| Port-register skew | at most 58.8 ps | lane 40.1 ps, top 21.4 ps, across levels at most 28.5 ps | lane 40.5 ps, top 21.4 ps, across levels at most 27.6 ps | lane 40.2 ps, top 21.2 ps, across levels at most 27.4 ps |
-| Power | none | lane 20.26 mW, block 102.06 mW at TT on the workload | lane 20.27 mW, block 102.11 mW | lane 20.27 mW, block 102.12 mW |
+| Clock-pin slew | 60 ps at TT | lane 37.4 ps, top 24.6 ps (sign-off's register clock pins) | lane 37.6 ps, top 24.6 ps | lane 37.6 ps, top 24.6 ps |
+| Port-register skew | at most 58.8 ps | lane 40.1 ps, top 18.3 ps, across levels at most 29.1 ps | lane 40.5 ps, top 18.3 ps, across levels at most 28.2 ps | lane 40.2 ps, top 16.2 ps, across levels at most 27.9 ps |
+| Power | none | lane 20.26 mW, block 102.06 mW at TT on the workload | lane 20.27 mW, block 102.12 mW | lane 20.27 mW, block 102.13 mW |
 | Gate-level simulation | every bench run on both netlists | passes at both levels | passes at both levels | passes at both levels |
 
-Release 1.0's figures (L18c, T13c, E5c) are in the runs table, section 3,
-and in the integration notes of commit `cab847d`.
+Release 1.1's figures (L23c, T21c, E12c, IM3c) are in the runs table,
+section 4, and release 1.0's (L18c, T13c, E5c) in section 3 and in the
+integration notes of commit `cab847d`.
 
 ## Tools
 
@@ -100,8 +115,8 @@ their self-tests, the scan shift simulation of the placed lane, and
 | `make ci` | Everything above |
 | `make bench` | The top-level bench on the RTL |
 | `make lane-place`, `make top-place` | A level through placement |
-| `make lane-final`, `make top-final` | A level through routing and GDS (`TOP_SPARE_MEND=1` adds the next base's three top islands, which release 1.1 does not hold) |
-| `make signoff` | Both levels of all three revisions to GDS, the full sign-off run of each configuration, and the project's own scripts on the final files: flat timing, targets, resolve loops, scan shift, the four-state reset simulation, the floorplan checks of the final databases and the reach check of the spare islands. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run, and `SIGNOFF_JOBS` sets its parallel jobs (2.3 hours of step time for release 1.1 on a 15-core machine) |
+| `make lane-final`, `make top-final` | A level through routing and GDS (`TOP_SPARE_MEND=0` builds the top with release 1.1's 30 islands) |
+| `make signoff` | Both levels of all three revisions to GDS, the full sign-off run of each configuration, and the project's own scripts on the final files: flat timing, targets, resolve loops, scan shift, the four-state reset simulation, the floorplan checks of the final databases and the reach check of the spare islands. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run, and `SIGNOFF_JOBS` sets its parallel jobs (1.7 hours of step time for release 1.2 on a 15-core machine) |
 | `make eco-tests` | The late change's model tests, lane comparison and directed cases on the patched copy |
 | `make mask-tests`, `make mask-cases` | The ink mask's model tests and lane comparison, and its directed cases at the lane and the top in all three revisions |
 | `make signoff-mask` | The ECO and ink-mask revisions on the base's builds: the ink mask's metal-only stages at both levels, their sign-off runs and own scripts |
@@ -123,27 +138,31 @@ their self-tests, the scan shift simulation of the placed lane, and
 
 The following items are open or weak, and each is also in its run record.
 
-- `runs/signoff.csv` was written by `signoff run --record` runs of the
-  recorded checks, on the release run's base databases and on working
-  builds whose DEF and netlists equal its ECO and ink-mask databases,
-  because sign-off refuses `--record` in a release run.
-- The reach check of the top fails on T21c: three length repeaters that
-  the second electrical repair puts on lane 0's port nets in the west
-  margin stand 19 to 36 um beyond the reach of their slack, so
-  `make signoff` fails at its `spare-reach-top` step. Two more west islands
-  with spare flip-flops broke the slew limit (T22) or the port-skew limit
-  (T23). The next base's islands (`TOP_SPARE_MEND=1`, run T26: two west
-  islands of logic spares and one channel island) pass the reach check and
-  every sign-off check but `record`; they are off by default and not in
-  release 1.1, and T26 has no ECO or ink-mask top.
-- The spare plan's quarter of slack now bounds the wires to the islands
-  only. The ink mask's gating takes 50.0 ps from the code-bit inputs on
-  the flow's timing (IM3), of which the gating `AO22` is 28.7 ps; the
-  ink-mask stage's own report still compares the whole cost with the
-  quarter and marks those paths over.
+- Sign-off refuses `--record` in a release run, so `runs/signoff.csv` is
+  written by `signoff run --record` runs of the recorded checks. For
+  release 1.2 those ran on working builds whose DEF and netlists equal the
+  release run's, and again on the release run's own databases after it.
+  The rows of release 1.1's documents commit (`0837e5a`) held the top's
+  power without the lanes (0.78 mW), so a release run of that commit would
+  fail `record` there (not run); release 1.1's own commit `c640d22` held
+  101.83 mW.
+- Release 1.1 fails its own reach check of the top (T21c): three length
+  repeaters that the second electrical repair puts on lane 0's port nets
+  in the west margin stand 19 to 36 um beyond the reach of their slack.
+  Release 1.2 adds the islands that close it.
+- The spare plan's quarter of slack bounds the wires to the islands only.
+  The ink mask's gating takes 50.0 ps from the code-bit inputs on the
+  flow's timing (IM3), of which the gating `AO22` is 28.4 ps by the
+  ink-mask stage's report. That report compares the worst path after the
+  change with the worst path before it, so a path that moves puts its
+  difference into the wire cost. Its check on a spare arc that it cannot
+  pair has not been seen to fail.
 - Lane hold at FF is +3.5 ps in the base (an SRAM write-data pin), within
   the 4 to 6 ps by which flat timing has read a lane's hold worse; flat
-  timing of the base reads +9.6 ps.
+  timing of the base reads +8.2 ps. With release 1.2's islands the top's
+  hold fell from +10.4 to +8.2 ps (T21c to T26c), +7.3 ps in the ink-mask
+  revision, and the ink-mask revision's flat setup from +47.1 to +39.9 ps
+  on the same path from `m_tready[3]`.
 - A spare flip-flop that repair upsizes is set back to `SDFHx1`, so a spare
   on a long scan link can end over the slew limit (T22, 333 ps). No check
   before routing judges those links.
