@@ -837,3 +837,19 @@ allowed. ``make views`` wrote the views of all three revisions from the
 run's databases and passed every check of the hand-off stage, and
 ``make pin-tables`` rewrote the generated pin and macro tables, whose
 bodies are unchanged.
+
+The reach check of T26c and the ink-mask stage's report of IM4c read:
+
+.. code-block:: text
+
+   PASS own cell reach         1464 timed own cells, each with an island within reach, least margin 5.9 um (input10, 105.6 ps, reach 14.3 um)
+   PASS flop spare reach       181 flip-flops, each with a spare flip-flop of its clock within reach, least margin 32.3 um (u_reset_core.release_stage[1]$_DFF_PN0_, 323.3 ps, spare_gap_a3_ff_0)
+
+   Paths                     Before (ps)   After (ps)   Gates (ps)   Wires (ps) Allowed (ps)  Result
+   code bit inputs                  95.6         45.6         28.4         21.5         23.9  within
+   paths through take               95.6         45.6         28.4         21.5         23.9  within
+   read data inputs                338.7        282.4         45.9         10.4         84.7  within
+   mask register inputs                -        642.0        302.3            -            -  within
+
+Nothing in the run failed or was left out. The lane's hold of +3.5 ps and
+the top's of +8.2 ps stay the thinnest margins.
