@@ -21,6 +21,16 @@ include flow/eco_top.mk
 include flow/mask_lane.mk
 include flow/mask_top.mk
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The functional constraints take the core_clk period from EDH_PERIOD_PS
+# (Grapnel-EDH specification, section 11). The flow closes every revision at
+# the 1 GHz grade's 1000 ps; the own scripts run at both periods, and the
+# 850 MHz grade's runs set 1176 on their command lines. Each flow stage counts
+# the value into its hash.
+export EDH_PERIOD_PS ?= 1000
+
 SIGNOFF       := signoff run
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=

@@ -4,9 +4,21 @@
 # Units are ps and fF, from the ASAP7 Liberty.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# One layout serves both grades of the Grapnel-EDH specification (section
+# 11, speed grades): EDH_PERIOD_PS is the core_clk period, 1000 ps at 1 GHz
+# or 1176 ps at 850 MHz. The flow closes at 1000; sign-off's configurations
+# of each grade and the own scripts set it. Without it the constraints stop.
+if {![info exists ::env(EDH_PERIOD_PS)] || $::env(EDH_PERIOD_PS) ni {1000 1176}} {
+    error "EDH_PERIOD_PS must be 1000 or 1176 (the core_clk period of a speed grade)"
+}
+set period $::env(EDH_PERIOD_PS)
+
+# ----------------------------------------------------------------------------
 # core_clk
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 1176 [get_ports clk]
+create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -51,10 +63,10 @@ set_input_delay  {*}$outside -min 0   [get_ports m_tready]
 set_output_delay {*}$outside -max 600 [get_ports {m_tvalid m_tdata[*] m_tlast m_tuser}]
 set_output_delay {*}$outside -min 0   [get_ports {m_tvalid m_tdata[*] m_tlast m_tuser}]
 
-# Configuration and reset
-set_input_delay  {*}$outside -max 588 [get_ports {rst cfg_we cfg_addr[*] cfg_wdata[*]}]
+# Configuration and reset: half the period each way
+set_input_delay  {*}$outside -max [expr {$period / 2}] [get_ports {rst cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {rst cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$outside -max 588 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {cfg_rdata[*]}]
 
 # Scan, idle in this mode. The chains are split like the contone stream:

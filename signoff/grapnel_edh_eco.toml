@@ -1,42 +1,12 @@
 # ============================================================================
-# grapnel_edh_eco.toml : sign-off configuration of the top level, ECO revision
+# grapnel_edh_eco.toml : sign-off of the top level, ECO revision, 850 MHz
 # ============================================================================
 
-include  = "signoff/grapnel_edh.limits.toml"
-design   = "designs/grapnel_edh_eco.json"
-patience = 3
+include = ["signoff/grapnel_edh.limits.toml", "signoff/grapnel_edh.common.toml", "signoff/grapnel_edh_eco.rev.toml"]
+design  = "designs/grapnel_edh_eco.json"
 
-# The sources are the patched copy that make eco-src writes. The top's own
-# netlist and layout are the base revision's, with the ECO lane's views and
-# GDS (make top-eco).
-# A trial in other folders sets them with -D top=... -D lane=... -D views=...
 [vars]
-top   = "build/grapnel_edh_eco"
-lane  = "build/edh_lane_eco"
-views = "build/lane_views_eco"
-
-[files]
-synth = "$top/1_synth.v"
-odb   = "$top/6_final.odb"
-gds   = "$top/6_final.gds"
-
-# No [frozen] section: make top-eco copies the base's database byte for
-# byte, and sign-off refuses a start that is the final layout itself. The
-# rule also stops unless the ECO lane's LEF equals the base's.
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name   = "edh_lane"
-lef    = "$views/edh_lane.lef"
-gds    = "$lane/6_final.gds"
-lib    = { slow = "$views/edh_lane_ss.lib", fast = "$views/edh_lane_ff.lib", typical = "$views/edh_lane_tt.lib" }
-report = "build/signoff/edh_lane_eco/report.json"
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+lane_report = "build/signoff/edh_lane_eco/report.json"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -44,113 +14,9 @@ model = ["sim/fakeram_256x64.sv"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/grapnel_edh.func.sdc"]
+vars = { EDH_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/grapnel_edh.shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped in and chains stitched by location after placement"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-# The register port and the configuration engine meet through a four-phase
-# request and acknowledge handshake with two-stage synchronizers on both
-# sides; address, data and read data are held while the request or the
-# acknowledge is up (Grapnel-EDH specification, sections 6 and 7).
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg_engine.ack", "u_reg_port.request"]
-reason = "four-phase request and acknowledge, two stages on each side"
-
-[[crossing]]
-scheme = "reset"
-from   = ["reg_rst_n"]
-to     = ["u_reset_reg.release_stage"]
-reason = "reg_rst_n asserts asynchronously and is released through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-to     = ["u_reset_core.release_stage"]
-reason = "core_rst_n asserts asynchronously and is released through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_reset_core.assert_stage[1]"]
-reason = "the core reset's asserted copy passes two more flip-flops before any synchronous reset"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.held_lane", "u_reg_port.held_we", "u_reg_port.held_wdata", "u_reg_port.held_offset"]
-reason = "address and data held in reg_clk registers while the synchronized request is up"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cfg_engine.rdata"]
-to     = ["u_reg_port.reg_rdata"]
-reason = "read data held in core_clk registers while the synchronized acknowledge is up"
-
-[[crossing]]
-scheme = "static"
-from   = ["g_lane[*].u_lane.cfg_rdata[24]", "g_lane[*].u_lane.cfg_rdata[25]", "g_lane[*].u_lane.cfg_rdata[26]", "g_lane[*].u_lane.cfg_rdata[27]", "g_lane[*].u_lane.cfg_rdata[28]", "g_lane[*].u_lane.cfg_rdata[29]", "g_lane[*].u_lane.cfg_rdata[30]", "g_lane[*].u_lane.cfg_rdata[31]"]
-reason = "lane read data bits 31 to 24 name no field and are constant zero, so the lane's view gives them no arc"
-
-# ----------------------------------------------------------------------------
-# Port budgets beyond the specification's locked ones
-# ----------------------------------------------------------------------------
-# Scan ports: half the 10 ns shift period each way. In the functional mode
-# they are idle and keep the contone stream's outside budget, which leaves
-# the lanes' scan budgets room for the top's wire.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 4
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 4
-
-# The stream and register budgets of the functional mode apply in shift too
-[[timing.port]]
-name      = "s_t*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 4
-
-[[timing.port]]
-name      = "m_t*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.41]
-output_ns = [0.0, 0.41]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 4
-
-[[timing.port]]
-name      = "reg_*"
-modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 8
-
-# Clocks and resets are driven like every other input
-[[timing.port]]
-name   = "core_*"
-driver = "BUFx2_ASAP7_75t_L"
+vars = { EDH_PERIOD_PS = "1176" }

@@ -55,11 +55,13 @@ for file in "${inputs[@]}"; do
     fi
 done
 
-# Folder names under build/ are left out, so that a build folder can be
+# The speed grade's period, which the functional constraints read from the
+# environment, counts as part of the command. Folder names under build/ are left out, so that a build folder can be
 # renamed or copied without running its stages again.
 hash=$(
     {
         printf '%s\0' "${command[@]}"
+        printf 'EDH_PERIOD_PS=%s\0' "${EDH_PERIOD_PS-unset}"
         for file in "${inputs[@]}"; do
             printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
         done

@@ -30,3 +30,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
+
+# The constraints take the period from the environment, where the stock
+# flow's reading of the SDC text cannot follow it.
+export ABC_CLOCK_PERIOD_IN_PS = $(EDH_PERIOD_PS)

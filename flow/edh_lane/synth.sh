@@ -5,6 +5,9 @@
 
 set -euo pipefail
 
+# The speed grade's period, which the constraints and synthesis read
+: "${EDH_PERIOD_PS:?EDH_PERIOD_PS (the core_clk period in ps) is not set}"
+
 build=${BUILD_DIR:-build/edh_lane}
 results=$build/orfs/results/asap7/edh_lane/base
 reports=$build/orfs/reports/asap7/edh_lane/base

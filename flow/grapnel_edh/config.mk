@@ -28,5 +28,5 @@ export ADDITIONAL_LIBS = $(LANE_VIEWS)/edh_lane_ss.lib
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS = $(EDH_PERIOD_PS)
 export SYNTH_HIERARCHICAL     = 0

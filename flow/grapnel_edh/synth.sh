@@ -5,6 +5,9 @@
 
 set -euo pipefail
 
+# The speed grade's period, which the constraints and synthesis read
+: "${EDH_PERIOD_PS:?EDH_PERIOD_PS (the core_clk period in ps) is not set}"
+
 build=${BUILD_DIR:-build/grapnel_edh}
 lane_views=${LANE_VIEWS:-build/lane_views}
 top_rtl=$(printf "$PWD/%s " $TOP_RTL)
