@@ -612,7 +612,14 @@ own timing report gives each group's gate and wire cost from its worst path
 after the change, with the delay through the spares taken into use as the
 gate cost, and judges the wires against the quarter. On IM3's lane it reads
 28.4 ps in gates and 21.5 ps in wires for the code-bit inputs, within the
-23.9 ps allowed. The register's load and read paths are like
+23.9 ps allowed. The wire cost is the slack before less the slack after and
+the gate cost. The worst path before the change and the worst path after it
+are found separately and are not paired by start and end, so where the worst
+path moves, the wire cost also holds the difference between the two paths.
+The report's header says so. The report stops on a pin of a taken spare that
+it cannot pair with the same spare's other pin, and ``make
+mask-report-selftest`` shows it stop on a path that starts at the output of
+the taken buffer on IM4's routed lane. The register's load and read paths are like
 those of the late-change register, which have over 700 ps in E3. The change
 touches no resolve loop, and the latency remains 7 cycles.
 
@@ -1146,6 +1153,19 @@ plan of release 1.1.
   On the ink-mask databases it reads the list of spares that the metal-only
   stage took, tests those for presence, place and size only, and tests the
   rest in full.
+* Each untaken spare flip-flop's scan links, from the driver of its ``SI``
+  and to every load of its ``QN``, must be shorter than 90 um of Manhattan
+  distance. The flip-flop stays ``SDFHx1``, and in T22 such a link of
+  100.6 um reached 333 ps of slew at SS, from about 24 ps on the shortest
+  links of L23 and T26. That rate of 3.07 ps per um reaches the 320 ps
+  limit at 96 um, and the 6 um below it are left for a route longer than
+  the Manhattan distance. The placed lane's longest link is 9.8 um (43.1 um
+  on the final database, after the tree stage's reorder of the chains). The
+  placed top of T26 fails the rule with four links of 95.6 to 116.8 um, the
+  longest from ``spare_strip_2_ff_0``. The final database keeps one, from
+  ``spare_gap_b0_ff_0``, 95.6 um long and routed on M5, with 217 ps of
+  slew at SS in an OpenSTA session on T26's final parasitics. The length
+  repeaters of the repair after global routing split the other three.
 
 10.7.5 Area and outline
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -119,8 +119,9 @@ floorplan-check-lane-final: lane-final
 	    $(CHECK_OPENROAD)
 
 # Each bad input must fail on its own item: a targets file asking for seven
-# chains, a database with one contone pin moved to the east edge, and one
-# with a spare moved, a spare input untied and a spare output driving a net.
+# chains, a database with one contone pin moved to the east edge, one
+# with a spare moved, a spare input untied and a spare output driving a net,
+# and one with the flip-flop after a spare flip-flop moved 110 um away.
 floorplan-check-selftest: lane-place
 	mkdir -p $(CHECK_BUILD)
 	sed 's/^set target(chains) .*/set target(chains)              7/' $(LANE_TARGETS) \
@@ -145,4 +146,11 @@ floorplan-check-selftest: lane-place
 	grep -q '^FAIL spare inputs tied .*spare_i10_ao22_1/A1' $(CHECK_BUILD)/spoiled_spares.log
 	grep -q '^FAIL spare outputs open .*spare_i20_inv_0/Y' $(CHECK_BUILD)/spoiled_spares.log
 	grep -q '^FAIL spare outputs open .*spare_i25_tie_hi/H' $(CHECK_BUILD)/spoiled_spares.log
+	env CHECK_ODB=$(LANE_BUILD)/3_place.odb STRETCHED_ODB=$(CHECK_BUILD)/stretched_link.odb \
+	    openroad -no_init -exit tests/floorplan_check/stretch_link.tcl > $(CHECK_BUILD)/stretch_link.log 2>&1
+	! env CHECK_ODB=$(CHECK_BUILD)/stretched_link.odb CHECK_LEVEL=edh_lane \
+	    CHECK_TARGETS=$(LANE_TARGETS) CHECK_SPARES=$(LANE_BUILD)/spares.txt $(CHECK_OPENROAD) \
+	    > $(CHECK_BUILD)/stretched_link.log 2>&1
+	grep -q '^FAIL spare scan links .*spare_i00_ff_1 to ' $(CHECK_BUILD)/stretched_link.log
+	grep -q 'floorplan check edh_lane: [0-9]* passed, 1 failed' $(CHECK_BUILD)/stretched_link.log
 	@echo "floorplan check selftest: every bad input failed as expected"

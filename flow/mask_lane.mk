@@ -4,7 +4,7 @@
 
 LANE_MASK_BUILD ?= build/edh_lane_mask
 LANE_MASK_RTL   := $(patsubst rtl/%,$(MASK_SRC)/rtl/%,$(LANE_RTL))
-LANE_MASK_TCL   := flow/eco/ink_mask.tcl flow/eco/late_change.tcl flow/eco/eco_place.tcl
+LANE_MASK_TCL   := flow/eco/ink_mask.tcl flow/eco/mask_timing.tcl flow/eco/late_change.tcl flow/eco/eco_place.tcl
 
 .PHONY: lane-mask lane-mask-synth lane-mask-route lane-mask-final floorplan-check-lane-mask
 

@@ -6,4 +6,4 @@
 # write_timing_model would fold them into every arc and the top applies its
 # own. scan_en is left free, so that the views keep the scan arcs that the
 # shift mode times.
-create_clock -name core_clk -period 1176 [get_ports clk]
+create_clock -name core_clk -period $::env(EDH_PERIOD_PS) [get_ports clk]

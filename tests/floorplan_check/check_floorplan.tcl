@@ -375,6 +375,61 @@ result [expr {$loose == 0}] "flip-flops in chains" "[dict size $chained] of $sca
 # its own clock port and sit in a chain. From the tree stage on
 # (CHECK_SPARES_HELD = 1) the flip-flops are dont_touch too. Spares that a
 # later change took (CHECK_SPARES_TAKEN) are held to place and size only.
+#
+# A spare flip-flop stays SDFHx1, because the flow sets back any that repair
+# upsizes, so its scan links are held to a length from placement on. In run
+# T22 such a link of 100.6 um reached 333 ps of slew at SS, where the
+# shortest links of L23 and T26 have 24 ps. At that 3.07 ps per um the
+# 320 ps limit falls at 96 um, and 90 um of Manhattan distance leaves about
+# 20 ps for a route longer than that distance.
+set spare_link_limit 90.0
+
+proc place_of {object} {
+    if {[string match *dbBTerm* $object]} {
+        set box [lindex [[lindex [$object getBPins] 0] getBoxes] 0]
+    } else {
+        set box [$object getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc manhattan {from to} {
+    lassign [place_of $from] x1 y1
+    lassign [place_of $to] x2 y2
+    return [um [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+}
+
+# Longest link at a spare flip-flop's SI (from its driver) or QN (to each
+# load), as {length description}
+proc spare_links {inst} {
+    set links {}
+    set net [[$inst findITerm SI] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                lappend links [list [manhattan $driver $inst] "from [string map {\\ {}} [$driver getName]]"]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend links [list [manhattan $bterm $inst] "from [$bterm getName]"]
+        }
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+                lappend links [list [manhattan $inst $load] "to [string map {\\ {}} [$load getName]]"]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend links [list [manhattan $inst $bterm] "to [$bterm getName]"]
+        }
+    }
+    return [lindex [lsort -real -decreasing -index 0 $links] 0]
+}
+
 if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
     set held [expr {[info exists ::env(CHECK_SPARES_HELD)] && $::env(CHECK_SPARES_HELD)}]
     set taken {}
@@ -395,6 +450,8 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
     set loose_hold {}
     set gated {}
     set unchained {}
+    set long_links {}
+    set longest_link {0.0 none}
     set input [open $::env(CHECK_SPARES)]
     foreach line [split [read $input] "\n"] {
         if {[string match #* $line] || [string trim $line] eq ""} {
@@ -493,6 +550,20 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
         }
         if {![dict exists $chained $inst]} {
             lappend unchained $name
+            continue
+        }
+
+        # Scan links
+        set link [spare_links $inst]
+        if {$link eq ""} {
+            continue
+        }
+        lassign $link length where
+        if {$length > [lindex $longest_link 0]} {
+            set longest_link [list $length "$name $where"]
+        }
+        if {$length >= $spare_link_limit} {
+            lappend long_links [format "%s %s %.1f um" $name $where $length]
         }
     }
     close $input
@@ -508,6 +579,9 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
         [spare_detail [lsort -unique $loose_hold] [expr {$held ? "logic, ties and flip-flops" : "logic and ties"}]]
     result [expr {![llength $gated]}] "spare clock branches" [spare_detail $gated "every flip-flop ungated on its port"]
     result [expr {![llength $unchained]}] "spares in chains" [spare_detail $unchained "every flip-flop in a chain"]
+    result [expr {![llength $long_links]}] "spare scan links" \
+        [format "%s, longest %.1f um (%s), limit %.1f um" \
+            [spare_detail $long_links "every link shorter than the limit"] {*}$longest_link $spare_link_limit]
 }
 
 puts "floorplan check $level: $passed passed, $failed failed"

@@ -106,3 +106,27 @@ mask-cases-run:
 	$(MAKE) --no-print-directory mask-cases-lane || status=1; \
 	$(MAKE) --no-print-directory mask-cases-top || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Report guard
+# ----------------------------------------------------------------------------
+# The stage's timing report stops on a taken spare's pin that it cannot pair
+# with the same spare's other pin. The session times two good paths on the
+# routed ink-mask lane, then one that starts at a taken buffer's output, and
+# must end with the guard's own error.
+MASK_GUARD_DIR  ?= build/own/mask_report_guard
+MASK_GUARD_LANE ?= $(LANE_MASK_BUILD)
+MASK_GUARD_LOG  := $(MASK_GUARD_DIR)/report_guard.log
+
+.PHONY: mask-report-selftest
+
+mask-report-selftest:
+	mkdir -p $(MASK_GUARD_DIR)
+	! env MASK_DIR=$(MASK_GUARD_LANE) timeout 600 openroad -no_init -exit -threads 4 \
+	    tests/ink_mask/report_guard_selftest.tcl > $(MASK_GUARD_LOG) 2>&1
+	grep '^report guard selftest: ' $(MASK_GUARD_LOG)
+	test "$$(grep -c '^report guard selftest: good ' $(MASK_GUARD_LOG))" -eq 2
+	grep -q '^report guard selftest: bad path from spare_' $(MASK_GUARD_LOG)
+	grep -Eq '^Error: .*ink mask: cannot take the arc through spare_[^ ]+ on the worst path of take output$$' \
+	    $(MASK_GUARD_LOG)
+	@echo "mask report selftest: the guard stopped the bad path"
