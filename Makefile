@@ -13,6 +13,7 @@ include tests/top_smoke/top_smoke.mk
 include tests/xprop/xprop.mk
 include tests/scan_shift/scan_shift.mk
 include tests/signoff_own.mk
+include tests/grade/grade.mk
 include tests/spare_reach/spare_reach.mk
 include eco/eco.mk
 include tests/ink_mask/ink_mask.mk
