@@ -1199,3 +1199,131 @@ the L), the lane's final figure with 0.2 points to spare. The block holds
 6,390 spare cells in all (809.3 um2). Being LVT, they lower the block's
 SLVT share slightly. The 98 spare flip-flops of a lane are clocked like any
 free register, which adds 3.2% to its clock sinks.
+
+11 Speed grades
+===============
+
+One layout of each revision is signed off at two grades of ``core_clk``:
+850 MHz (1.176 ns), the grade of releases 1.0 to 1.2, and 1 GHz (1.000 ns)
+from release 2.0. The 1 GHz grade is a drop-in part with the same outline,
+notch, pins, pin order, register map and cycle behaviour (latency 7, the
+line-buffer schedule, the table timing and flow control). The flow closes
+every revision at 1.000 ns, and the functional constraints take the period
+from ``EDH_PERIOD_PS`` (1000 or 1176), which each sign-off configuration sets
+for its grade.
+
+11.1 Targets
+------------
+
+The following table gives the targets that differ between the grades. All
+others, including the port budgets of the top in ps, are the same.
+
+=====================================  ================  ================
+Item                                   850 MHz           1 GHz
+=====================================  ================  ================
+``core_clk`` period at SS              1.176 ns          1.000 ns
+Throughput, five lanes                 4,250 Mpixel/s    5,000 Mpixel/s
+Lane configuration-port budget         588 ps            500 ps
+Port-register skew (5% of period)      58.8 ps           50.0 ps
+Lane cell limit (sign-off)             28,200            32,000
+Sign-off configurations                ``edh_lane``,     ``edh_lane_g1000``,
+                                       ``grapnel_edh``   ``grapnel_edh_g1000``
+                                       and their         and their
+                                       ``_eco`` and      ``_eco_g1000`` and
+                                       ``_mask`` forms   ``_mask_g1000`` forms
+=====================================  ================  ================
+
+The clock uncertainty (35 ps setup, 8 ps hold), the 5% OCV derates, the
+clock-pin slew limit at the typical corner (60 ps, sign-off's rule for the
+kit, which does not follow the period), the SLVT share (at most 35% of
+instances), static IR drop (1.5% a level, 3% summed), ``reg_clk`` at 100 MHz
+and scan shift at 100 MHz are the same at both grades. The lane's
+stream-port budgets of section 10.3 keep their values in ps, since they are
+the top's budgets plus the top's wire. Its configuration ports and ``rst``
+take half the period each way, 500 ps at 1 GHz. The lane's 1 GHz shift mode
+keeps the 588 ps in its constraints, which is within a 500 ps bar that only
+tightens what the functional mode needs.
+
+11.2 Release 1.2 at 1.000 ns
+----------------------------
+
+The following table gives the worst setup slack at SS of each path group on
+release 1.2's base databases (runs L23d and T26c) at both periods, from
+``make grade-groups`` with sign-off's parasitics. Hold at FF is the same at
+both periods, since every hold check is on one edge.
+
+=================================  ========  ========  ===============================================
+Group                              1.176 ns  1.000 ns  Cause of the worst path
+=================================  ========  ========  ===============================================
+Resolve loop K                     154.7     -21.3     17 stages, with a 105 ps hold delay cell on it
+Resolve loop C                     101.4     -74.6     17 stages, 859 ps of cells after K's level
+Resolve loop M                     105.7     -70.3     19 stages, 781 ps of cells and 90 ps of wire
+Resolve loop Y                     150.5     -25.5     17 stages, 790 ps of cells
+Pre-sum                            232.8     56.8      15 stages from the volume table
+Line buffer                        319.7     143.7     17 stages from the column count
+SRAM read                          496.4     320.4     SRAM clock to output (218 ps plus 10%)
+SRAM write                         337.3     161.3     7 stages and a 178 ps hold delay cell
+Lane inputs (``m_tready``)         99.3      -76.7     580 ps budget, 5 stages, 68 ps gate setup
+Lane outputs                       300.7     124.7     600 ps budget, 3 stages
+Configuration ports                211.0     123.0     half-period budget, 5 stages
+Top, flat (``m_tready[3]``)        65.6      -110.4    410 ps budget, 86 ps of top wire, 6 stages
+=================================  ========  ========  ===============================================
+
+The resolve loops and the ``m_tready`` path into the output queue's clock
+gates miss. A port budget is fixed in ps, so the whole 176 ps lands on the
+port paths, and the loops were built with no more margin than 1.176 ns
+needed.
+
+11.3 Closure plan
+-----------------
+
+The layout is closed at 1.000 ns in the same floorplan, so the outline, the
+SRAM row, the pins and the spare islands stay. Each group that misses has
+its own means, judged at placement and global routing before detailed
+routing.
+
+* Resolve loops. Synthesis maps for the 1.000 ns target, and every setup
+  repair works against it, swapping Vt and sizing along the loops. The
+  lane's SLVT share was 13.5% in release 1.2, so a loop can go to SLVT
+  throughout within the 35% bar. A hold delay cell is put in only where the
+  setup slack beside it remains (section 10.6), so no delay cell is left on
+  a loop. If the loops still miss, each ink's resolve cells get a placement
+  region of their own around their registers, and past that the level
+  choice is restructured inside the same cycle (the candidates are computed
+  for each previous-ink level and selected late), which the lane comparison
+  against the frozen reference checks cycle for cycle.
+* ``m_tready`` into the output queue. The lane's budget stays 580 ps, so its
+  part of the path must fit 385 ps less the gate's setup. Repair at the
+  tighter period sizes the enable's cone. If it misses, the queue's clock
+  gate enables are registered a cycle earlier from the queue's own count,
+  which leaves the flow-control behaviour at the ports unchanged.
+* Room for the ink mask. The ink mask is made from spares on the routed
+  database, where nothing can be repaired, and in IM4 it cost the code-bit
+  inputs of the output register 50 ps (28.4 ps of gate and 21.5 ps of
+  wire), with about 15 ps more on the queue's clock-gate enables from the
+  tap of ``take``. At 1.176 ns the base had that slack to spare, and at
+  1.000 ns it has not. The lane's flow therefore closes the code-bit
+  registers with 60 ps and the queue's clock gates with 20 ps more setup
+  uncertainty than sign-off's, and the top's flow closes ``m_tready`` with
+  50 ps more input delay (460 ps), so that the top's own part of the flat
+  path leaves the lanes' growth room. Sign-off reads the plain constraints.
+* SRAM write and hold. The flat 50 ps hold requirement of the SRAM's model
+  at every input and a capture clock that reaches the SRAM 49 ps after the
+  launching registers (section 10.6) make each write pin need about 107 ps
+  of minimum delay against about 57 ps of logic, so each takes one delay
+  cell of about 60 ps. The faster period leaves these paths 161 ps of setup,
+  so the cell stays.
+* Hold in general. Faster cells on the loops shorten minimum paths as well,
+  and hold is repaired again after global routing with 15 ps to spare.
+
+11.4 Spare cells and the ink mask at 1 GHz
+------------------------------------------
+
+The reach of a cell to the spare islands (section 10.7.3) follows a quarter
+of the least setup slack through it, so the shorter period shrinks it for
+every cell. A cell with 0 ps of slack has no reach, and the rule that every
+lane cell has four islands within reach then fails for cells on paths that
+are closed with little margin. The reach check runs at both periods on
+every base database, and the 1 GHz run judges the plan. The ink-mask
+stage's allowance, a quarter of each path group's setup slack before the
+change, is taken at 1.000 ns, the tighter grade.

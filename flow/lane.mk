@@ -50,7 +50,7 @@ lane-place: lane-pdn
 	    --out $(LANE_BUILD)/2_scan.odb \
 	    -- $(LANE_OPENROAD) flow/edh_lane/scan.tcl
 	$(LANE_STAGE) place $(LANE_BUILD) \
-	    --in $(LANE_BUILD)/2_scan.odb flow/edh_lane/place.tcl flow/common/spares.tcl $(LANE_TARGETS) \
+	    --in $(LANE_BUILD)/2_scan.odb flow/edh_lane/place.tcl flow/edh_lane/reserve.tcl flow/common/spares.tcl $(LANE_TARGETS) \
 	         $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
 	    --out $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/scan_chains_place.txt $(LANE_BUILD)/spares.txt \
 	    -- $(LANE_OPENROAD) flow/edh_lane/place.tcl
@@ -58,13 +58,13 @@ lane-place: lane-pdn
 lane-cts: lane-place
 	$(LANE_STAGE) cts $(LANE_BUILD) \
 	    --in $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/scan_chains_place.txt flow/edh_lane/cts.tcl \
-	         flow/edh_lane/clock_balance.tcl $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
+	         flow/edh_lane/clock_balance.tcl flow/edh_lane/reserve.tcl $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
 	    --out $(LANE_BUILD)/4_cts.odb $(LANE_BUILD)/scan_chains.txt \
 	    -- $(LANE_OPENROAD) flow/edh_lane/cts.tcl
 
 lane-grt: lane-cts
 	$(LANE_STAGE) grt $(LANE_BUILD) \
-	    --in $(LANE_BUILD)/4_cts.odb flow/edh_lane/global_route.tcl $(LANE_TARGETS) \
+	    --in $(LANE_BUILD)/4_cts.odb flow/edh_lane/global_route.tcl flow/edh_lane/reserve.tcl $(LANE_TARGETS) \
 	         $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
 	    --out $(LANE_BUILD)/5_1_grt.odb \
 	    -- $(LANE_OPENROAD) flow/edh_lane/global_route.tcl

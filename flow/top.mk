@@ -34,7 +34,8 @@ TOP_STAGE    := flow/common/run_stage.sh
 TOP_SPARE_MEND ?= 1
 TOP_OPENROAD := env BUILD_DIR=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) QT_QPA_PLATFORM=offscreen \
                 openroad -no_init -exit -threads 4
-TOP_COMMON   := flow/common/views.tcl flow/common/stages.tcl flow/grapnel_edh/setup.tcl flow/grapnel_edh/targets.tcl
+TOP_COMMON   := flow/common/views.tcl flow/common/stages.tcl flow/grapnel_edh/setup.tcl flow/grapnel_edh/targets.tcl \
+                flow/grapnel_edh/reserve.tcl
 TOP_SDC      := constraints/grapnel_edh.func.sdc
 TOP_REPORT   := flow/common/report.tcl flow/grapnel_edh/lane_clock.tcl
 TOP_LANE_LIB := $(LANE_VIEWS)/edh_lane_ss.lib $(LANE_VIEWS)/edh_lane_ff.lib

@@ -17,6 +17,7 @@ set sram_lib $platform_dir/lib/NLDM/fakeram_256x64.lib
 read_db $build/3_place.odb
 read_asap7_libs {L R SL} [dict create ss [list $sram_lib] ff [list $sram_lib]]
 read_sdc_strict constraints/edh_lane.func.sdc
+source flow/edh_lane/reserve.tcl
 set_asap7_parasitics
 unset_case_analysis [get_ports scan_en]
 set_flow_dont_use
@@ -489,6 +490,7 @@ estimate_parasitics -placement
 # known only now, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc_strict constraints/edh_lane.func.sdc
+source flow/edh_lane/reserve.tcl
 unset_case_analysis [get_ports scan_en]
 report_stage tree $reports/4_cts_tree_summary.rpt
 

@@ -16,6 +16,7 @@ read_db $build/4_cts.odb
 read_asap7_libs {L R SL} [dict create ss [list $sram_lib] ff [list $sram_lib]]
 set ::clock_tree_built 1
 read_sdc_strict constraints/edh_lane.func.sdc
+source flow/edh_lane/reserve.tcl
 set_asap7_parasitics
 unset_case_analysis [get_ports scan_en]
 set_flow_dont_use

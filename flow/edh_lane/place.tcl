@@ -18,6 +18,7 @@ set sram_lib $platform_dir/lib/NLDM/fakeram_256x64.lib
 read_db $build/2_scan.odb
 read_asap7_libs {L R SL} [dict create ss [list $sram_lib] ff [list $sram_lib]]
 read_sdc_strict constraints/edh_lane.func.sdc
+source flow/edh_lane/reserve.tcl
 set_asap7_parasitics
 
 # The flow leaves scan_en free, so that its tree and the shift paths are

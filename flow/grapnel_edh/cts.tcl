@@ -8,6 +8,7 @@ source flow/common/stages.tcl
 source flow/grapnel_edh/lane_clock.tcl
 read_db $build/3_place.odb
 read_sdc constraints/grapnel_edh.func.sdc
+source flow/grapnel_edh/reserve.tcl
 set_asap7_parasitics
 unset_case_analysis [get_ports scan_en]
 set_flow_dont_use
@@ -252,6 +253,7 @@ estimate_parasitics -placement
 # ============================================================================
 set ::clock_tree_built 1
 read_sdc constraints/grapnel_edh.func.sdc
+source flow/grapnel_edh/reserve.tcl
 unset_case_analysis [get_ports scan_en]
 report_stage tree $report_dir/4_cts_tree_summary.rpt
 

@@ -8,6 +8,7 @@ source flow/common/stages.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/grapnel_edh.func.sdc
+source flow/grapnel_edh/reserve.tcl
 set_asap7_parasitics
 unset_case_analysis [get_ports scan_en]
 set_flow_dont_use

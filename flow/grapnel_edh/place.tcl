@@ -6,6 +6,7 @@ source flow/grapnel_edh/setup.tcl
 source flow/common/stages.tcl
 read_db $build/2_3_scan.odb
 read_sdc constraints/grapnel_edh.func.sdc
+source flow/grapnel_edh/reserve.tcl
 set_asap7_parasitics
 
 # scan_en stays free in the flow, so that its net is buffered and the shift
