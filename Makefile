@@ -5,6 +5,29 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The functional constraints take the core_clk period from EDH_PERIOD_PS
+# (Grapnel-EDH specification, section 11). The own scripts and sign-off run
+# at both periods, and the 850 MHz grade's runs set 1176 on their command
+# lines. Set before the includes, because their immediate variables read it.
+export EDH_PERIOD_PS ?= 1000
+ifeq ($(filter 1000 1176,$(EDH_PERIOD_PS)),)
+$(error EDH_PERIOD_PS is '$(EDH_PERIOD_PS)', not 1000 or 1176)
+endif
+
+# Every flow stage runs at the 1 GHz grade's 1000 ps, whatever the caller's
+# period, so that an own script at 1176 that needs a stage finds it built
+# and never rebuilds the layout at the slower period. Each stage counts the
+# value into its hash.
+FLOW_PERIOD_PS := 1000
+
+# Suffix of a grade's sign-off names and own folders: none at 850 MHz,
+# _g1000 at 1 GHz
+grade_suffix = $(if $(filter 1000,$(1)),_g1000)
+GRADE_SUFFIX := $(call grade_suffix,$(EDH_PERIOD_PS))
+
 include flow/lane.mk
 include flow/top.mk
 include tb/bench.mk
@@ -21,16 +44,6 @@ include flow/eco_lane.mk
 include flow/eco_top.mk
 include flow/mask_lane.mk
 include flow/mask_top.mk
-
-# ----------------------------------------------------------------------------
-# Speed grade
-# ----------------------------------------------------------------------------
-# The functional constraints take the core_clk period from EDH_PERIOD_PS
-# (Grapnel-EDH specification, section 11). The flow closes every revision at
-# the 1 GHz grade's 1000 ps; the own scripts run at both periods, and the
-# 850 MHz grade's runs set 1176 on their command lines. Each flow stage counts
-# the value into its hash.
-export EDH_PERIOD_PS ?= 1000
 
 SIGNOFF       := signoff run
 SIGNOFF_JOBS  ?= 8
@@ -102,18 +115,18 @@ FINAL_XPROP := XPROP_DIR=build/xprop_final \
                XPROP_NETLIST="build/grapnel_edh/6_final.v build/edh_lane/6_final.v" XPROP_RTL=
 
 define SIGNOFF_OWN_STEPS
-flat-timing             -                     signoff-lane,signoff-top          $(MAKE) flat-timing
-targets-check           -                     flat-timing                       $(MAKE) targets-check
-flat-timing-selftest    -                     signoff-lane,signoff-top          $(MAKE) flat-timing-selftest
-targets-check-selftest  top-final             flat-timing                       $(MAKE) targets-check-selftest
-scan-shift-final        lane-final,top-final  -                                 $(MAKE) scan-shift $(FINAL_SCAN)
-xprop-final             lane-final,top-final  -                                 $(MAKE) xprop $(FINAL_XPROP)
-lane-loops              -                     signoff-lane                      $(MAKE) lane-loops
-lane-loops-selftest     -                     signoff-lane                      $(MAKE) lane-loops-selftest
-floorplan-check-finals  lane-final,top-final  -                                 $(MAKE) floorplan-check-lane-final floorplan-check-top-final
-spare-reach-lane        lane-final            -                                 $(MAKE) spare-reach-lane
-spare-reach-top         top-final             -                                 $(MAKE) spare-reach-top
-spare-reach-selftest    lane-final,top-final  -                                 $(MAKE) spare-reach-selftest
+flat-timing             -                     signoff-lane,signoff-top          $(MAKE) flat-timing EDH_PERIOD_PS=1176
+targets-check           -                     flat-timing                       $(MAKE) targets-check EDH_PERIOD_PS=1176
+flat-timing-selftest    -                     signoff-lane,signoff-top          $(MAKE) flat-timing-selftest EDH_PERIOD_PS=1176
+targets-check-selftest  top-final             flat-timing                       $(MAKE) targets-check-selftest EDH_PERIOD_PS=1176
+scan-shift-final        lane-final,top-final  -                                 $(MAKE) scan-shift EDH_PERIOD_PS=1176 $(FINAL_SCAN)
+xprop-final             lane-final,top-final  -                                 $(MAKE) xprop EDH_PERIOD_PS=1176 $(FINAL_XPROP)
+lane-loops              -                     signoff-lane                      $(MAKE) lane-loops EDH_PERIOD_PS=1176
+lane-loops-selftest     -                     signoff-lane                      $(MAKE) lane-loops-selftest EDH_PERIOD_PS=1176
+floorplan-check-finals  lane-final,top-final  -                                 $(MAKE) floorplan-check-lane-final floorplan-check-top-final EDH_PERIOD_PS=1176
+spare-reach-lane        lane-final            -                                 $(MAKE) spare-reach-lane EDH_PERIOD_PS=1176
+spare-reach-top         top-final             -                                 $(MAKE) spare-reach-top EDH_PERIOD_PS=1176
+spare-reach-selftest    lane-final,top-final  -                                 $(MAKE) spare-reach-selftest EDH_PERIOD_PS=1176
 endef
 
 export SIGNOFF_BUILD_STEPS SIGNOFF_BASE_STEPS SIGNOFF_OWN_STEPS SIGNOFF_ECO_STEPS SIGNOFF_MASK_STEPS

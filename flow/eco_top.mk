@@ -59,55 +59,65 @@ top-eco: lane-eco-views top-final
 # them after the base's lane and top builds alone.
 ECO_SIGNOFF_DIR := build/signoff
 
-# Settings of the own scripts for a revision: its lane and top build
-# folders, and the suffix of its sign-off names and of its own folders
-revision_scan    = SCAN_DIR=build/scan_shift_$(3) \
+# Settings of the own scripts for a revision at one grade: its lane and top
+# build folders, the suffix of its sign-off names and own folders, and the
+# core_clk period. Each grade reads its own sign-off runs and writes its
+# own folders.
+revision_own     = build/own$(call grade_suffix,$(1))
+revision_signoff = $(ECO_SIGNOFF_DIR)/$(1)_$(2)$(call grade_suffix,$(3))
+revision_scan    = EDH_PERIOD_PS=$(4) \
+                   SCAN_DIR=build/scan_shift_$(3)$(call grade_suffix,$(4)) \
                    SCAN_LANE_NETLIST=$(1)/6_final.v \
                    SCAN_LANE_CHAINS=$(1)/scan_chains.txt \
                    SCAN_TOP_NETLIST=$(2)/6_final.v
-revision_flat    = FLAT_DIR=$(OWN_DIR)/flat_timing_$(3) \
+revision_flat    = EDH_PERIOD_PS=$(4) \
+                   FLAT_DIR=$(call revision_own,$(4))/flat_timing_$(3) \
                    LANE_NETLIST=$(1)/6_final.v \
-                   LANE_SPEF_SS=$(ECO_SIGNOFF_DIR)/edh_lane_$(3)/parasitics/SS.spef \
-                   LANE_SPEF_FF=$(ECO_SIGNOFF_DIR)/edh_lane_$(3)/parasitics/FF.spef \
+                   LANE_SPEF_SS=$(call revision_signoff,edh_lane,$(3),$(4))/parasitics/SS.spef \
+                   LANE_SPEF_FF=$(call revision_signoff,edh_lane,$(3),$(4))/parasitics/FF.spef \
                    TOP_NETLIST=$(2)/6_final.v \
-                   TOP_SPEF_SS=$(ECO_SIGNOFF_DIR)/grapnel_edh_$(3)/parasitics/SS.spef \
-                   TOP_SPEF_FF=$(ECO_SIGNOFF_DIR)/grapnel_edh_$(3)/parasitics/FF.spef
-revision_loops   = LOOPS_DIR=$(OWN_DIR)/loops_$(3) \
+                   TOP_SPEF_SS=$(call revision_signoff,grapnel_edh,$(3),$(4))/parasitics/SS.spef \
+                   TOP_SPEF_FF=$(call revision_signoff,grapnel_edh,$(3),$(4))/parasitics/FF.spef
+revision_loops   = EDH_PERIOD_PS=$(4) \
+                   LOOPS_DIR=$(call revision_own,$(4))/loops_$(3) \
                    LANE_NETLIST=$(1)/6_final.v \
-                   LANE_SPEF_SS=$(ECO_SIGNOFF_DIR)/edh_lane_$(3)/parasitics/SS.spef
-revision_xprop   = XPROP_DIR=build/xprop_$(3) \
+                   LANE_SPEF_SS=$(call revision_signoff,edh_lane,$(3),$(4))/parasitics/SS.spef
+revision_xprop   = EDH_PERIOD_PS=$(4) \
+                   XPROP_DIR=build/xprop_$(3)$(call grade_suffix,$(4)) \
                    XPROP_NETLIST="$(2)/6_final.v $(1)/6_final.v" XPROP_RTL=
 
 # A revision made on routed databases has no floorplan or placed lane of
 # its own, so utilization is measured on the base's, with each lane's logic
 # area changed by what the revision's final database adds over the base's.
-revision_targets = TARGETS_DIR=$(OWN_DIR)/targets_$(3) \
-                   FLAT_DIR=$(OWN_DIR)/flat_timing_$(3) \
+revision_targets = EDH_PERIOD_PS=$(4) \
+                   TARGETS_DIR=$(call revision_own,$(4))/targets_$(3) \
+                   FLAT_DIR=$(call revision_own,$(4))/flat_timing_$(3) \
                    TOP_FLOORPLAN_ODB=$(TOP_BUILD)/2_1_floorplan.odb \
                    LANE_PLACED_ODB=$(LANE_BUILD)/3_place.odb \
                    LANE_BASE_FINAL_ODB=$(LANE_BUILD)/6_final.odb \
                    LANE_REVISION_ODB=$(1)/6_final.odb \
                    TOP_FINAL_ODB=$(2)/6_final.odb \
                    LANE_FINAL_ODB=$(1)/6_final.odb \
-                   TOP_SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/grapnel_edh_$(3)/report.json \
-                   LANE_SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/edh_lane_$(3)/report.json
+                   TOP_SIGNOFF_REPORT=$(call revision_signoff,grapnel_edh,$(3),$(4))/report.json \
+                   LANE_SIGNOFF_REPORT=$(call revision_signoff,edh_lane,$(3),$(4))/report.json
 
-ECO_SCAN    = $(call revision_scan,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco)
-ECO_FLAT    = $(call revision_flat,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco)
-ECO_LOOPS   = $(call revision_loops,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco)
-ECO_XPROP   = $(call revision_xprop,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco)
-ECO_TARGETS = $(call revision_targets,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco)
+# $(call ECO_FLAT,PERIOD) and the like give one grade's settings
+ECO_SCAN    = $(call revision_scan,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
+ECO_FLAT    = $(call revision_flat,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
+ECO_LOOPS   = $(call revision_loops,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
+ECO_XPROP   = $(call revision_xprop,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
+ECO_TARGETS = $(call revision_targets,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
 
 define SIGNOFF_ECO_STEPS
 lane-eco                lane-final            -                                 $(MAKE) lane-eco
 signoff-lane-eco        lane-eco              -                                 $(SIGNOFF) signoff/edh_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 top-eco                 lane-eco,top-final    -                                 $(MAKE) top-eco
 signoff-top-eco         top-eco               signoff-lane-eco                  $(SIGNOFF) signoff/grapnel_edh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-scan-shift-eco          lane-eco,top-eco      -                                 $(MAKE) scan-shift $(ECO_SCAN)
-flat-timing-eco         -                     signoff-lane-eco,signoff-top-eco  $(MAKE) flat-timing $(ECO_FLAT)
-targets-check-eco       -                     flat-timing-eco                   $(MAKE) targets-check $(ECO_TARGETS)
-lane-loops-eco          -                     signoff-lane-eco                  $(MAKE) lane-loops $(ECO_LOOPS)
-xprop-eco               lane-eco,top-eco      -                                 $(MAKE) xprop $(ECO_XPROP)
+scan-shift-eco          lane-eco,top-eco      -                                 $(MAKE) scan-shift $(call ECO_SCAN,1176)
+flat-timing-eco         -                     signoff-lane-eco,signoff-top-eco  $(MAKE) flat-timing $(call ECO_FLAT,1176)
+targets-check-eco       -                     flat-timing-eco                   $(MAKE) targets-check $(call ECO_TARGETS,1176)
+lane-loops-eco          -                     signoff-lane-eco                  $(MAKE) lane-loops $(call ECO_LOOPS,1176)
+xprop-eco               lane-eco,top-eco      -                                 $(MAKE) xprop $(call ECO_XPROP,1176)
 endef
 
 .PHONY: signoff-eco

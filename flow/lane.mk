@@ -5,7 +5,7 @@
 LANE_BUILD    ?= build/edh_lane
 LANE_TOP_RTL  := rtl/grapnel_edh.sv rtl/edh_reg_% rtl/edh_cfg_% rtl/edh_cdc_% rtl/edh_reset_% rtl/edh_sync2.sv
 LANE_RTL      ?= $(sort $(filter-out $(LANE_TOP_RTL),$(wildcard rtl/edh_*.sv)))
-LANE_STAGE    := flow/common/run_stage.sh
+LANE_STAGE    := env EDH_PERIOD_PS=$(FLOW_PERIOD_PS) flow/common/run_stage.sh
 LANE_TARGETS  ?= flow/edh_lane/targets.tcl
 LANE_OPENROAD := env BUILD_DIR=$(LANE_BUILD) TARGETS=$(LANE_TARGETS) QT_QPA_PLATFORM=offscreen \
                  openroad -no_init -exit -threads 4

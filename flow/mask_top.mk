@@ -102,11 +102,11 @@ floorplan-check-top-mask: top-mask-final
 # ----------------------------------------------------------------------------
 # As for the ECO revision: the top's configuration reads the lane's report,
 # and the own scripts read the parasitics that both sign-off runs write.
-MASK_SCAN    = $(call revision_scan,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask)
-MASK_FLAT    = $(call revision_flat,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask)
-MASK_LOOPS   = $(call revision_loops,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask)
-MASK_XPROP   = $(call revision_xprop,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask)
-MASK_TARGETS = $(call revision_targets,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask)
+MASK_SCAN    = $(call revision_scan,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(1))
+MASK_FLAT    = $(call revision_flat,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(1))
+MASK_LOOPS   = $(call revision_loops,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(1))
+MASK_XPROP   = $(call revision_xprop,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(1))
+MASK_TARGETS = $(call revision_targets,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(1))
 
 define SIGNOFF_MASK_STEPS
 lane-mask               lane-eco              -                                   $(MAKE) lane-mask
@@ -114,11 +114,11 @@ signoff-lane-mask       lane-mask             -                                 
 top-mask                lane-mask,top-eco     -                                   $(MAKE) top-mask
 signoff-top-mask        top-mask              signoff-lane-mask                   $(SIGNOFF) signoff/grapnel_edh_mask.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 floorplan-check-masks   lane-mask,top-mask    -                                   $(MAKE) floorplan-check-lane-mask floorplan-check-top-mask
-scan-shift-mask         lane-mask,top-mask    -                                   $(MAKE) scan-shift $(MASK_SCAN)
-flat-timing-mask        -                     signoff-lane-mask,signoff-top-mask  $(MAKE) flat-timing $(MASK_FLAT)
-targets-check-mask      -                     flat-timing-mask                    $(MAKE) targets-check $(MASK_TARGETS)
-lane-loops-mask         -                     signoff-lane-mask                   $(MAKE) lane-loops $(MASK_LOOPS)
-xprop-mask              lane-mask,top-mask    -                                   $(MAKE) xprop $(MASK_XPROP)
+scan-shift-mask         lane-mask,top-mask    -                                   $(MAKE) scan-shift $(call MASK_SCAN,1176)
+flat-timing-mask        -                     signoff-lane-mask,signoff-top-mask  $(MAKE) flat-timing $(call MASK_FLAT,1176)
+targets-check-mask      -                     flat-timing-mask                    $(MAKE) targets-check $(call MASK_TARGETS,1176)
+lane-loops-mask         -                     signoff-lane-mask                   $(MAKE) lane-loops $(call MASK_LOOPS,1176)
+xprop-mask              lane-mask,top-mask    -                                   $(MAKE) xprop $(call MASK_XPROP,1176)
 endef
 
 .PHONY: signoff-mask

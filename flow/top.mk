@@ -25,7 +25,7 @@ LANE_PLACED  := $(LANE_BUILD)/3_place.odb
 LANE_SPEF    :=
 LANE_READY   := lane-place
 endif
-TOP_STAGE    := flow/common/run_stage.sh
+TOP_STAGE    := env EDH_PERIOD_PS=$(FLOW_PERIOD_PS) flow/common/run_stage.sh
 
 # The top's spare plan (Grapnel-EDH specification, section 10.7.3). Its
 # default holds the two west islands of logic spares and the channel island

@@ -2,8 +2,12 @@
 # signoff_own.mk : flat timing and block targets beyond sign-off
 # ============================================================================
 
-OWN_DIR     ?= build/own
+# Each grade reads its own sign-off runs (edh_lane at 850 MHz,
+# edh_lane_g1000 at 1 GHz) and writes its own folder.
+OWN_DIR     ?= build/own$(GRADE_SUFFIX)
 SIGNOFF_DIR ?= build/signoff
+LANE_SIGNOFF = $(SIGNOFF_DIR)/edh_lane$(GRADE_SUFFIX)
+TOP_SIGNOFF  = $(SIGNOFF_DIR)/grapnel_edh$(GRADE_SUFFIX)
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -13,10 +17,10 @@ SIGNOFF_DIR ?= build/signoff
 # unless ALLOW_NO_SPEF=1.
 TOP_NETLIST   ?= build/grapnel_edh/6_final.v
 LANE_NETLIST  ?= build/edh_lane/6_final.v
-TOP_SPEF_SS   ?= $(SIGNOFF_DIR)/grapnel_edh/parasitics/SS.spef
-TOP_SPEF_FF   ?= $(SIGNOFF_DIR)/grapnel_edh/parasitics/FF.spef
-LANE_SPEF_SS  ?= $(SIGNOFF_DIR)/edh_lane/parasitics/SS.spef
-LANE_SPEF_FF  ?= $(SIGNOFF_DIR)/edh_lane/parasitics/FF.spef
+TOP_SPEF_SS   ?= $(TOP_SIGNOFF)/parasitics/SS.spef
+TOP_SPEF_FF   ?= $(TOP_SIGNOFF)/parasitics/FF.spef
+LANE_SPEF_SS  ?= $(LANE_SIGNOFF)/parasitics/SS.spef
+LANE_SPEF_FF  ?= $(LANE_SIGNOFF)/parasitics/FF.spef
 ALLOW_NO_SPEF ?= 0
 FLAT_DIR      ?= $(OWN_DIR)/flat_timing
 
@@ -26,16 +30,16 @@ TOP_FINAL_ODB       ?= build/grapnel_edh/6_final.odb
 LANE_FINAL_ODB      ?= build/edh_lane/6_final.odb
 LANE_REVISION_ODB   ?=
 LANE_BASE_FINAL_ODB ?=
-TOP_SIGNOFF_REPORT  ?= $(SIGNOFF_DIR)/grapnel_edh/report.json
-LANE_SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/edh_lane/report.json
+TOP_SIGNOFF_REPORT  ?= $(TOP_SIGNOFF)/report.json
+LANE_SIGNOFF_REPORT ?= $(LANE_SIGNOFF)/report.json
 TARGETS_DIR         ?= $(OWN_DIR)/targets
 LANE_VIEWS          ?= build/lane_views
 
-FLAT_RUN := env TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) ALLOW_NO_SPEF=$(ALLOW_NO_SPEF) \
+FLAT_RUN := env EDH_PERIOD_PS=$(EDH_PERIOD_PS) TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) ALLOW_NO_SPEF=$(ALLOW_NO_SPEF) \
             TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) \
             LANE_SPEF_SS=$(LANE_SPEF_SS) LANE_SPEF_FF=$(LANE_SPEF_FF)
 
-TARGETS_ENV := TOP_FLOORPLAN_ODB=$(TOP_FLOORPLAN_ODB) LANE_PLACED_ODB=$(LANE_PLACED_ODB) \
+TARGETS_ENV := EDH_PERIOD_PS=$(EDH_PERIOD_PS) TOP_FLOORPLAN_ODB=$(TOP_FLOORPLAN_ODB) LANE_PLACED_ODB=$(LANE_PLACED_ODB) \
                LANE_REVISION_ODB=$(LANE_REVISION_ODB) LANE_BASE_FINAL_ODB=$(LANE_BASE_FINAL_ODB) \
                TOP_FINAL_ODB=$(TOP_FINAL_ODB) LANE_FINAL_ODB=$(LANE_FINAL_ODB) FLAT_DIR=$(FLAT_DIR) \
                TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) LANE_SIGNOFF_REPORT=$(LANE_SIGNOFF_REPORT) \
@@ -52,8 +56,8 @@ flat-timing:
 
 # Each bad input must fail on its own item, in the functional mode at SS: a
 # top netlist whose third lane names a module that no netlist holds, an SDC
-# with the core_clk period cut to 600 ps, a lane SPEF with one net left, a
-# missing netlist, and a run without parasitics.
+# whose core_clk is made at 600 ps instead of the grade's period, a lane
+# SPEF with one net left, a missing netlist, and a run without parasitics.
 FLAT_SELF     := $(OWN_DIR)/flat_timing_selftest
 FLAT_SELF_RUN := FLAT_MODES=func FLAT_CORNERS=SS tests/flat_timing/run_flat_timing.sh
 
@@ -66,7 +70,7 @@ flat-timing-selftest:
 	grep -q '^FAIL link .*g_lane\[2\]\.u_lane (edh_lane_absent)' $(FLAT_SELF)/lane_absent.log
 	grep -q '^FAIL lanes .* 4 edh_lane instances' $(FLAT_SELF)/lane_absent.log
 
-	sed 's/-period 1176 /-period 600 /' constraints/grapnel_edh.func.sdc > $(FLAT_SELF)/period_600.sdc
+	sed 's/^\(create_clock -name core_clk\) -period $$period /\1 -period 600 /' constraints/grapnel_edh.func.sdc > $(FLAT_SELF)/period_600.sdc
 	grep -q 'core_clk -period 600 ' $(FLAT_SELF)/period_600.sdc
 	! $(FLAT_RUN) FLAT_SDC=$(FLAT_SELF)/period_600.sdc FLAT_DIR=$(FLAT_SELF)/period_600 \
 	    $(FLAT_SELF_RUN) > $(FLAT_SELF)/period_600.log 2>&1
@@ -97,8 +101,9 @@ targets-check:
 
 # One run with a bad input for every item: lanes counted by their outline,
 # a lane with every cell in SLVT, a port register 1 ns late in the shift
-# mode, a lane drop of 1.7%, and an SDC with a clock-path slew limit; and
-# a second run of a revision whose final lane database is absent.
+# mode, a functional table timed 176 ps off the grade's period, a lane drop
+# of 1.7%, and an SDC with a clock-path slew limit; and a second run of a
+# revision whose final lane database is absent.
 TARGETS_SELF := $(OWN_DIR)/targets_selftest
 
 targets-check-selftest:
@@ -116,6 +121,9 @@ targets-check-selftest:
 	awk -F '\t' 'BEGIN { OFS = "\t" } NR == 2 { $$8 += 1000 } { print }' $(FLAT_DIR)/shift_SS_port_clock.tsv \
 	    > $(TARGETS_SELF)/flat/shift_SS_port_clock.tsv
 	! cmp -s $(FLAT_DIR)/shift_SS_port_clock.tsv $(TARGETS_SELF)/flat/shift_SS_port_clock.tsv
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR > 1 { $$4 = sprintf("%.1f", $$4 + 176) } { print }' \
+	    $(FLAT_DIR)/func_FF_port_clock.tsv > $(TARGETS_SELF)/flat/func_FF_port_clock.tsv
+	! cmp -s $(FLAT_DIR)/func_FF_port_clock.tsv $(TARGETS_SELF)/flat/func_FF_port_clock.tsv
 
 	printf '{"figures": {"ir_drop_pct": 1.7}}\n' > $(TARGETS_SELF)/lane_report.json
 	printf '{"figures": {"ir_drop_pct": 1.4}}\n' > $(TARGETS_SELF)/top_report.json
@@ -132,6 +140,7 @@ targets-check-selftest:
 	grep -q '^FAIL slvt edh_lane ' $(TARGETS_SELF)/selftest.log
 	grep -q '^FAIL slvt block ' $(TARGETS_SELF)/selftest.log
 	grep -q '^FAIL port skew shift SS ' $(TARGETS_SELF)/selftest.log
+	grep -q "^FAIL port skew func FF .*the grade's period is $(EDH_PERIOD_PS).0 ps" $(TARGETS_SELF)/selftest.log
 	grep -q '^FAIL ir drop edh_lane ' $(TARGETS_SELF)/selftest.log
 	grep -q '^PASS ir drop grapnel_edh ' $(TARGETS_SELF)/selftest.log
 	grep -q '^FAIL ir drop lane and top ' $(TARGETS_SELF)/selftest.log
@@ -147,21 +156,21 @@ targets-check-selftest:
 # ----------------------------------------------------------------------------
 LOOPS_DIR  ?= $(OWN_DIR)/loops
 LOOPS_SELF := $(LOOPS_DIR)/selftest
-LOOPS_RUN  := env LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF_SS=$(LANE_SPEF_SS)
+LOOPS_RUN  := env EDH_PERIOD_PS=$(EDH_PERIOD_PS) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF_SS=$(LANE_SPEF_SS)
 
 .PHONY: lane-loops lane-loops-selftest
 
 lane-loops:
 	$(LOOPS_RUN) LOOPS_DIR=$(LOOPS_DIR) tests/loops/run_lane_loops.sh
 
-# Each bad input must fail on its own item: an SDC with the core_clk period
-# cut to 600 ps, a missing SPEF, a SPEF with one net left, a netlist whose
+# Each bad input must fail on its own item: an SDC whose core_clk is made
+# at 600 ps, a missing SPEF, a SPEF with one net left, a netlist whose
 # Y resolve unit is renamed, and a netlist with a cell that no Liberty holds.
 lane-loops-selftest:
 	rm -rf $(LOOPS_SELF)
 	mkdir -p $(LOOPS_SELF)
 
-	sed 's/-period 1176 /-period 600 /' constraints/edh_lane.func.sdc > $(LOOPS_SELF)/period_600.sdc
+	sed 's/^\(create_clock -name core_clk\) -period $$period /\1 -period 600 /' constraints/edh_lane.func.sdc > $(LOOPS_SELF)/period_600.sdc
 	grep -q 'core_clk -period 600 ' $(LOOPS_SELF)/period_600.sdc
 	! $(LOOPS_RUN) LOOPS_SDC=$(LOOPS_SELF)/period_600.sdc LOOPS_DIR=$(LOOPS_SELF)/period_600 \
 	    tests/loops/run_lane_loops.sh > $(LOOPS_SELF)/period_600.log 2>&1

@@ -185,6 +185,9 @@ if {[catch {read_sdc $sdc} message]} {
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
+# Each cell's reach follows its slack at this grade's period
+puts [format "NOTE %-*s core_clk %.0f ps" $item_width "period" [get_property [get_clocks core_clk] period]]
+
 # Read again after the SDC, as sign-off does, so that the mean clock
 # arrival that the SDC asked for does not keep the first reduced models.
 if {[catch {captured {read_parasitics $spef}} message]} {

@@ -2,7 +2,7 @@
 # spare_reach.mk : spare islands against the reach of every cell
 # ============================================================================
 
-REACH_DIR        ?= build/own/spare_reach
+REACH_DIR        ?= $(OWN_DIR)/spare_reach
 REACH_LANE_BUILD ?= $(LANE_BUILD)
 REACH_TOP_BUILD  ?= $(TOP_BUILD)
 REACH_LANE_ODB   ?= $(REACH_LANE_BUILD)/6_final.odb
@@ -12,9 +12,9 @@ REACH_TOP_SPEF   ?= $(REACH_TOP_BUILD)/6_final.spef
 REACH_LANE_LIB   ?= $(LANE_VIEWS)/edh_lane_ss.lib
 REACH_RUN        := tests/spare_reach/run_reach.sh
 
-REACH_LANE := env REACH_LEVEL=lane REACH_ODB=$(REACH_LANE_ODB) REACH_SPEF=$(REACH_LANE_SPEF) \
+REACH_LANE := env EDH_PERIOD_PS=$(EDH_PERIOD_PS) REACH_LEVEL=lane REACH_ODB=$(REACH_LANE_ODB) REACH_SPEF=$(REACH_LANE_SPEF) \
               REACH_SPARES=$(REACH_LANE_BUILD)/spares.txt REACH_SDC=constraints/edh_lane.func.sdc
-REACH_TOP  := env REACH_LEVEL=top REACH_ODB=$(REACH_TOP_ODB) REACH_SPEF=$(REACH_TOP_SPEF) \
+REACH_TOP  := env EDH_PERIOD_PS=$(EDH_PERIOD_PS) REACH_LEVEL=top REACH_ODB=$(REACH_TOP_ODB) REACH_SPEF=$(REACH_TOP_SPEF) \
               REACH_SPARES=$(REACH_TOP_BUILD)/spares.txt REACH_SDC=constraints/grapnel_edh.func.sdc \
               REACH_LANE_LIB=$(REACH_LANE_LIB)
 

@@ -146,6 +146,9 @@ else:
 # ============================================================================
 # Each register behind a stream port, measured flat, must lie within 5% of
 # the period or 30 ps, whichever is larger, of the mean core_clk arrival.
+# The functional tables must have been timed at this run's grade, so that
+# flat timing of the other grade is never judged against its bar.
+grade_period_ps = float(setting("EDH_PERIOD_PS"))
 flat_dir = pathlib.Path(setting("FLAT_DIR"))
 for mode in ("func", "shift"):
     for corner in ("SS", "FF"):
@@ -162,6 +165,11 @@ for mode in ("func", "shift"):
         unclocked = [row["register"] for row in rows if row["arrival_ps"] == "none"]
         if unclocked:
             result(False, item, f"{len(unclocked)} port registers without a clock arrival, first {unclocked[0]}")
+            continue
+        periods = {float(row["period_ps"]) for row in rows}
+        if len(periods) != 1 or (mode == "func" and periods != {grade_period_ps}):
+            result(False, item, f"{table} is timed at {', '.join(f'{p:.1f}' for p in sorted(periods))} ps, "
+                                f"the grade's period is {grade_period_ps:.1f} ps")
             continue
         mean = float(rows[0]["mean_ps"])
         bar = max(PORT_SKEW_SHARE * float(rows[0]["period_ps"]), PORT_SKEW_LEAST_PS)

@@ -6,8 +6,9 @@
 
 module edh_xprop_tb;
 
+  parameter  int      PERIOD_PS    = 1176;
   localparam int      LANES        = 5;
-  localparam realtime CORE_PERIOD  = 1.176;
+  localparam realtime CORE_PERIOD  = PERIOD_PS / 1000.0;
   localparam realtime REG_PERIOD   = 10.0;
   localparam int      CORE_MINIMUM = 16;
   localparam int      REG_MINIMUM  = 4;

@@ -51,6 +51,9 @@ XPROP_RTL ?= $(XPROP_TOP_RTL)
 XPROP_GATES := $(XPROP_NETLIST) $(XPROP_CELLS)
 endif
 
+# core_clk at the grade's period
+XPROP_PERIOD := -Pedh_xprop_tb.PERIOD_PS=$(EDH_PERIOD_PS)
+
 # The build log is long with the kit's unsupported timing checks, so only
 # errors are shown
 XPROP_QUIET := grep -v -e 'sorry: constant selects' -e 'sorry: ifnone' -e 'Timing checks are not supported'
@@ -63,7 +66,7 @@ XPROP_QUIET := grep -v -e 'sorry: constant selects' -e 'sorry: ifnone' -e 'Timin
 xprop: $(XPROP_INC)
 	mkdir -p $(XPROP_DIR)
 	$(if $(XPROP_GATES),tests/xprop/asap7_cells.sh $(XPROP_CELLS))
-	iverilog -g2012 -Itests/common -s edh_xprop_tb -o $(XPROP_DIR)/xprop.vvp \
+	iverilog -g2012 -Itests/common -s edh_xprop_tb $(XPROP_PERIOD) -o $(XPROP_DIR)/xprop.vvp \
 		$(XPROP_RTL) $(XPROP_GATES) $(XPROP_MODELS) $(XPROP_TB) \
 		> $(XPROP_DIR)/build.log 2>&1 || { $(XPROP_QUIET) $(XPROP_DIR)/build.log; exit 1; }
 	timeout 600 vvp -n $(XPROP_DIR)/xprop.vvp > $(XPROP_DIR)/run.log 2>&1; \
@@ -82,7 +85,7 @@ xprop-selftest: $(XPROP_INC)
 	mkdir -p $(XPROP_DIR)/selftest
 	sed -e '/m_tlast  *<= 1.b0;/d' -e '/m_tuser  *<= 1.b0;/d' rtl/edh_outq.sv > $(XPROP_PLANTED)
 	! cmp -s rtl/edh_outq.sv $(XPROP_PLANTED)
-	iverilog -g2012 -Itests/common -s edh_xprop_tb -o $(XPROP_DIR)/selftest/xprop.vvp \
+	iverilog -g2012 -Itests/common -s edh_xprop_tb $(XPROP_PERIOD) -o $(XPROP_DIR)/selftest/xprop.vvp \
 		$(filter-out rtl/edh_outq.sv,$(XPROP_DESIGN)) $(XPROP_PLANTED) $(XPROP_MODELS) $(XPROP_TB) \
 		> $(XPROP_DIR)/selftest/build.log 2>&1 || { $(XPROP_QUIET) $(XPROP_DIR)/selftest/build.log; exit 1; }
 	timeout 600 vvp -n $(XPROP_DIR)/selftest/xprop.vvp > $(XPROP_DIR)/selftest/run.log 2>&1; \
