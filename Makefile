@@ -49,7 +49,8 @@ SIGNOFF       := signoff run
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci own-tests function-lane function-top early-lane early-top signoff signoff-lane signoff-top own-signoff views
+.PHONY: ci own-tests function-lane function-top early-lane early-top signoff signoff-lane signoff-top own-signoff
+.PHONY: signoff-steps views
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -84,49 +85,63 @@ early-top: top-place
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every level from a clean checkout to GDS, the whole sign-off run of the lane
-# and then of the top, the project's own scripts on the final files, and
-# then the same for the ECO and ink-mask revisions. The driver goes on after
-# a failed step, runs every step whose inputs were built, and ends with a
-# summary. It fails if any step failed or was not run. The step tables are exported, because
-# make would split a multi-line argument into recipe lines. SIGNOFF_FLAGS
-# goes to every whole sign-off run (--release for a release, which refuses
-# --record).
+# Every level from a clean checkout to GDS, the whole sign-off runs of the
+# lane and then of the top at both grades, the project's own scripts on the
+# final files at both periods, and then the same for the ECO and ink-mask
+# revisions. The layout is built once, at 1000 ps. Each own step of the
+# 1 GHz grade ends in -g1000, reads the _g1000 sign-off runs and writes its
+# own folders. The driver goes on after a failed step, runs every step
+# whose inputs were built, and ends with a summary. It fails if any step
+# failed or was not run. The step tables are exported, because make would
+# split a multi-line argument into recipe lines. SIGNOFF_FLAGS goes to every
+# whole sign-off run (--release for a release, which refuses --record).
 SIGNOFF_DRIVER  := tests/signoff_driver/run_steps.sh
 SIGNOFF_SUMMARY ?= build/signoff_summary.txt
-SIGNOFF_LANE    := $(SIGNOFF) signoff/edh_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-SIGNOFF_TOP     := $(SIGNOFF) signoff/grapnel_edh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# $(call signoff_config,NAME): the whole run of signoff/NAME.toml, which
+# writes build/signoff/NAME
+signoff_config = $(SIGNOFF) signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Step, steps that must pass, steps that must have run, command
 define SIGNOFF_BUILD_STEPS
-lane-final              -                     -                                 $(MAKE) lane-final
-top-final               lane-final            -                                 $(MAKE) top-final
+lane-final                -                     -                                     $(MAKE) lane-final
+top-final                 lane-final            -                                     $(MAKE) top-final
 endef
 
 define SIGNOFF_BASE_STEPS
-signoff-lane            lane-final            -                                 $(SIGNOFF_LANE)
-signoff-top             top-final             signoff-lane                      $(SIGNOFF_TOP)
+signoff-lane              lane-final            -                                     $(call signoff_config,edh_lane)
+signoff-top               top-final             signoff-lane                          $(call signoff_config,grapnel_edh)
+signoff-lane-g1000        lane-final            -                                     $(call signoff_config,edh_lane_g1000)
+signoff-top-g1000         top-final             signoff-lane-g1000                    $(call signoff_config,grapnel_edh_g1000)
 endef
 
-FINAL_SCAN  := SCAN_DIR=build/scan_shift_final \
-               SCAN_LANE_NETLIST=build/edh_lane/6_final.v SCAN_TOP_NETLIST=build/grapnel_edh/6_final.v \
-               SCAN_LANE_CHAINS=build/edh_lane/scan_chains.txt
-FINAL_XPROP := XPROP_DIR=build/xprop_final \
-               XPROP_NETLIST="build/grapnel_edh/6_final.v build/edh_lane/6_final.v" XPROP_RTL=
+# Scan shift and the four-state simulation of the final netlists, one
+# folder for each grade
+final_scan  = EDH_PERIOD_PS=$(1) SCAN_DIR=build/scan_shift_final$(call grade_suffix,$(1)) \
+              SCAN_LANE_NETLIST=build/edh_lane/6_final.v SCAN_TOP_NETLIST=build/grapnel_edh/6_final.v \
+              SCAN_LANE_CHAINS=build/edh_lane/scan_chains.txt
+final_xprop = EDH_PERIOD_PS=$(1) XPROP_DIR=build/xprop_final$(call grade_suffix,$(1)) \
+              XPROP_NETLIST="build/grapnel_edh/6_final.v build/edh_lane/6_final.v" XPROP_RTL=
+
+# $(call base_own_steps,PERIOD,STEP SUFFIX): the own scripts at one grade
+define base_own_steps
+flat-timing$(2)             -                     signoff-lane$(2),signoff-top$(2)          $(MAKE) flat-timing EDH_PERIOD_PS=$(1)
+targets-check$(2)           -                     flat-timing$(2)                         $(MAKE) targets-check EDH_PERIOD_PS=$(1)
+flat-timing-selftest$(2)    -                     signoff-lane$(2),signoff-top$(2)          $(MAKE) flat-timing-selftest EDH_PERIOD_PS=$(1)
+targets-check-selftest$(2)  top-final             flat-timing$(2)                         $(MAKE) targets-check-selftest EDH_PERIOD_PS=$(1)
+scan-shift-final$(2)        lane-final,top-final  -                                     $(MAKE) scan-shift $(call final_scan,$(1))
+xprop-final$(2)             lane-final,top-final  -                                     $(MAKE) xprop $(call final_xprop,$(1))
+lane-loops$(2)              -                     signoff-lane$(2)                        $(MAKE) lane-loops EDH_PERIOD_PS=$(1)
+lane-loops-selftest$(2)     -                     signoff-lane$(2)                        $(MAKE) lane-loops-selftest EDH_PERIOD_PS=$(1)
+floorplan-check-finals$(2)  lane-final,top-final  -                                     $(MAKE) floorplan-check-lane-final floorplan-check-top-final EDH_PERIOD_PS=$(1)
+spare-reach-lane$(2)        lane-final            -                                     $(MAKE) spare-reach-lane EDH_PERIOD_PS=$(1)
+spare-reach-top$(2)         top-final             -                                     $(MAKE) spare-reach-top EDH_PERIOD_PS=$(1)
+spare-reach-selftest$(2)    lane-final,top-final  -                                     $(MAKE) spare-reach-selftest EDH_PERIOD_PS=$(1)
+endef
 
 define SIGNOFF_OWN_STEPS
-flat-timing             -                     signoff-lane,signoff-top          $(MAKE) flat-timing EDH_PERIOD_PS=1176
-targets-check           -                     flat-timing                       $(MAKE) targets-check EDH_PERIOD_PS=1176
-flat-timing-selftest    -                     signoff-lane,signoff-top          $(MAKE) flat-timing-selftest EDH_PERIOD_PS=1176
-targets-check-selftest  top-final             flat-timing                       $(MAKE) targets-check-selftest EDH_PERIOD_PS=1176
-scan-shift-final        lane-final,top-final  -                                 $(MAKE) scan-shift EDH_PERIOD_PS=1176 $(FINAL_SCAN)
-xprop-final             lane-final,top-final  -                                 $(MAKE) xprop EDH_PERIOD_PS=1176 $(FINAL_XPROP)
-lane-loops              -                     signoff-lane                      $(MAKE) lane-loops EDH_PERIOD_PS=1176
-lane-loops-selftest     -                     signoff-lane                      $(MAKE) lane-loops-selftest EDH_PERIOD_PS=1176
-floorplan-check-finals  lane-final,top-final  -                                 $(MAKE) floorplan-check-lane-final floorplan-check-top-final EDH_PERIOD_PS=1176
-spare-reach-lane        lane-final            -                                 $(MAKE) spare-reach-lane EDH_PERIOD_PS=1176
-spare-reach-top         top-final             -                                 $(MAKE) spare-reach-top EDH_PERIOD_PS=1176
-spare-reach-selftest    lane-final,top-final  -                                 $(MAKE) spare-reach-selftest EDH_PERIOD_PS=1176
+$(call base_own_steps,1176,)
+$(call base_own_steps,1000,-g1000)
 endef
 
 export SIGNOFF_BUILD_STEPS SIGNOFF_BASE_STEPS SIGNOFF_OWN_STEPS SIGNOFF_ECO_STEPS SIGNOFF_MASK_STEPS
@@ -135,14 +150,20 @@ signoff:
 	$(SIGNOFF_DRIVER) $(SIGNOFF_SUMMARY) SIGNOFF_BUILD_STEPS SIGNOFF_BASE_STEPS SIGNOFF_OWN_STEPS SIGNOFF_ECO_STEPS \
 	    SIGNOFF_MASK_STEPS
 
+# One grade's sign-off, EDH_PERIOD_PS=1176 for 850 MHz
 signoff-lane: lane-final
-	$(SIGNOFF_LANE)
+	$(call signoff_config,edh_lane$(GRADE_SUFFIX))
 
 signoff-top: top-final signoff-lane
-	$(SIGNOFF_TOP)
+	$(call signoff_config,grapnel_edh$(GRADE_SUFFIX))
 
 own-signoff:
 	$(SIGNOFF_DRIVER) build/own_signoff_summary.txt SIGNOFF_BUILD_STEPS SIGNOFF_BASE_STEPS SIGNOFF_OWN_STEPS
+
+# The steps of make signoff, checked and listed without running them
+signoff-steps:
+	@$(SIGNOFF_DRIVER) --list SIGNOFF_BUILD_STEPS SIGNOFF_BASE_STEPS SIGNOFF_OWN_STEPS SIGNOFF_ECO_STEPS \
+	    SIGNOFF_MASK_STEPS
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -6,7 +6,7 @@ LANE_ECO_BUILD ?= build/edh_lane_eco
 LANE_ECO_RTL   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(LANE_RTL))
 LANE_ECO_TCL   := flow/eco/lane_eco.tcl flow/eco/late_change.tcl flow/eco/eco_place.tcl
 
-.PHONY: lane-eco lane-eco-synth lane-eco-route lane-eco-final
+.PHONY: lane-eco lane-eco-synth lane-eco-route lane-eco-final floorplan-check-lane-eco
 
 lane-eco: lane-eco-synth lane-eco-final
 
@@ -38,3 +38,12 @@ lane-eco-route: lane-final
 # ----------------------------------------------------------------------------
 lane-eco-final: lane-eco-route
 	$(call lane_final_steps,$(LANE_ECO_BUILD))
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+# The late change takes no spare, so every spare is held in full
+floorplan-check-lane-eco: lane-eco-final
+	env CHECK_ODB=$(LANE_ECO_BUILD)/6_final.odb CHECK_LEVEL=edh_lane \
+	    CHECK_TARGETS=$(LANE_TARGETS) CHECK_SPARES=$(LANE_BUILD)/spares.txt CHECK_SPARES_HELD=1 CHECK_FINAL=1 \
+	    $(CHECK_OPENROAD)

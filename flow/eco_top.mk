@@ -9,7 +9,7 @@ TOP_ECO_BUILD  ?= build/grapnel_edh_eco
 LANE_ECO_VIEWS ?= build/lane_views_eco
 TOP_ECO_FILES  := 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef
 
-.PHONY: lane-eco-views top-eco
+.PHONY: lane-eco-views top-eco floorplan-check-top-eco
 
 # ----------------------------------------------------------------------------
 # ECO lane views, one openroad session for each corner
@@ -49,6 +49,15 @@ top-eco: lane-eco-views top-final
 	    -- flow/common/stream_gds.sh grapnel_edh $(TOP_ECO_BUILD)/6_final.def $(TOP_ECO_BUILD)/6_final.gds \
 	       --lef $(filter-out %_SL_1x_220121a.lef,$(LANE_KIT_LEFS)) $(LANE_ECO_VIEWS)/edh_lane.lef \
 	       --gds $(filter-out %_SL_220121a.gds,$(LANE_KIT_GDS)) $(LANE_ECO_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+# The base's database, with the lanes counted by the ECO lane's cells
+floorplan-check-top-eco: top-eco
+	env CHECK_ODB=$(TOP_ECO_BUILD)/6_final.odb CHECK_LEVEL=grapnel_edh \
+	    CHECK_TARGETS=flow/grapnel_edh/targets.tcl CHECK_BLOCK_AREA=$(LANE_ECO_VIEWS)/edh_lane.area.tcl \
+	    CHECK_SPARES=$(TOP_BUILD)/spares.txt CHECK_SPARES_HELD=1 CHECK_FINAL=1 $(CHECK_OPENROAD)
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO revision
@@ -101,23 +110,45 @@ revision_targets = EDH_PERIOD_PS=$(4) \
                    TOP_SIGNOFF_REPORT=$(call revision_signoff,grapnel_edh,$(3),$(4))/report.json \
                    LANE_SIGNOFF_REPORT=$(call revision_signoff,edh_lane,$(3),$(4))/report.json
 
+# The reach check keeps the base's spare lists, and times the top on this
+# revision's lane views ($(5))
+revision_reach   = EDH_PERIOD_PS=$(4) \
+                   REACH_DIR=$(call revision_own,$(4))/spare_reach_$(3) \
+                   REACH_LANE_BUILD=$(1) \
+                   REACH_TOP_BUILD=$(2) \
+                   REACH_LANE_SPARES=$(LANE_BUILD)/spares.txt \
+                   REACH_TOP_SPARES=$(TOP_BUILD)/spares.txt \
+                   REACH_LANE_LIB=$(5)/edh_lane_ss.lib
+
 # $(call ECO_FLAT,PERIOD) and the like give one grade's settings
 ECO_SCAN    = $(call revision_scan,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
 ECO_FLAT    = $(call revision_flat,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
 ECO_LOOPS   = $(call revision_loops,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
 ECO_XPROP   = $(call revision_xprop,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
 ECO_TARGETS = $(call revision_targets,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1))
+ECO_REACH   = $(call revision_reach,$(LANE_ECO_BUILD),$(TOP_ECO_BUILD),eco,$(1),$(LANE_ECO_VIEWS))
+
+# $(call eco_own_steps,PERIOD,STEP SUFFIX): the own scripts at one grade
+define eco_own_steps
+scan-shift-eco$(2)         lane-eco,top-eco      -                                       $(MAKE) scan-shift $(call ECO_SCAN,$(1))
+flat-timing-eco$(2)        -                     signoff-lane-eco$(2),signoff-top-eco$(2)  $(MAKE) flat-timing $(call ECO_FLAT,$(1))
+targets-check-eco$(2)      -                     flat-timing-eco$(2)                     $(MAKE) targets-check $(call ECO_TARGETS,$(1))
+lane-loops-eco$(2)         -                     signoff-lane-eco$(2)                    $(MAKE) lane-loops $(call ECO_LOOPS,$(1))
+xprop-eco$(2)              lane-eco,top-eco      -                                       $(MAKE) xprop $(call ECO_XPROP,$(1))
+floorplan-check-ecos$(2)   lane-eco,top-eco      -                                       $(MAKE) floorplan-check-lane-eco floorplan-check-top-eco EDH_PERIOD_PS=$(1)
+spare-reach-lane-eco$(2)   lane-eco              -                                       $(MAKE) spare-reach-lane $(call ECO_REACH,$(1))
+spare-reach-top-eco$(2)    top-eco               -                                       $(MAKE) spare-reach-top $(call ECO_REACH,$(1))
+endef
 
 define SIGNOFF_ECO_STEPS
-lane-eco                lane-final            -                                 $(MAKE) lane-eco
-signoff-lane-eco        lane-eco              -                                 $(SIGNOFF) signoff/edh_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-top-eco                 lane-eco,top-final    -                                 $(MAKE) top-eco
-signoff-top-eco         top-eco               signoff-lane-eco                  $(SIGNOFF) signoff/grapnel_edh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-scan-shift-eco          lane-eco,top-eco      -                                 $(MAKE) scan-shift $(call ECO_SCAN,1176)
-flat-timing-eco         -                     signoff-lane-eco,signoff-top-eco  $(MAKE) flat-timing $(call ECO_FLAT,1176)
-targets-check-eco       -                     flat-timing-eco                   $(MAKE) targets-check $(call ECO_TARGETS,1176)
-lane-loops-eco          -                     signoff-lane-eco                  $(MAKE) lane-loops $(call ECO_LOOPS,1176)
-xprop-eco               lane-eco,top-eco      -                                 $(MAKE) xprop $(call ECO_XPROP,1176)
+lane-eco                   lane-final            -                                       $(MAKE) lane-eco
+signoff-lane-eco           lane-eco              -                                       $(call signoff_config,edh_lane_eco)
+signoff-lane-eco-g1000     lane-eco              -                                       $(call signoff_config,edh_lane_eco_g1000)
+top-eco                    lane-eco,top-final    -                                       $(MAKE) top-eco
+signoff-top-eco            top-eco               signoff-lane-eco                        $(call signoff_config,grapnel_edh_eco)
+signoff-top-eco-g1000      top-eco               signoff-lane-eco-g1000                  $(call signoff_config,grapnel_edh_eco_g1000)
+$(call eco_own_steps,1176,)
+$(call eco_own_steps,1000,-g1000)
 endef
 
 .PHONY: signoff-eco

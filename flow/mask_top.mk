@@ -107,18 +107,31 @@ MASK_FLAT    = $(call revision_flat,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(
 MASK_LOOPS   = $(call revision_loops,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(1))
 MASK_XPROP   = $(call revision_xprop,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(1))
 MASK_TARGETS = $(call revision_targets,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(1))
+MASK_REACH   = $(call revision_reach,$(LANE_MASK_BUILD),$(TOP_MASK_BUILD),mask,$(1),$(LANE_MASK_VIEWS)) \
+               REACH_LANE_TAKEN=$(LANE_MASK_BUILD)/spares_taken.txt \
+               REACH_TOP_TAKEN=$(TOP_MASK_BUILD)/spares_taken.txt
+
+# $(call mask_own_steps,PERIOD,STEP SUFFIX): the own scripts at one grade
+define mask_own_steps
+floorplan-check-masks$(2)   lane-mask,top-mask    -                                         $(MAKE) floorplan-check-lane-mask floorplan-check-top-mask EDH_PERIOD_PS=$(1)
+scan-shift-mask$(2)         lane-mask,top-mask    -                                         $(MAKE) scan-shift $(call MASK_SCAN,$(1))
+flat-timing-mask$(2)        -                     signoff-lane-mask$(2),signoff-top-mask$(2)  $(MAKE) flat-timing $(call MASK_FLAT,$(1))
+targets-check-mask$(2)      -                     flat-timing-mask$(2)                      $(MAKE) targets-check $(call MASK_TARGETS,$(1))
+lane-loops-mask$(2)         -                     signoff-lane-mask$(2)                     $(MAKE) lane-loops $(call MASK_LOOPS,$(1))
+xprop-mask$(2)              lane-mask,top-mask    -                                         $(MAKE) xprop $(call MASK_XPROP,$(1))
+spare-reach-lane-mask$(2)   lane-mask             -                                         $(MAKE) spare-reach-lane $(call MASK_REACH,$(1))
+spare-reach-top-mask$(2)    top-mask              -                                         $(MAKE) spare-reach-top $(call MASK_REACH,$(1))
+endef
 
 define SIGNOFF_MASK_STEPS
-lane-mask               lane-eco              -                                   $(MAKE) lane-mask
-signoff-lane-mask       lane-mask             -                                   $(SIGNOFF) signoff/edh_lane_mask.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-top-mask                lane-mask,top-eco     -                                   $(MAKE) top-mask
-signoff-top-mask        top-mask              signoff-lane-mask                   $(SIGNOFF) signoff/grapnel_edh_mask.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-floorplan-check-masks   lane-mask,top-mask    -                                   $(MAKE) floorplan-check-lane-mask floorplan-check-top-mask
-scan-shift-mask         lane-mask,top-mask    -                                   $(MAKE) scan-shift $(call MASK_SCAN,1176)
-flat-timing-mask        -                     signoff-lane-mask,signoff-top-mask  $(MAKE) flat-timing $(call MASK_FLAT,1176)
-targets-check-mask      -                     flat-timing-mask                    $(MAKE) targets-check $(call MASK_TARGETS,1176)
-lane-loops-mask         -                     signoff-lane-mask                   $(MAKE) lane-loops $(call MASK_LOOPS,1176)
-xprop-mask              lane-mask,top-mask    -                                   $(MAKE) xprop $(call MASK_XPROP,1176)
+lane-mask                   lane-eco              -                                         $(MAKE) lane-mask
+signoff-lane-mask           lane-mask             -                                         $(call signoff_config,edh_lane_mask)
+signoff-lane-mask-g1000     lane-mask             -                                         $(call signoff_config,edh_lane_mask_g1000)
+top-mask                    lane-mask,top-eco     -                                         $(MAKE) top-mask
+signoff-top-mask            top-mask              signoff-lane-mask                         $(call signoff_config,grapnel_edh_mask)
+signoff-top-mask-g1000      top-mask              signoff-lane-mask-g1000                   $(call signoff_config,grapnel_edh_mask_g1000)
+$(call mask_own_steps,1176,)
+$(call mask_own_steps,1000,-g1000)
 endef
 
 .PHONY: signoff-mask

@@ -11,7 +11,7 @@ LANE_VIEWS   ?= build/lane_views
 # take the views from the routed lane, and so does LANE_VIEW_FROM=final.
 TOP_LATE_GOALS := top-cts top-grt top-route top-final top-views top-eco signoff signoff-top own-signoff \
                   signoff-eco views views-base views-eco views-mask release floorplan-check-top-final \
-                  top-mask top-mask-route top-mask-final floorplan-check-top-mask signoff-mask
+                  top-mask top-mask-route top-mask-final floorplan-check-top-mask signoff-mask floorplan-check-top-eco
 ifneq ($(filter $(TOP_LATE_GOALS),$(MAKECMDGOALS)),)
 LANE_VIEW_FROM := final
 endif

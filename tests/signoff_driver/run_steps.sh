@@ -4,6 +4,7 @@
 # ============================================================================
 #
 # usage: run_steps.sh SUMMARY TABLE...
+#        run_steps.sh --list TABLE...
 #
 # Each TABLE names an environment variable with one step a line:
 #   STEP  NEEDS  AFTER  COMMAND...
@@ -12,15 +13,22 @@
 
 set -u
 
-summary=${1:?usage: run_steps.sh SUMMARY TABLE...}
+summary=${1:?usage: run_steps.sh SUMMARY TABLE... or run_steps.sh --list TABLE...}
 shift
 if [[ $# -eq 0 ]]; then
     echo "run_steps.sh: no step table given" >&2
     exit 2
 fi
 
-mkdir -p "$(dirname "$summary")"
-rm -f "$summary"
+# --list checks the tables and prints the steps without running any
+listing=0
+if [[ $summary == --list ]]; then
+    listing=1
+    summary=/dev/null
+else
+    mkdir -p "$(dirname "$summary")"
+    rm -f "$summary"
+fi
 
 # ----------------------------------------------------------------------------
 # Step tables
@@ -68,6 +76,22 @@ if [[ ${#problems[@]} -gt 0 ]]; then
         printf '  %s\n' "${problems[@]}"
     } | tee "$summary" >&2
     exit 2
+fi
+
+# ----------------------------------------------------------------------------
+# Listing
+# ----------------------------------------------------------------------------
+if [[ $listing -eq 1 ]]; then
+    printf '%-4s %-28s %-24s %-40s %s\n' "#" step needs after command
+    for position in "${!names[@]}"; do
+        name=${names[$position]}
+        needed=${needs[$name]// /,}
+        later=${after[$name]// /,}
+        printf '%-4s %-28s %-24s %-40s %s\n' "$((position + 1))" "$name" "$needed" "$later" "${command[$name]}"
+    done
+    echo
+    echo "${#names[@]} steps"
+    exit 0
 fi
 
 # ----------------------------------------------------------------------------

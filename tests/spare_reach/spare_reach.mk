@@ -12,11 +12,27 @@ REACH_TOP_SPEF   ?= $(REACH_TOP_BUILD)/6_final.spef
 REACH_LANE_LIB   ?= $(LANE_VIEWS)/edh_lane_ss.lib
 REACH_RUN        := tests/spare_reach/run_reach.sh
 
+# A revision made on the routed base keeps the base's spare lists, less
+# the spares that its change took (REACH_LANE_TAKEN, REACH_TOP_TAKEN)
+REACH_LANE_SPARES ?= $(REACH_LANE_BUILD)/spares.txt
+REACH_TOP_SPARES  ?= $(REACH_TOP_BUILD)/spares.txt
+REACH_LANE_TAKEN  ?=
+REACH_TOP_TAKEN   ?=
+
 REACH_LANE := env EDH_PERIOD_PS=$(EDH_PERIOD_PS) REACH_LEVEL=lane REACH_ODB=$(REACH_LANE_ODB) REACH_SPEF=$(REACH_LANE_SPEF) \
-              REACH_SPARES=$(REACH_LANE_BUILD)/spares.txt REACH_SDC=constraints/edh_lane.func.sdc
+              REACH_SPARES=$(REACH_LANE_SPARES) REACH_SDC=constraints/edh_lane.func.sdc
 REACH_TOP  := env EDH_PERIOD_PS=$(EDH_PERIOD_PS) REACH_LEVEL=top REACH_ODB=$(REACH_TOP_ODB) REACH_SPEF=$(REACH_TOP_SPEF) \
-              REACH_SPARES=$(REACH_TOP_BUILD)/spares.txt REACH_SDC=constraints/grapnel_edh.func.sdc \
+              REACH_SPARES=$(REACH_TOP_SPARES) REACH_SDC=constraints/grapnel_edh.func.sdc \
               REACH_LANE_LIB=$(REACH_LANE_LIB)
+
+# $(call reach_free,LIST,TAKEN,OUT): the spare list without the taken
+# spares, each of which must have been on it
+define reach_free
+	mkdir -p $(dir $(3))
+	awk 'FILENAME == ARGV[1] { if ($$1 !~ /^#/ && NF) taken[$$1] = 1; next } !($$1 in taken)' \
+	    $(or $(2),/dev/null) $(1) > $(3)
+	test "$$(( $$(grep -c '^spare_' $(1)) - $$(grep -c '^spare_' $(3)) ))" -eq "$$(grep -c '^spare_' $(or $(2),/dev/null))"
+endef
 
 .PHONY: spare-reach-lane spare-reach-top spare-reach-selftest
 
@@ -24,10 +40,12 @@ REACH_TOP  := env EDH_PERIOD_PS=$(EDH_PERIOD_PS) REACH_LEVEL=top REACH_ODB=$(REA
 # Final databases
 # ----------------------------------------------------------------------------
 spare-reach-lane:
-	$(REACH_LANE) REACH_OUT=$(REACH_DIR)/lane $(REACH_RUN)
+	$(call reach_free,$(REACH_LANE_SPARES),$(REACH_LANE_TAKEN),$(REACH_DIR)/lane/spares_free.txt)
+	$(REACH_LANE) REACH_SPARES=$(REACH_DIR)/lane/spares_free.txt REACH_OUT=$(REACH_DIR)/lane $(REACH_RUN)
 
 spare-reach-top:
-	$(REACH_TOP) REACH_OUT=$(REACH_DIR)/top $(REACH_RUN)
+	$(call reach_free,$(REACH_TOP_SPARES),$(REACH_TOP_TAKEN),$(REACH_DIR)/top/spares_free.txt)
+	$(REACH_TOP) REACH_SPARES=$(REACH_DIR)/top/spares_free.txt REACH_OUT=$(REACH_DIR)/top $(REACH_RUN)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -42,8 +60,8 @@ spare-reach-top:
 # flip-flops.
 REACH_SELF      := $(REACH_DIR)/selftest
 REACH_MORE      := tests/spare_reach/more_failing.sh
-LANE_SPARE_LIST := $(REACH_LANE_BUILD)/spares.txt
-TOP_SPARE_LIST  := $(REACH_TOP_BUILD)/spares.txt
+LANE_SPARE_LIST := $(REACH_LANE_SPARES)
+TOP_SPARE_LIST  := $(REACH_TOP_SPARES)
 
 spare-reach-selftest:
 	rm -rf $(REACH_SELF)

@@ -116,12 +116,13 @@ their self-tests, the scan shift simulation of the placed lane, and
 | `make bench` | The top-level bench on the RTL |
 | `make lane-place`, `make top-place` | A level through placement |
 | `make lane-final`, `make top-final` | A level through routing and GDS (`TOP_SPARE_MEND=0` builds the top with release 1.1's 30 islands) |
-| `make signoff` | Both levels of all three revisions to GDS, the full sign-off run of each configuration, and the project's own scripts on the final files: flat timing, targets, resolve loops, scan shift, the four-state reset simulation, the floorplan checks of the final databases and the reach check of the spare islands. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run, and `SIGNOFF_JOBS` sets its parallel jobs (1.7 hours of step time for release 1.2 on a 15-core machine) |
+| `make signoff` | Both levels of all three revisions to GDS, built once at 1.000 ns, the full sign-off run of each of the twelve configurations (both grades, the lane before its top), and the project's own scripts on the final files at both periods: flat timing, targets, resolve loops, scan shift, the four-state reset simulation, the floorplan checks of the final databases and the reach check of the spare islands. Steps of the 1 GHz grade end in `-g1000` and write `build/own_g1000` and folders ending in `_g1000`, those of 850 MHz `build/own`. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run, and `SIGNOFF_JOBS` sets its parallel jobs (1.7 hours of step time for release 1.2 on a 15-core machine, with one grade) |
+| `make signoff-steps` | Checks the step tables of `make signoff` and lists its 74 steps without running them |
 | `make eco-tests` | The late change's model tests, lane comparison and directed cases on the patched copy |
 | `make mask-tests`, `make mask-cases` | The ink mask's model tests and lane comparison, and its directed cases at the lane and the top in all three revisions |
-| `make signoff-mask` | The ECO and ink-mask revisions on the base's builds: the ink mask's metal-only stages at both levels, their sign-off runs and own scripts |
+| `make signoff-mask` | The ECO and ink-mask revisions on the base's builds: the ink mask's metal-only stages at both levels, their sign-off runs and own scripts at both grades |
 | `make spare-reach-lane`, `make spare-reach-top` | The reach check of the spare islands on a level's final database |
-| `make signoff-eco` | The ECO stage on the routed base lane, the top on the ECO lane's views, the sign-off run of both and the own scripts on them, with its own summary |
+| `make signoff-eco` | The ECO stage on the routed base lane, the top on the ECO lane's views, the sign-off runs of both at both grades and the own scripts on them, with its own summary |
 | `make views` | The hand-off views of all three revisions from their routed databases: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and the SDC of each mode (`make views REVISIONS=base` for the base alone) |
 
 ## Documents
