@@ -284,6 +284,21 @@ Signal pins, LEF and Liberty        136                          393
 SDC read back, same slack           282 figures in each mode     796 figures in each mode
 ==================================  ===========================  ===========================
 
+Each revision's views serve both speed grades of the Grapnel-EDH
+specification (section 11). One layout of a revision is signed off at
+850 MHz (``core_clk`` 1.176 ns) and at 1 GHz (1.000 ns), so its GDS, LEF,
+Liberty, netlist and SPEF are one set for both grades. Only the constraints
+are written per grade: ``LEVEL_850.MODE.sdc`` serves the 850 MHz grade and
+``LEVEL_1000.MODE.sdc`` the 1 GHz grade. Scan shift runs at 100 MHz at both
+grades, so the two shift-mode files hold the same constraints. The Liberty
+views are written with ``core_clk`` at 1.000 ns and carry no port budget.
+
+The layout is closed at 1.000 ns from release 2.0, so it is no longer the
+layout of release 1.2, which was closed at 1.176 ns and handed off for
+850 MHz alone. Its cells, placement, clock tree and routing differ from
+release 1.2's, and views of the two releases must not be mixed in one
+integration.
+
 The top of the ECO revision is the base's database, so its LEF, netlist and
 SPEF equal the base's. Its GDS and Liberty views differ, because they hold
 the ECO lane. Each level's ``manifest.txt`` names the database that it was
@@ -300,8 +315,10 @@ File                                        Contents and origin
                                             that corner alone (``write_timing_model``)
 ``LEVEL.v``                                 Final netlist
 ``LEVEL_ss.spef``, ``_tt``, ``_ff``         Parasitics of the final layout
-``LEVEL.func.sdc``, ``LEVEL.shift.sdc``     Constraints of each mode, written by ``write_sdc`` from the
-                                            committed SDC on the routed level
+``LEVEL_850.MODE.sdc``                      Constraints of one mode (``func``, ``shift``) at 850 MHz,
+                                            written by ``write_sdc`` from the committed SDC on the
+                                            routed level
+``LEVEL_1000.MODE.sdc``                     The same at 1 GHz
 ``manifest.txt``                            sha256, file and origin of every file above
 ==========================================  ===========================================================
 

@@ -14,7 +14,7 @@ HANDOFF_LANE   := build/edh_lane$(HANDOFF_SUFFIX)
 HANDOFF_TOP    := build/grapnel_edh$(HANDOFF_SUFFIX)
 HANDOFF_DIR    := build/handoff/$(REVISION)
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
-HANDOFF_STAGE  := flow/common/run_stage.sh
+HANDOFF_STAGE  := env EDH_PERIOD_PS=$(FLOW_PERIOD_PS) flow/common/run_stage.sh
 HANDOFF_FINAL  := $(foreach dir,$(HANDOFF_LANE) $(HANDOFF_TOP),$(addprefix $(dir)/6_final.,odb v gds spef))
 
 HANDOFF_OPENROAD := openroad -no_init -exit -threads 4
@@ -64,23 +64,33 @@ define handoff_top_view
 	       $(HANDOFF_OPENROAD) flow/abstract/top_views.tcl
 endef
 
-# SDC of one level and mode, written from the committed SDC and then read
-# back alone, which must give the same slack at every corner and port
+# One layout serves both grades, so every view but the SDC is written once,
+# at the flow's period. The SDC of each mode is written at each grade and
+# named by it (LEVEL_850.MODE.sdc, LEVEL_1000.MODE.sdc).
+grade_mhz       = $(if $(filter 1000,$(1)),1000,850)
+
+# SDC of one level, mode and grade, written from the committed SDC and then
+# read back alone, which must give the same slack at every corner and port
+# $(call handoff_sdc,LEVEL,DATABASE_DIR,MODE,PERIOD)
 define handoff_sdc
-	$(HANDOFF_STAGE) sdc_$(1)_$(3) $(HANDOFF_WORK) \
+	env EDH_PERIOD_PS=$(4) flow/common/run_stage.sh sdc_$(1)_$(3)_$(4) $(HANDOFF_WORK) \
 	    --in $(2)/6_final.odb $(2)/6_final.spef constraints/$(1).$(3).sdc flow/handoff/mode_sdc.tcl \
 	         $(if $(filter grapnel_edh,$(1)),$(foreach corner,ss ff tt,$(HANDOFF_WORK)/edh_lane/edh_lane_$(corner).lib)) \
-	    --out $(HANDOFF_WORK)/$(1)/$(1).$(3).sdc $(HANDOFF_WORK)/$(1)/$(1).$(3).slack \
+	    --out $(HANDOFF_WORK)/$(1)/$(1)_$(call grade_mhz,$(4)).$(3).sdc $(HANDOFF_WORK)/$(1)/$(1)_$(call grade_mhz,$(4)).$(3).slack \
 	    -- env LEVEL=$(1) DB_DIR=$(2) LANE_VIEWS=$(HANDOFF_WORK)/edh_lane \
-	       SDC_IN=constraints/$(1).$(3).sdc SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1).$(3).sdc \
-	       SLACK_FILE=$(HANDOFF_WORK)/$(1)/$(1).$(3).slack \
+	       SDC_IN=constraints/$(1).$(3).sdc SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$(call grade_mhz,$(4)).$(3).sdc \
+	       SLACK_FILE=$(HANDOFF_WORK)/$(1)/$(1)_$(call grade_mhz,$(4)).$(3).slack \
 	       $(HANDOFF_OPENROAD) flow/handoff/mode_sdc.tcl
-	$(HANDOFF_STAGE) sdc_check_$(1)_$(3) $(HANDOFF_WORK) \
-	    --in $(HANDOFF_WORK)/$(1)/$(1).$(3).sdc $(HANDOFF_WORK)/$(1)/$(1).$(3).slack flow/handoff/mode_sdc.tcl \
+	env EDH_PERIOD_PS=$(4) flow/common/run_stage.sh sdc_check_$(1)_$(3)_$(4) $(HANDOFF_WORK) \
+	    --in $(HANDOFF_WORK)/$(1)/$(1)_$(call grade_mhz,$(4)).$(3).sdc $(HANDOFF_WORK)/$(1)/$(1)_$(call grade_mhz,$(4)).$(3).slack \
+	         flow/handoff/mode_sdc.tcl \
 	    -- env LEVEL=$(1) DB_DIR=$(2) LANE_VIEWS=$(HANDOFF_WORK)/edh_lane \
-	       SDC_IN=$(HANDOFF_WORK)/$(1)/$(1).$(3).sdc SLACK_FILE=$(HANDOFF_WORK)/$(1)/$(1).$(3).slack \
+	       SDC_IN=$(HANDOFF_WORK)/$(1)/$(1)_$(call grade_mhz,$(4)).$(3).sdc \
+	       SLACK_FILE=$(HANDOFF_WORK)/$(1)/$(1)_$(call grade_mhz,$(4)).$(3).slack \
 	       $(HANDOFF_OPENROAD) flow/handoff/mode_sdc.tcl
-	@grep -h '^PASS' $(HANDOFF_WORK)/logs/sdc_check_$(1)_$(3).log
+	@grep -h '^PASS' $(HANDOFF_WORK)/logs/sdc_check_$(1)_$(3)_$(4).log
+	$(if $(filter func,$(3)),grep -Eq '^create_clock -name core_clk -period $(4)(\.0+)? ' \
+	    $(HANDOFF_WORK)/$(1)/$(1)_$(call grade_mhz,$(4)).$(3).sdc)
 endef
 
 # Liberty in sta and LEF in openroad, on the written views
@@ -109,10 +119,14 @@ handoff: handoff-inputs
 	$(call handoff_top_view,ss)
 	$(call handoff_top_view,ff)
 	$(call handoff_top_view,tt)
-	$(call handoff_sdc,edh_lane,$(HANDOFF_LANE),func)
-	$(call handoff_sdc,edh_lane,$(HANDOFF_LANE),shift)
-	$(call handoff_sdc,grapnel_edh,$(HANDOFF_TOP),func)
-	$(call handoff_sdc,grapnel_edh,$(HANDOFF_TOP),shift)
+	$(call handoff_sdc,edh_lane,$(HANDOFF_LANE),func,1176)
+	$(call handoff_sdc,edh_lane,$(HANDOFF_LANE),shift,1176)
+	$(call handoff_sdc,edh_lane,$(HANDOFF_LANE),func,1000)
+	$(call handoff_sdc,edh_lane,$(HANDOFF_LANE),shift,1000)
+	$(call handoff_sdc,grapnel_edh,$(HANDOFF_TOP),func,1176)
+	$(call handoff_sdc,grapnel_edh,$(HANDOFF_TOP),shift,1176)
+	$(call handoff_sdc,grapnel_edh,$(HANDOFF_TOP),func,1000)
+	$(call handoff_sdc,grapnel_edh,$(HANDOFF_TOP),shift,1000)
 	$(call handoff_checks,edh_lane,$(HANDOFF_LANE))
 	$(call handoff_checks,grapnel_edh,$(HANDOFF_TOP))
 	flow/handoff/collect.sh edh_lane $(REVISION) $(HANDOFF_LANE) $(HANDOFF_WORK)/edh_lane $(HANDOFF_DIR)/edh_lane
@@ -162,14 +176,14 @@ views-selftest:
 	! env LEVEL=edh_lane VIEW_DIR=$(HANDOFF_BAD)/views DB_DIR=build/edh_lane \
 	    $(HANDOFF_OPENROAD) flow/handoff/check_lef.tcl > $(HANDOFF_BAD)/moved_pin.log 2>&1
 	grep -q '^FAIL lef edh_lane: clk has other shapes' $(HANDOFF_BAD)/moved_pin.log
-	grep -v '^set_clock_uncertainty -setup' build/handoff/base/work/edh_lane/edh_lane.func.sdc \
+	grep -v '^set_clock_uncertainty -setup' build/handoff/base/work/edh_lane/edh_lane_1000.func.sdc \
 	    > $(HANDOFF_BAD)/edh_lane.func.sdc
 	! env LEVEL=edh_lane DB_DIR=build/edh_lane SDC_IN=$(HANDOFF_BAD)/edh_lane.func.sdc \
-	    SLACK_FILE=build/handoff/base/work/edh_lane/edh_lane.func.slack \
+	    SLACK_FILE=build/handoff/base/work/edh_lane/edh_lane_1000.func.slack \
 	    $(HANDOFF_OPENROAD) flow/handoff/mode_sdc.tcl > $(HANDOFF_BAD)/uncertainty.log 2>&1
 	grep -q '^FAIL sdc worst_setup_ss' $(HANDOFF_BAD)/uncertainty.log
 	! env LEVEL=edh_lane DB_DIR=build/edh_lane SDC_IN=constraints/edh_lane.func.sdc \
-	    SLACK_FILE=build/handoff/base/work/edh_lane/edh_lane.func.slack \
+	    SLACK_FILE=build/handoff/base/work/edh_lane/edh_lane_1000.func.slack \
 	    $(HANDOFF_OPENROAD) flow/handoff/mode_sdc.tcl > $(HANDOFF_BAD)/sourced.log 2>&1
 	grep -q 'FAIL sdc constraints/edh_lane.func.sdc sources another file' $(HANDOFF_BAD)/sourced.log
 	@echo "views selftest: every bad input failed as expected"

@@ -61,9 +61,14 @@ for corner in ss ff tt; do
     add "$database/6_final.spef" "${level}_$corner.spef" \
         "copy of $database/6_final.spef$(written_by final); the platform's rcx_patterns.rules are one set for every corner"
 done
-for mode in func shift; do
-    add "$views/$level.$mode.sdc" "$level.$mode.sdc" \
-        "write_sdc of constraints/$level.$mode.sdc on $database/6_final.odb (flow/handoff/mode_sdc.tcl)"
+# Every other file serves both grades. The SDC is written for each.
+for grade in 850:1176 1000:1000; do
+    megahertz=${grade%%:*}
+    period=${grade#*:}
+    for mode in func shift; do
+        add "$views/${level}_$megahertz.$mode.sdc" "${level}_$megahertz.$mode.sdc" \
+            "write_sdc of constraints/$level.$mode.sdc with EDH_PERIOD_PS=$period ($megahertz MHz grade) on $database/6_final.odb (flow/handoff/mode_sdc.tcl)"
+    done
 done
 
 # ----------------------------------------------------------------------------
@@ -73,6 +78,7 @@ done
     echo "# Hand-off views of $level, revision $revision"
     echo "# Written by flow/handoff/collect.sh at commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"
     echo "# Database $database/6_final.odb, sha256 $(sha256sum < "$database/6_final.odb" | cut -d' ' -f1)"
+    echo "# One layout, closed at 1.000 ns, for both grades: ${level}_850.*.sdc for 850 MHz, ${level}_1000.*.sdc for 1 GHz"
     echo "# sha256, file, origin"
     for entry in "${entries[@]}"; do
         name=${entry%%|*}

@@ -123,7 +123,7 @@ their self-tests, the scan shift simulation of the placed lane, and
 | `make signoff-mask` | The ECO and ink-mask revisions on the base's builds: the ink mask's metal-only stages at both levels, their sign-off runs and own scripts at both grades |
 | `make spare-reach-lane`, `make spare-reach-top` | The reach check of the spare islands on a level's final database |
 | `make signoff-eco` | The ECO stage on the routed base lane, the top on the ECO lane's views, the sign-off runs of both at both grades and the own scripts on them, with its own summary |
-| `make views` | The hand-off views of all three revisions from their routed databases: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and the SDC of each mode (`make views REVISIONS=base` for the base alone) |
+| `make views` | The hand-off views of all three revisions from their routed databases: GDS, LEF, Liberty at SS, FF and TT, netlist and SPEF, which serve both grades, and the SDC of each mode at each grade (`LEVEL_850.MODE.sdc`, `LEVEL_1000.MODE.sdc`); `make views REVISIONS=base` for the base alone |
 
 ## Documents
 
