@@ -49,14 +49,20 @@ SIGNOFF       := signoff run
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci own-tests function-lane function-top early-lane early-top signoff signoff-lane signoff-top own-signoff
+.PHONY: ci grades-check own-tests function-lane function-top early-lane early-top early-lane-g1000 early-top-g1000
+.PHONY: signoff signoff-lane signoff-top own-signoff
 .PHONY: signoff-steps views
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: own-tests mask-tests mask-cases function-top function-lane floorplan-check-lane floorplan-check-selftest floorplan-check-top scan-shift-lane scan-shift-selftest early-lane early-top
+ci: grades-check own-tests mask-tests mask-cases function-top function-lane floorplan-check-lane floorplan-check-selftest \
+    floorplan-check-top scan-shift-lane scan-shift-selftest early-lane early-top early-lane-g1000 early-top-g1000
 	@echo "ci: every step passed"
+
+# The 1 GHz design descriptions must be what designs/grades.py writes
+grades-check:
+	python3 designs/grades.py --check
 
 own-tests: model-test lane-compare top-smoke xprop xprop-selftest
 
@@ -81,6 +87,13 @@ early-lane: lane-place
 
 early-top: top-place
 	$(SIGNOFF) signoff/grapnel_edh.toml --early $(TOP_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/ci/early_top
+
+# The same placed databases against the 1 GHz grade's constraints and limits
+early-lane-g1000: lane-place
+	$(SIGNOFF) signoff/edh_lane_g1000.toml --early $(LANE_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/ci/early_lane_g1000
+
+early-top-g1000: top-place
+	$(SIGNOFF) signoff/grapnel_edh_g1000.toml --early $(TOP_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/ci/early_top_g1000
 
 # ----------------------------------------------------------------------------
 # Full sign-off

@@ -101,14 +101,17 @@ Verilog, KLayout, and Python 3 with pytest.
 
 ## Use
 
-The test command is `make ci` (run by `.ci/run`). It runs the model tests,
-the lane comparison, the top smoke test and the four-state reset simulation,
+The test command is `make ci` (run by `.ci/run`). It checks that the 1 GHz
+design descriptions are what `designs/grades.py` writes, and runs the model
+tests, the lane comparison, the top smoke test and the four-state reset simulation,
 the ink mask's model tests, lane comparison and directed cases on its
 patched copy, then `signoff run --only lock,design,bench,coverage,mutants`
 at both levels,
 the lane and the top through placement, the floorplan and scan checks with
 their self-tests, the scan shift simulation of the placed lane, and
-`signoff run --early` at both levels. It took 17 minutes on 15 cores beside other runs.
+`signoff run --early` at both levels with the configurations of both
+grades. It took 17 minutes on 15 cores beside other runs before the early
+runs of the 1 GHz grade were added.
 
 | Target | What it does |
 |---|---|
