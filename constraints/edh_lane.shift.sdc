@@ -4,6 +4,16 @@
 # Units are ps and fF, from the ASAP7 Liberty.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The functional bounds kept in this mode follow the grade's core_clk
+# period (Grapnel-EDH specification, section 11).
+if {![info exists ::env(EDH_PERIOD_PS)] || $::env(EDH_PERIOD_PS) ni {1000 1176}} {
+    error "EDH_PERIOD_PS must be 1000 or 1176 (the core_clk period of a speed grade)"
+}
+set period $::env(EDH_PERIOD_PS)
+
+# ----------------------------------------------------------------------------
 # core_clk
 # ----------------------------------------------------------------------------
 create_clock -name core_clk -period 10000 [get_ports clk]
@@ -54,7 +64,7 @@ set_input_delay  {*}$outside -max 580 [get_ports m_tready]
 set_input_delay  {*}$outside -min 0   [get_ports m_tready]
 set_output_delay {*}$outside -max 600 [get_ports {m_tvalid m_tdata[*] m_tlast m_tuser}]
 set_output_delay {*}$outside -min 0   [get_ports {m_tvalid m_tdata[*] m_tlast m_tuser}]
-set_input_delay  {*}$outside -max 588 [get_ports {rst cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay  {*}$outside -max [expr {$period / 2}] [get_ports {rst cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {rst cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$outside -max 588 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {cfg_rdata[*]}]

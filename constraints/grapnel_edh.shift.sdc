@@ -4,6 +4,16 @@
 # Units are ps and fF, from the ASAP7 Liberty.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The functional bounds kept in this mode follow the grade's core_clk
+# period (Grapnel-EDH specification, section 11).
+if {![info exists ::env(EDH_PERIOD_PS)] || $::env(EDH_PERIOD_PS) ni {1000 1176}} {
+    error "EDH_PERIOD_PS must be 1000 or 1176 (the core_clk period of a speed grade)"
+}
+set period $::env(EDH_PERIOD_PS)
+
+# ----------------------------------------------------------------------------
 # core_clk and reg_clk
 # ----------------------------------------------------------------------------
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -83,26 +93,26 @@ set_output_delay {*}$reg_outside -min 0    [get_ports {scan_out[31]}]
 # ----------------------------------------------------------------------------
 # Crossings between core_clk and reg_clk
 # ----------------------------------------------------------------------------
-# Each crossing keeps the functional bound of 1176 ps, so that the mode
+# Each crossing keeps the functional bound of one period, so that the mode
 # does not relax a path that scan capture also uses. Hold has no meaning
 # across the unrelated clocks and is removed on these paths only.
 
 # Request into the core side synchronizer
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_pins u_cfg_engine.u_sync_request.meta*/D]
+set_max_delay $period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_pins u_cfg_engine.u_sync_request.meta*/D]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_pins u_cfg_engine.u_sync_request.meta*/D]
 
 # Acknowledge and core reset into the register side synchronizers
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_sync_ack.meta*/D u_reg_port.u_sync_core_rst.meta*/D}]
+set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_sync_ack.meta*/D u_reg_port.u_sync_core_rst.meta*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_sync_ack.meta*/D u_reg_port.u_sync_core_rst.meta*/D}]
 
 # Held request fields, stable while request is up
 set held_request [get_cells {u_reg_port.held_we* u_reg_port.held_offset* u_reg_port.held_lane* u_reg_port.held_wdata*}]
-set_max_delay 1176 -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
+set_max_delay $period -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 
 # Held read data, stable while the core side acknowledge is up
 set held_rdata [get_cells u_cfg_engine.rdata*]
-set_max_delay 1176 -ignore_clock_latency -from $held_rdata -to [get_clocks reg_clk]
+set_max_delay $period -ignore_clock_latency -from $held_rdata -to [get_clocks reg_clk]
 set_false_path -hold -from $held_rdata -to [get_clocks reg_clk]
 
 # ----------------------------------------------------------------------------
@@ -112,5 +122,5 @@ set_false_path -hold -from $held_rdata -to [get_clocks reg_clk]
 # synchronizers and close s_tready, m_tvalid and reg_ack within the
 # functional core_clk period. Their release passes through the
 # synchronizers, so hold is removed.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
