@@ -802,7 +802,15 @@ order again once the clock tree is built: the flip-flops of one clock leaf
 stay together, and the leaves follow one another from the latest mean
 arrival to the earliest, so that no flip-flop shifts into one clocked more
 than 10 ps later. The top has chain 30 on ``core_clk`` and chain 31 on
-``reg_clk``, in order by location. ``scan_en`` drives
+``reg_clk``, stitched after the scan stage's provisional placement. The
+working registers of a chain are put in order by nearest neighbour from its
+``scan_in`` pin. The spare flip-flops are then inserted one at a time, the
+one nearest the chain first, each into the link where it adds the least
+wire while neither of its two links exceeds 45 um. No spare is put at
+either end of a chain, because it would become the chain's port register
+(section 10.7.3). The 45 um are half the limit on a spare's scan links
+(section 10.7.4), and the other half is left for the timed placement,
+which moves the working registers but not the spares. ``scan_en`` drives
 every scan enable and the test enable of every clock gate. The kit's scan
 flip-flop has only an inverting output, so every flip-flop of a chain
 inverts the data it shifts.
@@ -1160,12 +1168,16 @@ plan of release 1.1.
   links of L23 and T26. That rate of 3.07 ps per um reaches the 320 ps
   limit at 96 um, and the 6 um below it are left for a route longer than
   the Manhattan distance. The placed lane's longest link is 9.8 um (43.1 um
-  on the final database, after the tree stage's reorder of the chains). The
-  placed top of T26 fails the rule with four links of 95.6 to 116.8 um, the
-  longest from ``spare_strip_2_ff_0``. The final database keeps one, from
-  ``spare_gap_b0_ff_0``, 95.6 um long and routed on M5, with 217 ps of
-  slew at SS in an OpenSTA session on T26's final parasitics. The length
-  repeaters of the repair after global routing split the other three.
+  on the final database, after the tree stage's reorder of the chains).
+  The placed top of T26 failed the rule with four links of 95.6 to
+  116.8 um. Its stitch took the spares in the same nearest-neighbour tour
+  as the working registers, so most islands were left to the end of the
+  tour and reached by long jumps, for example from ``spare_strip_2_ff_0``
+  at the strip's north end to the channel. T26's final database kept one
+  of them, 95.6 um on M5 with 217 ps of slew at SS. With the spares
+  inserted as section 10.4 describes, the placed top's longest spare link
+  is 43.8 um (T28, ``spare_notch_1_ff_0`` to ``spare_notch_4_ff_1``), and
+  no chain begins or ends on a spare.
 
 10.7.5 Area and outline
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -634,6 +634,27 @@ commit names the sources of the run, where they were committed.
      - 0
      - not run
      - 46 nets rerouted at the top
+   * - T27
+     - grapnel_edh
+     - ``1920fcd`` at 1.000 ns
+     - placement, floorplan check FAIL (spare scan links)
+     - +72.8
+     - 0
+     - +4.8
+     - not run
+     - not run
+     - four spare scan links of 95.5 to 116.9 um
+   * - T28
+     - grapnel_edh
+     - T27 with the spares inserted into chains 30 and 31 after the working
+       registers
+     - placement, floorplan check PASS
+     - +72.8
+     - 0
+     - +6.8
+     - not run
+     - not run
+     - longest spare scan link 43.8 um
 
 2 Records
 =========
@@ -668,6 +689,8 @@ The records below give the cause and the fix behind each change of course.
   base layers, runs L19 to L21, T18"
 * The spare plan mended (L22, L23, T20 to T26): "Spare plan mended in the
   base, runs L22, L23 and T20 to T26"
+* The top's spare flip-flops in the chains (T27, T28): "Top spare scan
+  links at placement, T27 and T28"
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 level; ``signoff run --record`` writes it, and sign-off's check ``record``

@@ -8,6 +8,7 @@ source flow/common/spares.tcl
 read_db $build/2_2_pdn.odb
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 
 # ============================================================================
 # Scan twins
@@ -104,14 +105,27 @@ puts $order_file "# scan_out\[n\] inverted once for every flip-flop of the chain
 puts $order_file "# chain position instance"
 
 set report [open $report_dir/2_3_scan.rpt w]
-puts $report [format "%-6s %-9s %7s  %-44s %s" Chain Clock Length First Last]
+puts $report [format "%-6s %-9s %7s  %-44s %-44s %s" Chain Clock Length First Last "Spare link (um)"]
+
+# Spare flip-flops join each chain after its working registers. In one
+# tour with those, most islands came last and were linked over 95 to
+# 117 um, beyond what an SDFHx1 drives within the slew limit (run T26).
+# Half the floorplan check's 90 um is planned, since the timed placement
+# still moves the working registers.
+set spare_link_plan 45.0
 
 foreach {clock chain} {core_clk 30 reg_clk 31} {
   set members {}
+  set spare_members {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] &&
         [[[$inst findITerm CLK] getNet] getName] eq $clock} {
-      lappend members $inst
+      set place($inst) [centre $inst]
+      if {[string match spare_* [$inst getName]]} {
+        lappend spare_members $inst
+      } else {
+        lappend members $inst
+      }
     }
   }
 
@@ -124,7 +138,7 @@ foreach {clock chain} {core_clk 30 reg_clk 31} {
     set best 0
     set best_distance inf
     for {set i 0} {$i < [llength $members]} {incr i} {
-      set d [distance $here [centre [lindex $members $i]]]
+      set d [distance $here $place([lindex $members $i])]
       if {$d < $best_distance} {
         set best $i
         set best_distance $d
@@ -133,7 +147,10 @@ foreach {clock chain} {core_clk 30 reg_clk 31} {
     set next [lindex $members $best]
     lappend order $next
     set members [lreplace $members $best $best]
-    set here [centre $next]
+    set here $place($next)
+  }
+  if {[llength $order] < 2} {
+    error "scan: chain $chain has fewer than two working flip-flops"
   }
 
   # A first stage at the end makes way for the last plain register
@@ -143,6 +160,60 @@ foreach {clock chain} {core_clk 30 reg_clk 31} {
         set order [linsert [lreplace $order $i $i] end [lindex $order $i]]
         break
       }
+    }
+  }
+
+  # Spares, the one nearest the chain first, each into the link where it
+  # adds the least wire while both its links stay within the plan. The
+  # ends stay working registers, because a spare there becomes the port
+  # register of its chain and falls outside the port skew (run T23).
+  set limit [expr {$spare_link_plan * $dbu}]
+  while {[llength $spare_members] > 0} {
+    set best 0
+    set best_distance inf
+    for {set i 0} {$i < [llength $spare_members]} {incr i} {
+      set spare_place $place([lindex $spare_members $i])
+      foreach inst $order {
+        set d [distance $spare_place $place($inst)]
+        if {$d < $best_distance} {
+          set best $i
+          set best_distance $d
+        }
+      }
+    }
+    set spare [lindex $spare_members $best]
+    set spare_members [lreplace $spare_members $best $best]
+
+    set best_link 0
+    set best_cost {inf inf}
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      set before $place([lindex $order [expr {$i - 1}]])
+      set after $place([lindex $order $i])
+      set into [distance $before $place($spare)]
+      set onward [distance $place($spare) $after]
+      set longer [expr {max($into, $onward)}]
+      set cost [list [expr {$longer > $limit ? $longer : 0}] \
+        [expr {$into + $onward - [distance $before $after]}]]
+      if {[lindex $cost 0] < [lindex $best_cost 0] ||
+          ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+        set best_link $i
+        set best_cost $cost
+      }
+    }
+    if {[lindex $best_cost 0] > 0} {
+      utl::warn FLW 2 "scan: [$spare getName] joins chain $chain by a link of\
+        [format %.1f [expr {[lindex $best_cost 0] / double($dbu)}]] um"
+    }
+    set order [linsert $order $best_link $spare]
+  }
+
+  # Longest planned link at a spare
+  set longest_spare_link 0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set from [lindex $order [expr {$i - 1}]]
+    set to [lindex $order $i]
+    if {[string match spare_* [$from getName]] || [string match spare_* [$to getName]]} {
+      set longest_spare_link [expr {max($longest_spare_link, [distance $place($from) $place($to)])}]
     }
   }
 
@@ -168,8 +239,8 @@ foreach {clock chain} {core_clk 30 reg_clk 31} {
   }
   connect_output_port $scan_out $previous
 
-  puts $report [format "%-6d %-9s %7d  %-44s %s" $chain $clock [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts $report [format "%-6d %-9s %7d  %-44s %-44s %8.1f" $chain $clock [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName] [expr {$longest_spare_link / double($dbu)}]]
 }
 close $order_file
 close $report

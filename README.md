@@ -168,8 +168,10 @@ The following items are open or weak, and each is also in its run record.
   revision, and the ink-mask revision's flat setup from +47.1 to +39.9 ps
   on the same path from `m_tready[3]`.
 - A spare flip-flop that repair upsizes is set back to `SDFHx1`, so a spare
-  on a long scan link can end over the slew limit (T22, 333 ps). No check
-  before routing judges those links.
+  on a long scan link can end over the slew limit (T22, 333 ps). The
+  floorplan check holds those links below 90 um from placement on, and the
+  top's stitch now keeps them within 45 um as planned (43.8 um on the
+  placed top, T28). T28 was not routed.
 - A metal-only change also remakes M1, where each new V1 via has its
   enclosure.
 - At a release, sign-off counts the top bench alone for lane mutants. The
