@@ -1321,10 +1321,11 @@ routing.
   path leaves the lanes' growth room. Sign-off reads the plain constraints.
 * SRAM write and hold. The flat 50 ps hold requirement of the SRAM's model
   at every input and a capture clock that reaches the SRAM 49 ps after the
-  launching registers (section 10.6) make each write pin need about 107 ps
+  launching registers (section 11.5) make each write pin need about 107 ps
   of minimum delay against about 57 ps of logic, so each takes one delay
   cell of about 60 ps. The faster period leaves these paths 161 ps of setup,
-  so the cell stays.
+  so the cell stays, and the flow repairs the SRAM inputs with 15 ps more
+  hold margin than the rest.
 * Hold in general. Faster cells on the loops shorten minimum paths as well,
   and hold is repaired again after global routing with 15 ps to spare.
 
@@ -1339,3 +1340,21 @@ are closed with little margin. The reach check runs at both periods on
 every base database, and the 1 GHz run judges the plan. The ink-mask
 stage's allowance, a quarter of each path group's setup slack before the
 change, is taken at 1.000 ns, the tighter grade.
+
+11.5 Hold at the SRAM inputs
+----------------------------
+
+Release 1.2's thinnest hold endpoint in the lane at FF was the ``rst``
+input's register (+3.5 ps, from a port with no minimum delay), and next to
+it the SRAMs' inputs (+9.4 ps in the lane, +9.7 ps in flat timing of the
+top). The SRAM inputs are thin by construction. The model of the SRAM asks
+50 ps of hold on every input at every corner. The SRAM is clocked from the
+free branch, through the balancing delay buffers and the BUFx12 that the
+clock-pin slew rule made of its own buffer, and on release 1.2's base its
+clock arrived at 171.3 ps against 122.5 ps at the gated registers that
+launch its address, data and enables. Each input path therefore needs about 107 ps of
+minimum delay, and the repair brings it there and no further. The flow now
+repairs the SRAM inputs with 15 ps more hold margin than the rest, by a
+flow-only hold uncertainty of 23 ps on the SRAM clock pins. Clocking the
+SRAMs earlier, from the gated branch, would remove the need at its source.
+It was not tried in release 2.0, whose lane keeps release 1.2's tree.
