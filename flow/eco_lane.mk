@@ -37,7 +37,7 @@ lane-eco-route: lane-final
 # Final database, parasitics, clock slew and GDS, as for the base
 # ----------------------------------------------------------------------------
 lane-eco-final: lane-eco-route
-	$(call lane_final_steps,$(LANE_ECO_BUILD))
+	$(call lane_final_steps,$(LANE_ECO_BUILD),5_2_route.odb)
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -19,7 +19,7 @@ LANE_KIT_GDS  := $(foreach vt,L R SL,$(LANE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121
 CHECK_OPENROAD := openroad -no_init -exit tests/floorplan_check/check_floorplan.tcl
 CHECK_BUILD    := build/floorplan_check
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-route lane-final
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-route lane-timing lane-final
 .PHONY: floorplan-check-lane floorplan-check-lane-final floorplan-check-selftest
 
 # ----------------------------------------------------------------------------
@@ -75,15 +75,23 @@ lane-route: lane-grt
 	    --out $(LANE_BUILD)/5_2_route.odb \
 	    -- $(LANE_OPENROAD) flow/edh_lane/detail_route.tcl
 
+lane-timing: lane-route
+	$(LANE_STAGE) timing $(LANE_BUILD) \
+	    --in $(LANE_BUILD)/5_2_route.odb flow/edh_lane/timing_eco.tcl flow/common/timing_eco.tcl flow/common/names.tcl \
+	         $(LANE_COMMON) $(LANE_SDC) \
+	    --out $(LANE_BUILD)/5_3_timing.odb $(LANE_BUILD)/reports/5_3_timing_eco.rpt \
+	    -- $(LANE_OPENROAD) flow/edh_lane/timing_eco.tcl
+
 # Final database, parasitics, clock-pin slew and GDS of the lane build
-# folder $(1), which the ECO revision uses too. The clock-pin slew is read
-# at the typical corner, in a session of its own.
+# folder $(1) from its routed database $(2), which the ECO revision uses
+# too. The clock-pin slew is read at the typical corner, in a session of
+# its own.
 define lane_final_steps
 	$(LANE_STAGE) final $(1) \
-	    --in $(1)/5_2_route.odb flow/edh_lane/final.tcl flow/common/names.tcl flow/common/spares.tcl \
+	    --in $(1)/$(2) flow/edh_lane/final.tcl flow/common/names.tcl flow/common/spares.tcl \
 	         $(LANE_COMMON) $(LANE_REPORT) $(LANE_SDC) \
 	    --out $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef \
-	    -- env BUILD_DIR=$(1) TARGETS=$(LANE_TARGETS) QT_QPA_PLATFORM=offscreen \
+	    -- env BUILD_DIR=$(1) FINAL_FROM=$(2) TARGETS=$(LANE_TARGETS) QT_QPA_PLATFORM=offscreen \
 	       openroad -no_init -exit -threads 4 flow/edh_lane/final.tcl
 	$(LANE_STAGE) clock_slew $(1) \
 	    --in $(1)/6_final.odb $(1)/6_final.spef flow/common/clock_slew.tcl \
@@ -102,8 +110,8 @@ define lane_final_steps
 	       --gds $(LANE_KIT_GDS)
 endef
 
-lane-final: lane-route
-	$(call lane_final_steps,$(LANE_BUILD))
+lane-final: lane-timing
+	$(call lane_final_steps,$(LANE_BUILD),5_3_timing.odb)
 
 # ----------------------------------------------------------------------------
 # Floorplan check

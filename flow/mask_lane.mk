@@ -37,7 +37,7 @@ lane-mask-route: lane-eco-final
 # Final database, parasitics, clock slew and GDS, as for the base
 # ----------------------------------------------------------------------------
 lane-mask-final: lane-mask-route
-	$(call lane_final_steps,$(LANE_MASK_BUILD))
+	$(call lane_final_steps,$(LANE_MASK_BUILD),5_2_route.odb)
 
 # ----------------------------------------------------------------------------
 # Floorplan check

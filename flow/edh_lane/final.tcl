@@ -13,7 +13,7 @@ set reports $build/reports
 set_thread_count 4
 
 set sram_lib $platform_dir/lib/NLDM/fakeram_256x64.lib
-read_db $build/5_2_route.odb
+read_db $build/$::env(FINAL_FROM)
 read_asap7_libs {L R SL} [dict create ss [list $sram_lib] ff [list $sram_lib]]
 set ::clock_tree_built 1
 
