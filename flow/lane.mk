@@ -77,10 +77,12 @@ lane-route: lane-grt
 
 lane-timing: lane-route
 	$(LANE_STAGE) timing $(LANE_BUILD) \
-	    --in $(LANE_BUILD)/5_2_route.odb flow/edh_lane/timing_eco.tcl flow/common/timing_eco.tcl flow/common/names.tcl \
-	         $(LANE_COMMON) $(LANE_SDC) \
-	    --out $(LANE_BUILD)/5_3_timing.odb $(LANE_BUILD)/reports/5_3_timing_eco.rpt \
-	    -- $(LANE_OPENROAD) flow/edh_lane/timing_eco.tcl
+	    --in $(LANE_BUILD)/5_2_route.odb flow/edh_lane/timing_eco.tcl flow/common/timing_eco.tcl \
+	         flow/common/apply_swaps.tcl flow/common/names.tcl $(LANE_COMMON) $(LANE_SDC) \
+	    --out $(LANE_BUILD)/5_3_timing.odb $(LANE_BUILD)/5_3_swaps.txt $(LANE_BUILD)/reports/5_3_timing_eco.rpt \
+	    -- sh -c '$(LANE_OPENROAD) flow/edh_lane/timing_eco.tcl && \
+	              env SWAP_FROM=$(LANE_BUILD)/5_2_route.odb SWAP_LIST=$(LANE_BUILD)/5_3_swaps.txt \
+	                  SWAP_TO=$(LANE_BUILD)/5_3_timing.odb openroad -no_init -exit flow/common/apply_swaps.tcl'
 
 # Final database, parasitics, clock-pin slew and GDS of the lane build
 # folder $(1) from its routed database $(2), which the ECO revision uses

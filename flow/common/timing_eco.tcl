@@ -50,8 +50,9 @@ proc eco_hold_through {pin} {
 # SS to SLVT, then sets back each swap that leaves a path through the cell
 # below the hold floor at FF. Stops when no path misses or nothing is left
 # to swap, and returns the worst setup slack at SS.
-proc eco_vt_swaps {margin hold_floor rounds report} {
+proc eco_vt_swaps {margin hold_floor rounds report swaps} {
     set output [open $report w]
+    set swap_list [open $swaps w]
     puts $output [format "%-60s %-28s %-28s %9s" Instance From To "Hold ff"]
     set kept 0
     set tried {}
@@ -82,6 +83,7 @@ proc eco_vt_swaps {margin hold_floor rounds report} {
                 set to "set back"
             } else {
                 incr kept
+                puts $swap_list "[$inst getName] $to"
             }
             puts $output [format "%-60s %-28s %-28s %9.1f" [$inst getName] [$from getName] $to $hold]
         }
@@ -93,5 +95,29 @@ proc eco_vt_swaps {margin hold_floor rounds report} {
     puts $output [format "%-30s %9.1f" "worst setup slack, ss (ps)" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]]
     puts $output [format "%-30s %9.1f" "worst hold slack, ff (ps)" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]]
     close $output
+    close $swap_list
     return $kept
+}
+
+# Swaps from a list of instance and master, on a database whose wires no
+# extraction has touched
+proc eco_apply_swaps {swaps} {
+    set block [ord::get_db_block]
+    set input [open $swaps]
+    set count 0
+    foreach line [split [string trim [read $input]] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name master_name
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "timing eco: cannot swap $name to $master_name"
+        }
+        $inst swapMaster $master
+        incr count
+    }
+    close $input
+    return $count
 }

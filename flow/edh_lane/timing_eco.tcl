@@ -34,6 +34,7 @@ read_sdc_strict constraints/edh_lane.func.sdc
 # Detailed routing costs a loop path up to about 15 ps against global
 # routing, where no repair can follow. Cells on the paths under 2 ps at SS
 # go to SLVT, which changes no wire; a swap that leaves a path through the
-# cell under 5 ps of hold at FF is set back.
-eco_vt_swaps 2.0 5.0 4 $reports/5_3_timing_eco.rpt
-write_db $build/5_3_timing.odb
+# cell under 5 ps of hold at FF is set back. Extraction rewrites the
+# database's wires, so the swaps are listed here and made on the routed
+# database in a session of their own.
+eco_vt_swaps 2.0 5.0 4 $reports/5_3_timing_eco.rpt $build/5_3_swaps.txt
