@@ -38,6 +38,7 @@ include tests/scan_shift/scan_shift.mk
 include tests/signoff_own.mk
 include tests/grade/grade.mk
 include tests/spare_reach/spare_reach.mk
+include tests/signoff_driver/signoff_driver.mk
 include eco/eco.mk
 include tests/ink_mask/ink_mask.mk
 include flow/eco_lane.mk
@@ -57,7 +58,8 @@ SIGNOFF_FLAGS ?=
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci: grades-check own-tests mask-tests mask-cases function-top function-lane floorplan-check-lane floorplan-check-selftest \
-    floorplan-check-top scan-shift-lane scan-shift-selftest early-lane early-top early-lane-g1000 early-top-g1000
+    floorplan-check-top scan-shift-lane scan-shift-selftest signoff-driver-selftest early-lane early-top early-lane-g1000 \
+    early-top-g1000
 	@echo "ci: every step passed"
 
 # The 1 GHz design descriptions must be what designs/grades.py writes
@@ -66,7 +68,10 @@ grades-check:
 
 own-tests: model-test lane-compare top-smoke xprop xprop-selftest
 
-scan-shift-lane scan-shift-selftest: lane-place
+# Only the placed netlist is built here. The final netlists' runs are
+# steps of make signoff after the lane's build, and must not enter the flow
+# while other steps read it.
+scan-shift-lane scan-shift-selftest: $(if $(filter $(LANE_BUILD)/3_place.v,$(SCAN_LANE_NETLIST)),lane-place)
 
 # ----------------------------------------------------------------------------
 # Sign-off, function group
@@ -108,7 +113,10 @@ early-top-g1000: top-place
 # failed or was not run. The step tables are exported, because make would
 # split a multi-line argument into recipe lines. SIGNOFF_FLAGS goes to every
 # whole sign-off run (--release for a release, which refuses --record).
-SIGNOFF_DRIVER  := tests/signoff_driver/run_steps.sh
+# STEP_JOBS steps run side by side, each sign-off run with SIGNOFF_JOBS
+# processes, and each step writes build/signoff_steps/STEP.log.
+STEP_JOBS       ?= 3
+SIGNOFF_DRIVER  := STEP_JOBS=$(STEP_JOBS) tests/signoff_driver/run_steps.sh
 SIGNOFF_SUMMARY ?= build/signoff_summary.txt
 
 # $(call signoff_config,NAME): the whole run of signoff/NAME.toml, which

@@ -9,7 +9,8 @@
 # Each TABLE names an environment variable with one step a line:
 #   STEP  NEEDS  AFTER  COMMAND...
 # NEEDS must have passed and AFTER must have run, whatever their verdict.
-# Both are comma-separated step names, or "-" for none.
+# Both are comma-separated step names, or "-" for none. STEP_JOBS=N runs
+# up to N steps at once, each with its own log.
 
 set -u
 
@@ -28,6 +29,12 @@ if [[ $summary == --list ]]; then
 else
     mkdir -p "$(dirname "$summary")"
     rm -f "$summary"
+fi
+
+jobs=${STEP_JOBS:-1}
+if [[ $listing -eq 0 && ! $jobs =~ ^[1-9][0-9]*$ ]]; then
+    echo "run_steps.sh: STEP_JOBS is '$jobs', not a count of steps" >&2
+    exit 2
 fi
 
 # ----------------------------------------------------------------------------
@@ -118,7 +125,7 @@ write_summary() {
 }
 
 # ----------------------------------------------------------------------------
-# Steps
+# Steps one at a time
 # ----------------------------------------------------------------------------
 # A step that Ctrl-C stops fails, and the rest are not run. Without the trap
 # the driver would stop with it and leave no summary.
@@ -126,7 +133,7 @@ interrupted=0
 trap 'interrupted=1' INT TERM
 
 write_summary
-for name in "${names[@]}"; do
+[[ $jobs -eq 1 ]] && for name in "${names[@]}"; do
     reason=""
     if [[ $interrupted -eq 1 ]]; then
         reason="the run was interrupted"
@@ -164,6 +171,129 @@ for name in "${names[@]}"; do
     echo "=== $name: ${verdict[$name]}"
     write_summary
 done
+
+# ----------------------------------------------------------------------------
+# Steps side by side
+# ----------------------------------------------------------------------------
+# A step waits while a step that it names is undecided, so that a step that
+# is not run gets the note that the table order would give it.
+check_step() {
+    local name=$1 dependency
+    state=start
+    reason=""
+    for dependency in ${needs[$name]}; do
+        [[ $dependency == - ]] && continue
+        case ${verdict[$dependency]} in
+            PASS)    ;;
+            pending) state=wait; return ;;
+            *)       state=skip; reason="needs $dependency, which did not pass"; return ;;
+        esac
+    done
+    for dependency in ${after[$name]}; do
+        [[ $dependency == - ]] && continue
+        case ${verdict[$dependency]} in
+            PASS | FAIL) ;;
+            "NOT RUN")   state=skip; reason="reads the results of $dependency, which did not run"; return ;;
+            *)           state=wait; return ;;
+        esac
+    done
+}
+
+# Each step leads a process group of its own, so that an interrupt can stop
+# every tool that it started. Its input is closed, since steps share no
+# terminal.
+start_step() {
+    local name=$1
+    setsid bash -c "${command[$name]}" > "$log_dir/$name.log" 2>&1 < /dev/null &
+    process[$name]=$!
+    owner[$!]=$name
+    began[$name]=$SECONDS
+    running=$((running + 1))
+    echo "=== $name: started, log in $log_dir/$name.log"
+}
+
+# Logs of build/NAME_summary.txt go to build/NAME_steps
+if [[ $jobs -gt 1 ]]; then
+    log_dir=$(basename "$summary")
+    log_dir=$(dirname "$summary")/${log_dir%.txt}
+    log_dir=${log_dir%_summary}_steps
+    rm -rf "$log_dir"
+    mkdir -p "$log_dir"
+    declare -A process owner began
+    running=0
+fi
+
+while [[ $jobs -gt 1 && $interrupted -eq 0 ]]; do
+    for name in "${names[@]}"; do
+        [[ ${verdict[$name]} == pending && -z ${process[$name]+set} ]] || continue
+        check_step "$name"
+        if [[ $state == skip ]]; then
+            verdict[$name]="NOT RUN"
+            note[$name]=$reason
+            echo "=== $name: not run, $reason"
+            write_summary
+        elif [[ $state == start && $running -lt $jobs ]]; then
+            start_step "$name"
+        fi
+    done
+    [[ $running -eq 0 ]] && break
+
+    finished=""
+    wait -n -p finished
+    status=$?
+    if [[ -z ${finished-} ]]; then
+        # A signal cuts the wait short. Any other return without a step
+        # would leave the driver waiting for ever.
+        if [[ $interrupted -eq 0 ]]; then
+            echo "run_steps.sh: wait returned $status without a step, stopping" >&2
+            interrupted=1
+        fi
+        continue
+    fi
+    name=${owner[$finished]}
+    unset "owner[$finished]" "process[$name]"
+    running=$((running - 1))
+    seconds[$name]=$((SECONDS - began[$name]))
+    if [[ $status -eq 0 ]]; then
+        verdict[$name]=PASS
+    else
+        verdict[$name]=FAIL
+        note[$name]="exit $status"
+    fi
+    echo "=== $name: ${verdict[$name]} after ${seconds[$name]} s, log in $log_dir/$name.log"
+    write_summary
+done
+
+# Interrupted: running steps are stopped and fail, and the rest are not run
+if [[ $jobs -gt 1 && $interrupted -eq 1 ]]; then
+    for name in "${!process[@]}"; do
+        kill -TERM -- "-${process[$name]}" 2> /dev/null
+    done
+    for attempt in {1..10}; do
+        alive=0
+        for name in "${!process[@]}"; do
+            kill -0 -- "-${process[$name]}" 2> /dev/null && alive=1
+        done
+        [[ $alive -eq 0 ]] && break
+        sleep 1
+    done
+    for name in "${names[@]}"; do
+        [[ -n ${process[$name]+set} ]] || continue
+        kill -KILL -- "-${process[$name]}" 2> /dev/null
+        wait "${process[$name]}" 2> /dev/null
+        seconds[$name]=$((SECONDS - began[$name]))
+        verdict[$name]=FAIL
+        note[$name]="interrupted"
+        echo "=== $name: FAIL after ${seconds[$name]} s, interrupted, log in $log_dir/$name.log"
+    done
+    for name in "${names[@]}"; do
+        if [[ ${verdict[$name]} == pending && -z ${process[$name]+set} ]]; then
+            verdict[$name]="NOT RUN"
+            note[$name]="the run was interrupted"
+        fi
+    done
+    write_summary
+fi
 
 echo
 cat "$summary"

@@ -108,7 +108,8 @@ the ink mask's model tests, lane comparison and directed cases on its
 patched copy, then `signoff run --only lock,design,bench,coverage,mutants`
 at both levels,
 the lane and the top through placement, the floorplan and scan checks with
-their self-tests, the scan shift simulation of the placed lane, and
+their self-tests, the scan shift simulation of the placed lane, the
+self-test of the sign-off step driver, and
 `signoff run --early` at both levels with the configurations of both
 grades. It took 17 minutes on 15 cores beside other runs before the early
 runs of the 1 GHz grade were added.
@@ -119,7 +120,7 @@ runs of the 1 GHz grade were added.
 | `make bench` | The top-level bench on the RTL |
 | `make lane-place`, `make top-place` | A level through placement |
 | `make lane-final`, `make top-final` | A level through routing and GDS (`TOP_SPARE_MEND=0` builds the top with release 1.1's 30 islands) |
-| `make signoff` | Both levels of all three revisions to GDS, built once at 1.000 ns, the full sign-off run of each of the twelve configurations (both grades, the lane before its top), and the project's own scripts on the final files at both periods: flat timing, targets, resolve loops, scan shift, the four-state reset simulation, the floorplan checks of the final databases and the reach check of the spare islands. Steps of the 1 GHz grade end in `-g1000` and write `build/own_g1000` and folders ending in `_g1000`, those of 850 MHz `build/own`. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run, and `SIGNOFF_JOBS` sets its parallel jobs (1.7 hours of step time for release 1.2 on a 15-core machine, with one grade) |
+| `make signoff` | Both levels of all three revisions to GDS, built once at 1.000 ns, the full sign-off run of each of the twelve configurations (both grades, the lane before its top), and the project's own scripts on the final files at both periods: flat timing, targets, resolve loops, scan shift, the four-state reset simulation, the floorplan checks of the final databases and the reach check of the spare islands. Steps of the 1 GHz grade end in `-g1000` and write `build/own_g1000` and folders ending in `_g1000`, those of 850 MHz `build/own`. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed. `STEP_JOBS` steps run side by side (default 3), each as soon as the steps it needs have passed, with its output in `build/signoff_steps/STEP.log`, and `STEP_JOBS=1` runs them one at a time in table order. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run, and `SIGNOFF_JOBS` sets the parallel jobs of each sign-off run (default 8). Keep `STEP_JOBS` times `SIGNOFF_JOBS` near the core count, for example `make signoff STEP_JOBS=3 SIGNOFF_JOBS=5` on 15 cores (1.7 hours of step time for release 1.2 on a 15-core machine, one step at a time with one grade) |
 | `make signoff-steps` | Checks the step tables of `make signoff` and lists its 74 steps without running them |
 | `make eco-tests` | The late change's model tests, lane comparison and directed cases on the patched copy |
 | `make mask-tests`, `make mask-cases` | The ink mask's model tests and lane comparison, and its directed cases at the lane and the top in all three revisions |
