@@ -51,9 +51,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Contone stream
+# Contone stream. The top's input buffer and wire give every lane input
+# at least 30 ps at FF, which the top's hold repair keeps against this
+# view. With 0 ps the lane's hold repair put up to 230 ps of delay cells at
+# SS on these inputs, which flat timing at 1 GHz could not afford.
 set_input_delay  {*}$outside -max 640 [get_ports {s_tvalid s_tdata[*] s_tlast s_tuser}]
-set_input_delay  {*}$outside -min 0   [get_ports {s_tvalid s_tdata[*] s_tlast s_tuser}]
+set_input_delay  {*}$outside -min 30  [get_ports {s_tvalid s_tdata[*] s_tlast s_tuser}]
 set_output_delay {*}$outside -max 640 [get_ports s_tready]
 set_output_delay {*}$outside -min 0   [get_ports s_tready]
 
@@ -72,6 +75,7 @@ set_output_delay {*}$outside -min 0   [get_ports {cfg_rdata[*]}]
 # Scan, idle in this mode. The chains are split like the contone stream:
 # 470 ps outside the top and up to 170 ps of the top's wire.
 set_input_delay  {*}$outside -max 640 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$outside -min 30  [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 640 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

@@ -51,13 +51,14 @@ set outside [at_mean_arrival core_clk]
 
 # Scan chains, half the shift period for the tester and the top's wiring
 set_input_delay  {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min 0    [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports scan_en]
+set_input_delay  {*}$outside -min 30   [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
 
 # Functional ports keep their functional budgets, which do not bind at 10 ns
 set_input_delay  {*}$outside -max 640 [get_ports {s_tvalid s_tdata[*] s_tlast s_tuser}]
-set_input_delay  {*}$outside -min 0   [get_ports {s_tvalid s_tdata[*] s_tlast s_tuser}]
+set_input_delay  {*}$outside -min 30  [get_ports {s_tvalid s_tdata[*] s_tlast s_tuser}]
 set_output_delay {*}$outside -max 640 [get_ports s_tready]
 set_output_delay {*}$outside -min 0   [get_ports s_tready]
 set_input_delay  {*}$outside -max 580 [get_ports m_tready]

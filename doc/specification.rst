@@ -775,9 +775,9 @@ Ports                                  Dir  Top budget  Wire and gate   Lane bud
 ``s_tready``                           out  470         170             640
 ``m_tready``                           in   410         170             580
 ``m_tvalid``, ``m_tdata``, ...         out  410         190             600
-``rst``, ``cfg_we``, ``cfg_addr``,     in   register    half period     588
+``rst``, ``cfg_we``, ``cfg_addr``,     in   register    half period     588 or 500
 ``cfg_wdata``
-``cfg_rdata``                          out  register    half period     588
+``cfg_rdata``                          out  register    half period     588 or 500
 ``scan_en``, ``scan_in`` (func)        in   470 (idle)  170             640
 ``scan_out`` (func)                    out  470 (idle)  170             640
 =====================================  ===  ==========  ==============  ===========
@@ -789,8 +789,13 @@ there are split like the contone stream's, so that a path from the top's
 ``scan_in`` port to a lane's first flip-flop is timed whole in both modes.
 In the shift mode the scan ports take 5,000 ps each way at both
 levels, half the 10 ns period, and the stream ports keep their functional
-budgets. Every minimum delay is 0. Every input is driven by
-``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
+budgets. The contone inputs and ``scan_in`` have a minimum delay of 30 ps,
+the least that the top's input buffer and wire give at FF, and the top's
+hold repair keeps it against the lane's view. With a minimum of 0, the
+lane's hold repair put delay cells of 126 to 229 ps at SS on these inputs
+(L25), which flat timing at 1.000 ns could not afford (section 11.6). Every
+other minimum delay is 0. Every input is driven by ``BUFx2_ASAP7_75t_L``
+and every output drives 4 fF.
 
 10.4 Scan
 ---------

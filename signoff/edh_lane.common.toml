@@ -38,10 +38,12 @@ reason = "configuration write data bits 31 to 24 name no field and are ignored"
 # Port budgets
 # ----------------------------------------------------------------------------
 # Each is the top's budget plus the top-level wire to the farthest lane, as
-# the Grapnel-EDH specification derives them in its section 10.
+# the Grapnel-EDH specification derives them in its section 10. The contone
+# and scan inputs' 30 ps minimum is the least that the top's input buffer
+# and wire give at FF, which the top's hold repair keeps.
 [[timing.port]]
 name      = "s_t*"
-input_ns  = [0.0, 0.64]
+input_ns  = [0.03, 0.64]
 output_ns = [0.0, 0.64]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
@@ -54,19 +56,39 @@ driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.03, 0.64]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_en"
 modes     = ["func"]
 input_ns  = [0.0, 0.64]
-output_ns = [0.0, 0.64]
 driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.64]
 load_ff   = 4
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.03, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_en"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
 load_ff   = 4
 
 [[timing.port]]
