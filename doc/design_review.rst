@@ -448,3 +448,189 @@ finding.
        island within its reach (least margin 5.9 um) and every flip-flop an
        own-clock spare (least margin 32.3 um). Floorplan check of the top's
        islands: pass
+
+5 Release 2.0 plan: the 1 GHz grade
+===================================
+
+The plan of release 2.0 (the Grapnel-EDH specification, section 11) was
+reviewed against the requirements and the grade's targets alone, by working
+concrete cases through it, before the 1 GHz layout work. The following table
+gives each finding, its severity, what was done, and the test or run that
+covers it on the 1 GHz base (L26 and T32), its late change (E15 and E16) and
+its ink mask (IM6 and IM7), where it has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - Faster cells shorten the minimum paths into the loop registers at FF,
+       and the loops have no setup slack left to carry a hold delay cell.
+     - Medium
+     - Hold is repaired after the tree and after global routing, and a
+       delay cell goes in only where setup slack remains beside it
+       (section 10.6).
+     - Own loop check of L26 at 1.000 ns: every loop endpoint positive, least
+       +20.8 ps (M), and no delay cell on the worst path of any ink;
+       sign-off hold at FF +11.8 ps (``edh_lane_g1000``)
+   * - G2
+     - The SRAM write pins, repaired to the flow's general margin, keep the
+       thinnest hold of the lane, and a second delay cell would cost more
+       setup than they have.
+     - Medium
+     - The flow repairs the SRAM inputs with 15 ps more hold margin
+       (section 11.5).
+     - Sign-off parasitics of L26 at FF: the SRAM inputs' worst hold is
+       +25.2 ps (release 1.2: +9.4 ps); the SRAM write group keeps over
+       150 ps of setup
+   * - G3
+     - At 1.000 ns only the SRAM's clock-to-output is judged, not its
+       minimum period, pulse width or input setup.
+     - Medium
+     - None needed in the plan. The SRAM model's checks are timed by
+       sign-off's setup and clock checks at SS.
+     - Sign-off of L26 at 1.000 ns: the SRAM's minimum period of 157 ps
+       leaves 843 ps, and its setup checks are in ``slack`` (pass). The
+       model is one typical view used at every corner, which sign-off
+       notes as an estimate
+   * - G4
+     - The top's part of the flat ``m_tready`` path was 204 ps, more than
+       the 170 ps between the lane's and the top's budgets, so the flat
+       path misses even when the lane meets its budget.
+     - High
+     - The top's flow closes ``m_tready`` with 460 ps of input delay and
+       the lane's flow the queue's clock gates with 20 ps of reserve.
+     - Flat timing of L26 with T32 at 1.000 ns: FAIL, -8.9 ps from
+       ``m_tready[3]`` into lane 3's queue, through a 128 ps delay cell
+       of the lane's hold repair on ``m_tready``; the lane's 30 ps input
+       minimum that removes it (section 10.3) is committed and not yet
+       built. Open
+   * - G5
+     - The ink mask's wires are judged against a quarter of each path
+       group's slack, which at 1.000 ns is smaller than the mask cost in
+       release 1.2.
+     - High
+     - Reserves in the base's flow (section 11.3). The quarter rule stays
+       the report's judgement, and an over is listed.
+     - Ink-mask stage report of IM6: code-bit inputs +66.2 ps before and
+       +37.3 ps after, wires within the quarter (16.6 ps allowed); every
+       group within. Sign-off of IM6 and IM7 at both grades in the run
+       record
+   * - G6
+     - Paths closed with little slack leave their cells no reach to the
+       spare islands.
+     - High
+     - The reach check runs at both periods on every base.
+     - Reach check at 1.000 ns: FAIL, 353 lane cells above the SRAM row,
+       16 beside it, and three top repeaters without reach (section
+       11.6). No island was added, since cells under about 37 ps have no
+       reach at any island spacing. Open
+   * - G7
+     - The late change edits the yellow loop, and the routed base has no
+       slack reserved for it.
+     - High
+     - The late change is re-derived on the 1 GHz base by its stage, which
+       repairs what it touches.
+     - E15: 43 logic cells added to the 1 GHz lane; sign-off PASS at both
+       grades (setup +18.9 ps at 1.000 ns); the Y loop keeps +223.4 ps at
+       1.176 ns, so about +47 ps at 1.000 ns
+   * - G8
+     - The 850 MHz configurations keep the lane cell limit of 28,200 on the
+       same databases, so 32,000 is not the binding bar.
+     - High
+     - The layout must meet the tighter limit.
+     - Sign-off ``size`` at both grades: 14,932 lane cells by its count
+       (buffers and ties aside), under both limits; 20,055 instances in
+       the flow's count
+   * - G9
+     - Configuration crossings and ``rst`` at a ratio of 10 between the
+       clocks: shorter resolution time and shorter waits in ns.
+     - Medium
+     - The crossings' one-period bounds follow the grade in both modes.
+     - Sign-off ``crossings`` of T32 at 1 GHz (9 of 9 items) and the bench
+       at the 1.000 ns period with ``reg_clk`` at 10 ns: pass. The bench
+       keeps one phase between the clocks, and no MTBF was computed
+   * - G10
+     - The lane's shift mode kept 588 ps on the configuration ports, more
+       than the 1 GHz bar of 500 ps, and faster cells shorten shift paths
+       at FF.
+     - Medium
+     - The shift-mode constraints follow the grade (500 ps at 1 GHz).
+     - Sign-off of both grades in the shift mode at both levels, and the
+       scan shift simulation of the final netlists of all three revisions
+       (``scan-shift-final``, ``-eco``, ``-mask`` at both periods)
+   * - G11
+     - Power rises with the clock rate and the faster cells, on the same
+       grid.
+     - Medium
+     - None in the plan. Static IR is judged at each grade.
+     - Sign-off ``ir`` at 1 GHz: lane 0.31%, top 0.52%, summed 0.84%
+       (bars 1.5% and 3%); block power 114.2 mW at TT against 102.1 mW
+       at 850 MHz
+   * - G12
+     - A restructured loop would be checked only by simulation.
+     - Medium
+     - No loop was restructured. The RTL is release 1.2's.
+     - Not applicable in release 2.0. The sign-off ``equiv`` check proves
+       each netlist against the RTL
+   * - G13
+     - The port-register skew bar falls to 50 ps.
+     - Low
+     - Judged at each grade.
+     - Sign-off ``clocks`` of L26 at 1 GHz: port skew 34.0 ps at SS
+       (bar 50 ps), clock-pin slew 42.6 ps at TT (bar 60 ps)
+
+6 Review of release 1.2
+=======================
+
+The following table gives the findings on release 1.2 taken into release
+2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The ink-mask report's guard against a spare arc that it cannot pair
+       had never been seen to fail.
+     - Low
+     - The report's procedures are shared with a self-test that gives the
+       guard a bad input.
+     - ``make mask-report-selftest``: the guard fails on the bad input
+   * - P2
+     - Lane hold was +3.5 ps, read as an SRAM write-data pin.
+     - Medium
+     - The +3.5 ps endpoint was the ``rst`` input's register. The SRAM
+       inputs were next (+9.4 ps), and their cause is stated in section
+       11.5, where the flow gives them 15 ps more hold margin.
+     - Sign-off parasitics of L26 at FF: SRAM inputs +25.2 ps, the lane's
+       worst hold +11.8 ps on a scan input
+   * - P3
+     - Spare flip-flops on long scan links were judged only after routing.
+     - Medium
+     - The floorplan check holds the spare flip-flops' scan links to 90 um
+       from placement on.
+     - Floorplan check of the placed top in CI and of the final databases
+       (T32): longest spare scan link 43.8 um at the top and 41.6 um in
+       the lane, limit 90 um
+   * - P4
+     - The ink-mask report's wire cost carries any move of the worst path.
+     - Low
+     - The report says that its paths are unpaired (section 9.4.4).
+     - Ink-mask stage report of IM6 and IM7
+   * - P5
+     - Mutant 6 of the ``--seed 3`` draw is killed only by the lane
+       comparison's clock-gate watch, and the top bench is locked.
+     - Low
+     - Listed as it stands.
+     - Listed in the README's open items

@@ -1333,6 +1333,10 @@ routing.
   hold margin than the rest.
 * Hold in general. Faster cells on the loops shorten minimum paths as well,
   and hold is repaired again after global routing with 15 ps to spare.
+* After detailed routing. A timing stage swaps the cells of every path
+  under 2 ps of setup at SS to their SLVT twins, which have the same
+  footprint and pins, so no wire changes. A swap that leaves a path
+  through the cell under 5 ps of hold at FF is set back.
 
 11.4 Spare cells and the ink mask at 1 GHz
 ------------------------------------------
@@ -1363,3 +1367,47 @@ repairs the SRAM inputs with 15 ps more hold margin than the rest, by a
 flow-only hold uncertainty of 23 ps on the SRAM clock pins. Clocking the
 SRAMs earlier, from the gated branch, would remove the need at its source.
 It was not tried in release 2.0, whose lane keeps release 1.2's tree.
+
+11.6 Results at 1.000 ns
+------------------------
+
+The following table gives the base revision's results at both grades from
+the working sign-off run of commit ``6caf11d`` (lane L26, top T32), which
+the run record "Closure at 1.000 ns" describes.
+Slack is at SS with OCV for setup and at FF for hold.
+
+================================  ==============  ==============
+Item                              850 MHz         1 GHz
+================================  ==============  ==============
+Lane setup, sign-off              +194.6 ps       +19.0 ps
+Lane hold, sign-off               +11.8 ps        +11.8 ps
+Top setup, sign-off               +232.5 ps       +56.5 ps
+Top hold, sign-off                +11.0 ps        +11.0 ps
+Flat setup, both netlists         +167.1 ps       -8.9 ps
+Flat hold, both netlists          +0.9 ps         +0.9 ps
+Resolve loops, least (M)          +196.8 ps       +20.8 ps
+SLVT share of the block           13.6%           13.6%
+Static IR drop, lane and top      0.75%           0.84%
+Port-register skew, flat          21.0 ps         21.0 ps
+Power, block at TT                102.1 mW        114.2 mW
+Throughput                        4,251.7         5,000
+                                  Mpixel/s        Mpixel/s
+================================  ==============  ==============
+
+Flat setup at 1 GHz misses on the paths from ``m_tready`` into lane 3's
+output queue (``fifo_count[2]``, -8.9 ps, and ``s_tready``, -7.9 ps),
+which pass a 128 ps delay cell that the lane's hold repair put on its
+``m_tready`` input for a minimum input delay of 0. The contone and scan
+inputs had the same fault on L25 and take a 30 ps minimum from L26 on
+(section 10.3). The same minimum on ``m_tready`` is in the constraints
+after that run and has not been built.
+
+The reach check of section 10.7.3 passes at 1.176 ns and fails at
+1.000 ns, in the lane for 353 cells above the SRAM row and 16 beside it,
+and at the top for three repeaters. A cell's reach is the wire that a
+quarter of its slack buys, 0.117 um a ps, and no lane cell has its
+fourth-nearest island closer than 4.3 um, so a cell with less than about
+37 ps of slack has no four islands within reach however they are placed.
+At 1 GHz the spare plan therefore does not serve the cells on the paths
+closed with the least margin, and a change there needs the late change's
+kind of stage, which repairs what it touches. No island was added.

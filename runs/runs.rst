@@ -655,6 +655,76 @@ commit names the sources of the run, where they were committed.
      - not run
      - not run
      - longest spare scan link 43.8 um
+   * - L24
+     - edh_lane
+     - ``85b4124`` at 1.000 ns, the period alone
+     - global route; detailed route not finished
+     - +3.7 (flow)
+     - 0
+     - +5.6
+     - 0
+     - not run
+     - machine replaced during detailed routing
+   * - L25
+     - edh_lane
+     - ``6758115``: ink-mask reserves, SRAM hold margin, timing stage
+     - full sign-off at both grades, PASS
+     - +4.7
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 8 SLVT swaps after routing; reach check fails at 1.000 ns
+   * - T29
+     - grapnel_edh
+     - on L25's views
+     - sign-off at 1.000 ns without DRC; flat timing FAIL
+     - +13.6 (flow)
+     - 0
+     - +10.7 (flow)
+     - 0
+     - not run
+     - flat setup -20.7 ps on scan and contone inputs into the lanes
+   * - T30
+     - grapnel_edh
+     - T29 with 45 ps more input delay on the contone and scan inputs
+     - global route, stopped
+     - -25.5 (flow, with the reserve)
+     - -39.1
+     - +10.9 (flow)
+     - 0
+     - not run
+     - the top's repair could not shorten its wire to lane 2
+   * - L26
+     - edh_lane
+     - ``5bf6c8f``: 30 ps minimum on the contone and scan inputs
+     - full sign-off at both grades with ``--record``, PASS
+     - +19.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - loops least +20.8 ps at 1.000 ns; reach check fails at 1.000 ns
+   * - T31
+     - grapnel_edh
+     - on L26's views (``5bf6c8f``)
+     - full sign-off at both grades, FAIL (hold)
+     - +38.8 (flow)
+     - 0
+     - -10.6
+     - 0
+     - 0
+     - register-port inputs' hold, flow 14 ps too hopeful at FF
+   * - T32
+     - grapnel_edh
+     - ``6caf11d``: register-port inputs' hold repaired with 20 ps more
+     - full sign-off at both grades with ``--record``, PASS
+     - +56.5
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - flat setup at 1.000 ns -8.9 ps (``m_tready`` into lane 3)
 
 2 Records
 =========
@@ -691,6 +761,8 @@ The records below give the cause and the fix behind each change of course.
   base, runs L22, L23 and T20 to T26"
 * The top's spare flip-flops in the chains (T27, T28): "Top spare scan
   links at placement, T27 and T28"
+* Closure at 1.000 ns (L24 to L26, T29 to T32, E15, E16, IM6, IM7):
+  "Closure at 1.000 ns"
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 level; ``signoff run --record`` writes it, and sign-off's check ``record``
