@@ -152,7 +152,59 @@ minimum.
 The picture ``top_final_1ghz.png`` shows T32 and ``lane_final_1ghz.png``
 L26, routed, with the lane's supply layers hidden.
 
-@REVS@
+5 Late change and ink mask
+==========================
+
+The late change and the ink mask were re-derived on L26 by their stages,
+unchanged. E14 and IM5 had been built on L25 before its successor and were
+not signed off. The following table gives the lane's revisions.
+
+========================  ===================  ===================
+Figure                    E15 (late change)    IM6 (ink mask)
+========================  ===================  ===================
+Cells changed             43 logic added,      none
+                          3 fill added,
+                          28 fill removed
+Setup, 1.176 ns           +193.4 ps            +191.9 ps
+Setup, 1.000 ns           +18.9 ps             +18.9 ps
+Hold at FF                +11.8 ps             +11.6 ps
+Loops at 1.000 ns, least  +20.7 ps (M)         +20.2 ps (M)
+Sign-off, both grades     PASS                 PASS
+========================  ===================  ===================
+
+The ink-mask stage's report on IM6 puts the code-bit inputs at +66.2 ps
+before the change and +37.3 ps after it, 35.3 ps of it the gating spares,
+and every group within the quarter rule. The reserves of section 11.3 gave
+the code bits the room that the quarter needs at 1 GHz. The top of the
+late change (E16) passed sign-off at both grades (setup +232.7 and
++56.7 ps, hold +10.5 ps), and flat timing of E15 with E16 missed at
+1.000 ns by 9.4 ps on the same ``m_tready`` paths as the base.
+
+The top of the ink mask (IM7) passed sign-off at both grades (setup
++233.6 and +57.6 ps, hold +10.5 ps). Flat timing of IM6 with IM7 passed
+at 1.176 ns (setup +164.6 ps, hold +1.6 ps) and missed at 1.000 ns by
+11.4 ps, on the same ``m_tready`` paths, which the mask's gating in the
+queue lengthens.
+
+6 Working sign-off run
+======================
+
+``make signoff STEP_JOBS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` of
+commit ``6caf11d`` on the working build folder ran all 74 steps, four at a
+time. All twelve sign-off configurations gave SIGNOFF PASS and wrote
+``runs/signoff.csv``. Of the own scripts, 47 passed and nine failed: flat
+timing at 1.000 ns of each revision, and the reach checks at 1.000 ns of
+both levels of each revision. Every own script passed at 1.176 ns.
+
+7 Not done
+==========
+
+* The lanes' 30 ps minimum on ``m_tready``, which removes the delay cell
+  behind the flat misses, is committed after the run and not built.
+* No island was added for the reach check at 1.000 ns.
+* No clean release run, in a new clone with an empty build folder, was
+  made of any commit of this work.
+
 
 
 4 Spare reach at 1.000 ns
@@ -174,4 +226,13 @@ however the islands are placed, and 139 of the 371 cells have less than
 island, as in every release, and lost 176 ps of slack with the period.
 More islands in the lattice were not tried.
 
-@REACH@
+L26 gives the same picture: 353 cells above the row (worst ``_19980_``,
+-9.9 um at 42.6 ps) and the same 16 beside the SRAMs. At the top of T32,
+three repeaters lack an island within reach at 1.000 ns:
+
+.. code-block:: text
+
+   FAIL own cell reach         3 of 1465 timed own cells without an island within reach, worst wire764 margin -5.2 um at 117.6 ps, input10 margin -0.4 um at 57.6 ps, wire770 margin -0.1 um at 73.1 ps
+
+The lane's check fails for every revision at 1.000 ns, and passes at
+1.176 ns for every revision.

@@ -1,13 +1,37 @@
 # Grapnel-EDH
 
 Grapnel-EDH is a five-lane, four-ink correlated error-diffusion halftoner for
-ASAP7 at 850 MHz. Each lane takes one contone pixel (K, C, M, Y, 8 bits each)
+ASAP7, in two speed grades of one layout: 850 MHz and 1 GHz. Each lane takes one contone pixel (K, C, M, Y, 8 bits each)
 per cycle and returns a 2-bit drop code per ink, seven cycles later. The lane
 is hardened once as the partition `edh_lane`, with one 256x64 SRAM per ink as
 its error line buffer, and placed five times in the L-shaped top
 `grapnel_edh`, whose north-east notch is left for the head-data formatter.
 
 ![Routed top level: five lanes in two rows around the channel, notch at north-east](runs/top_final.png)
+
+Release 2.0, the 1 GHz grade, is in progress on `main` and not yet
+released. Each revision is built once and closed at 1.000 ns in release
+1.2's outline, pins and RTL, and signed off with the limits of both grades
+(Grapnel-EDH specification, section 11). A working sign-off run of commit
+`6caf11d` (`make signoff STEP_JOBS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`
+on the working build folder, runs L26, T32, E15, E16, IM6 and IM7) gave
+SIGNOFF PASS at all twelve configurations (with `--record`, which
+writes `runs/signoff.csv`), and 65 of its 74 steps passed. The nine that
+failed are flat timing at 1 GHz of each revision (setup -8.9, -9.4 and
+-11.4 ps, all from `m_tready` into lane 3's output queue) and the reach
+checks at 1 GHz of both levels of each revision. `make views` then wrote
+the views of all three revisions with each mode's SDC at each grade. The
+fix for the flat misses (a 30 ps minimum input delay on the lanes'
+`m_tready`) was committed after that run and has not been built. The clean release run of a release commit, in a new clone with an
+empty build folder, has not been made.
+
+To build release 1.2 again, check out `2840bec` in a new clone and copy
+`signoff/edh_lane_g1000.limits.toml` and `signoff/grapnel_edh_g1000.limits.toml`
+from `main` into its `signoff/` folder, since sign-off's lock now holds the
+1 GHz grade's limits too. Release 1.2's configurations do not include
+them. On a clone of `2840bec`, `signoff run signoff/edh_lane.toml --only
+lock` failed without the two files ("2 of 8 locked files are missing")
+and passed with them; the rest of release 1.2's run was not repeated.
 
 Release 1.2 is commit `2840bec` with the documents of later commits. It
 keeps release 1.1's lane, revisions and RTL, and adds three spare islands
@@ -63,34 +87,33 @@ The following table gives each release and the run that signed it off.
 ## Targets and results
 
 The following table gives each target of the specification against the
-figures of release 1.2's release run, for the base revision (L23d for the
-lane, T26c for the top), the ECO revision (E12d) and the ink-mask revision
-(IM4c). Slack is at the slow corner with 5% OCV for setup, at the fast
-corner for hold. Flat timing, loops, targets and scan come from the
-project's own scripts in the same run. The lane's DEF in each revision
-equals release 1.1's.
+working sign-off run of commit `6caf11d` (not a release run) for the base
+revision (L26 for the lane, T32 for the top), the ECO revision (E15, E16)
+and the ink-mask revision (IM6, IM7), all closed at 1.000 ns. Slack is at
+the slow corner with 5% OCV for setup, at the fast corner for hold, first
+at 850 MHz and then at 1 GHz. Flat timing, loops, targets, reach and scan
+come from the project's own scripts in the same run. Release 1.2's
+figures are in the runs table, section 5.
 
-| Target | Specification | Base revision (L23d, T26c) | ECO revision (E12d) | Ink-mask revision (IM4c) |
+| Target | Specification | Base revision (L26, T32) | ECO revision (E15, E16) | Ink-mask revision (IM6, IM7) |
 |---|---|---|---|---|
-| Clock, `core_clk` | 1.176 ns at SS, 0.63 V, 100 C | setup slack: lane +99.4 ps, top +105.6 ps; flat +65.6 ps | lane +98.1 ps, top +106.2 ps; flat +62.7 ps | lane +78.0 ps, top +95.8 ps; flat +39.9 ps |
-| Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive, worst +101.4 ps (C) | every loop endpoint positive, worst +101.1 ps (C) | every loop endpoint positive, worst +102.0 ps (C) |
-| Hold | no violation at FF or SS | lane +3.5 ps, top +8.2 ps; flat +8.2 ps | lane +4.4 ps, top +8.2 ps; flat +8.2 ps | lane +4.5 ps, top +7.3 ps; flat +7.3 ps |
-| Throughput | at least 4,250 Mpixel/s | 4,251.7 Mpixel/s | 4,251.7 Mpixel/s | 4,251.7 Mpixel/s |
+| Clock, `core_clk`, 850 MHz | 1.176 ns at SS, 0.63 V, 100 C | setup: lane +194.6 ps, top +232.5 ps; flat +167.1 ps | lane +193.4 ps, top +232.7 ps; flat +166.6 ps | lane +191.9 ps, top +233.6 ps; flat +164.6 ps |
+| Clock, `core_clk`, 1 GHz | 1.000 ns at SS | setup: lane +19.0 ps, top +56.5 ps; flat **-8.9 ps** (fails, `m_tready[3]` into lane 3) | lane +18.9 ps, top +56.7 ps; flat **-9.4 ps** (fails, same paths) | lane +18.9 ps, top +57.6 ps; flat **-11.4 ps** (fails, same paths) |
+| Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive; least +196.8 ps (M) at 850 MHz, +20.8 ps at 1 GHz | every loop endpoint positive; least +20.7 ps (M) at 1 GHz, Y +47.4 ps | every loop endpoint positive; least +20.2 ps (M) at 1 GHz |
+| Hold | no violation at FF or SS | lane +11.8 ps, top +11.0 ps; flat +0.9 ps | lane +11.8 ps, top +10.5 ps; flat +1.2 ps | lane +11.6 ps, top +10.5 ps; flat +1.6 ps |
+| Throughput | 4,250 Mpixel/s at 850 MHz, 5,000 at 1 GHz | 4,251.7 and 5,000 Mpixel/s | the same | the same |
 | Latency | at most 8 cycles | 7 cycles, checked on every pixel | 7 cycles | 7 cycles |
-| Cells | about 48,000 | 16,019 per lane at synthesis (about 81,000 for the block); 1,127 spares a lane and 755 at the top | 43 added per lane | no cell added; 43 spares taken per lane |
-| ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block), 125 nets rerouted | 0 cells changed; 43 spares taken per lane; 100 nets rerouted in the lane, 46 at the top |
-| Utilization | 54% over the L | 54.9% over the L | 55.0% over the L (base placement with the added cells) | 55.0% over the L (no cell added to the ECO revision) |
-| SLVT share | at most 35% of instances | 13.2% of the block's cells (lane 13.5%, top 0%) | 13.2% of the block's cells (lane 13.5%, top 0%) | 13.2% of the block's cells (lane 13.5%, top 0%) |
-| Scan | full scan, 32 chains, at most 550 each | 6 chains of at most 534 per lane, 2 at the top (142 and 97); every chain shifts in the final netlists | the five new flip-flops in lane chain 2, at 539; every chain shifts | chains as in the ECO revision, the spare flip-flops taken into use in theirs; every chain shifts |
-| Static IR drop | 1.5% per level, 3% summed | lane 0.28%, top 0.47%, summed 0.75% | lane 0.28%, top 0.47%, summed 0.75% | lane 0.28%, top 0.47%, summed 0.75% |
-| Clock-pin slew | 60 ps at TT | lane 37.4 ps, top 24.6 ps (sign-off's register clock pins) | lane 37.6 ps, top 24.6 ps | lane 37.6 ps, top 24.6 ps |
-| Port-register skew | at most 58.8 ps | lane 40.1 ps, top 18.3 ps, across levels at most 29.1 ps | lane 40.5 ps, top 18.3 ps, across levels at most 28.2 ps | lane 40.2 ps, top 16.2 ps, across levels at most 27.9 ps |
-| Power | none | lane 20.26 mW, block 102.06 mW at TT on the workload | lane 20.27 mW, block 102.12 mW | lane 20.27 mW, block 102.13 mW |
-| Gate-level simulation | every bench run on both netlists | passes at both levels | passes at both levels | passes at both levels |
-
-Release 1.1's figures (L23c, T21c, E12c, IM3c) are in the runs table,
-section 4, and release 1.0's (L18c, T13c, E5c) in section 3 and in the
-integration notes of commit `cab847d`.
+| Cells | about 48,000 | 16,019 per lane at synthesis; 20,055 lane instances after routing | 43 logic cells added per lane | no cell added; spares taken |
+| ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block) | 0 cells changed |
+| Utilization | 54% over the L | 55.1% over the L | 55.1% | 55.1% |
+| SLVT share | at most 35% of instances | 13.6% of the block's cells (lane 14.0%, top 0%) | 13.6% (lane 13.9%) | 13.6% (lane 13.9%) |
+| Scan | full scan, 32 chains, at most 550 each | every chain shifts in the final netlists at both periods | every chain shifts | every chain shifts |
+| Static IR drop | 1.5% per level, 3% summed | 0.75% summed at 850 MHz, 0.84% at 1 GHz (lane 0.31%, top 0.52%) | 0.75% and 0.84% summed | 0.75% and 0.84% summed |
+| Clock-pin slew | 60 ps at TT | lane 42.6 ps, top 25.8 ps | lane 42.6 ps, top 25.8 ps | lane 42.6 ps, top 26.1 ps |
+| Port-register skew | 58.8 ps at 850 MHz, 50.0 ps at 1 GHz | flat 21.0 ps off the mean at most | flat 21.0 ps | flat 21.4 ps |
+| Spare reach | four islands within a quarter of the slack | passes at 850 MHz; **fails at 1 GHz**: 369 lane cells, 3 top repeaters | passes at 850 MHz; fails at 1 GHz (383 lane cells, 3 top repeaters) | passes at 850 MHz (free spares); fails at 1 GHz (476 lane cells, 2 top repeaters) |
+| Power | none | block 102.1 mW at 850 MHz, 114.2 mW at 1 GHz, at TT on the workload | block 102.2 mW and 114.3 mW | block 102.2 mW and 114.3 mW |
+| Gate-level simulation | every bench run on both netlists | passes at both levels and grades | passes at both levels and grades | passes at both levels and grades |
 
 ## Tools
 
@@ -143,6 +166,26 @@ runs of the 1 GHz grade were added.
 
 The following items are open or weak, and each is also in its run record.
 
+- Release 2.0 is not released. Its items open at the working run of
+  `6caf11d`: flat setup at 1 GHz misses by 8.9 ps on `m_tready` into lane
+  3's output queue, through a delay cell of the lane's hold repair; the
+  lane's 30 ps minimum on `m_tready` that removes it is committed after
+  that run and not yet built. The reach check at 1 GHz fails in the lane
+  (353 cells above the SRAM row, 16 beside it) and at the top (three
+  repeaters), since cells with under about 37 ps of slack have no four
+  islands within reach at any spacing (specification, section 11.6). No
+  island was added, so at 1 GHz the spare plan does not serve those paths.
+  The clean release run and `make views` at both grades have not been run
+  on a release commit, and `runs/signoff.csv`'s rows come from the
+  working run's `--record` sign-off runs.
+- The top's flow reads the lanes' contone and scan input paths
+  34 to 42 ps better than flat timing of both netlists at 1 GHz (T29),
+  and closing the top's inputs with more input delay did not help (T30).
+  The lanes' input minimums remove the lane's delay cells from those
+  paths instead.
+- The timing stage after detailed routing only swaps Vt. A miss that
+  SLVT cannot close after routing would need a routed repair stage, which
+  the flow does not have.
 - Sign-off refuses `--record` in a release run, so `runs/signoff.csv` is
   written by `signoff run --record` runs of the recorded checks. For
   release 1.2 those ran on working builds whose DEF and netlists equal the
@@ -162,12 +205,12 @@ The following items are open or weak, and each is also in its run record.
   change with the worst path before it, so a path that moves puts its
   difference into the wire cost. Its check on a spare arc that it cannot
   pair has not been seen to fail.
-- Lane hold at FF is +3.5 ps in the base (an SRAM write-data pin), within
-  the 4 to 6 ps by which flat timing has read a lane's hold worse; flat
-  timing of the base reads +8.2 ps. With release 1.2's islands the top's
-  hold fell from +10.4 to +8.2 ps (T21c to T26c), +7.3 ps in the ink-mask
-  revision, and the ink-mask revision's flat setup from +47.1 to +39.9 ps
-  on the same path from `m_tready[3]`.
+- Release 1.2's lane hold at FF of +3.5 ps was the `rst` input's
+  register, not an SRAM pin as its documents said; its SRAM inputs had
+  +9.4 ps. The 1 GHz base gives the SRAM inputs 15 ps more hold margin in
+  the flow (+25.2 ps on L26), and its thinnest hold is flat timing's
+  +0.9 ps on `s_tvalid` into lanes 0 and 3, where the top's part just
+  covers the lane's new 30 ps input minimum.
 - A spare flip-flop that repair upsizes is set back to `SDFHx1`, so a spare
   on a long scan link can end over the slew limit (T22, 333 ps). The
   floorplan check holds those links below 90 um from placement on, and the
