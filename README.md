@@ -134,8 +134,7 @@ the lane and the top through placement, the floorplan and scan checks with
 their self-tests, the scan shift simulation of the placed lane, the
 self-test of the sign-off step driver, and
 `signoff run --early` at both levels with the configurations of both
-grades. It took 17 minutes on 15 cores beside other runs before the early
-runs of the 1 GHz grade were added.
+grades. It took 16 minutes on 15 cores beside other runs.
 
 | Target | What it does |
 |---|---|
