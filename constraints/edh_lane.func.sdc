@@ -54,7 +54,8 @@ set outside [at_mean_arrival core_clk]
 # Contone stream. The top's input buffer and wire give every lane input
 # at least 30 ps at FF, which the top's hold repair keeps against this
 # view. With 0 ps the lane's hold repair put up to 230 ps of delay cells at
-# SS on these inputs, which flat timing at 1 GHz could not afford.
+# SS on these inputs, which flat timing at 1 GHz could not afford. The
+# same holds for m_tready below.
 set_input_delay  {*}$outside -max 640 [get_ports {s_tvalid s_tdata[*] s_tlast s_tuser}]
 set_input_delay  {*}$outside -min 30  [get_ports {s_tvalid s_tdata[*] s_tlast s_tuser}]
 set_output_delay {*}$outside -max 640 [get_ports s_tready]
@@ -62,7 +63,7 @@ set_output_delay {*}$outside -min 0   [get_ports s_tready]
 
 # Drop-code stream
 set_input_delay  {*}$outside -max 580 [get_ports m_tready]
-set_input_delay  {*}$outside -min 0   [get_ports m_tready]
+set_input_delay  {*}$outside -min 30  [get_ports m_tready]
 set_output_delay {*}$outside -max 600 [get_ports {m_tvalid m_tdata[*] m_tlast m_tuser}]
 set_output_delay {*}$outside -min 0   [get_ports {m_tvalid m_tdata[*] m_tlast m_tuser}]
 

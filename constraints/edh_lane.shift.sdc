@@ -62,7 +62,7 @@ set_input_delay  {*}$outside -min 30  [get_ports {s_tvalid s_tdata[*] s_tlast s_
 set_output_delay {*}$outside -max 640 [get_ports s_tready]
 set_output_delay {*}$outside -min 0   [get_ports s_tready]
 set_input_delay  {*}$outside -max 580 [get_ports m_tready]
-set_input_delay  {*}$outside -min 0   [get_ports m_tready]
+set_input_delay  {*}$outside -min 30  [get_ports m_tready]
 set_output_delay {*}$outside -max 600 [get_ports {m_tvalid m_tdata[*] m_tlast m_tuser}]
 set_output_delay {*}$outside -min 0   [get_ports {m_tvalid m_tdata[*] m_tlast m_tuser}]
 set_input_delay  {*}$outside -max [expr {$period / 2}] [get_ports {rst cfg_we cfg_addr[*] cfg_wdata[*]}]

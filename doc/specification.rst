@@ -789,7 +789,8 @@ there are split like the contone stream's, so that a path from the top's
 ``scan_in`` port to a lane's first flip-flop is timed whole in both modes.
 In the shift mode the scan ports take 5,000 ps each way at both
 levels, half the 10 ns period, and the stream ports keep their functional
-budgets. The contone inputs and ``scan_in`` have a minimum delay of 30 ps,
+budgets. The contone inputs, ``m_tready`` and ``scan_in`` have a minimum
+delay of 30 ps,
 the least that the top's input buffer and wire give at FF, and the top's
 hold repair keeps it against the lane's view. With a minimum of 0, the
 lane's hold repair put delay cells of 126 to 229 ps at SS on these inputs

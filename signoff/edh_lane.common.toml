@@ -38,8 +38,8 @@ reason = "configuration write data bits 31 to 24 name no field and are ignored"
 # Port budgets
 # ----------------------------------------------------------------------------
 # Each is the top's budget plus the top-level wire to the farthest lane, as
-# the Grapnel-EDH specification derives them in its section 10. The contone
-# and scan inputs' 30 ps minimum is the least that the top's input buffer
+# the Grapnel-EDH specification derives them in its section 10. The contone,
+# m_tready and scan inputs' 30 ps minimum is the least that the top's input buffer
 # and wire give at FF, which the top's hold repair keeps.
 [[timing.port]]
 name      = "s_t*"
@@ -50,7 +50,7 @@ load_ff   = 4
 
 [[timing.port]]
 name      = "m_t*"
-input_ns  = [0.0, 0.58]
+input_ns  = [0.03, 0.58]
 output_ns = [0.0, 0.6]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
