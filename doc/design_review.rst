@@ -454,10 +454,11 @@ finding.
 
 The plan of release 2.0 (the Grapnel-EDH specification, section 11) was
 reviewed against the requirements and the grade's targets alone, by working
-concrete cases through it, before the 1 GHz layout work. The following table
-gives each finding, its severity, what was done, and the test or run that
-covers it on the 1 GHz base (L26 and T32), its late change (E15 and E16) and
-its ink mask (IM6 and IM7), where it has been run.
+concrete cases through it, after the first trial at 1.000 ns (L24) and
+before the runs that closed it. The following table gives each finding,
+its severity, what was done, and the test or run that covers it on the
+1 GHz base (L26 and T32), its late change (E15 and E16) and its ink mask
+(IM6 and IM7), where it has been run.
 
 .. list-table::
    :header-rows: 1
