@@ -1,12 +1,6 @@
-Ink mask (second change): the ink-mask revision of rtl/, ref/, model/, tb/ and tests/.
-Generated with:  diff -ruN base patched > eco/ink_mask.patch
-where base holds rtl/ ref/ model/ tb/ tests/ of the ECO revision (build/eco/src after make eco-src) and
-patched the same folders with the change. make mask-src copies build/eco/src to build/eco/mask_src and
-applies it there with patch -p1.
-
 diff -ruN base/model/edh_model.py patched/model/edh_model.py
---- base/model/edh_model.py	2026-12-26 09:20:20.285299923 +0000
-+++ patched/model/edh_model.py	2026-12-26 09:20:20.303146819 +0000
+--- base/model/edh_model.py	2026-12-27 16:21:00.452176548 +0000
++++ patched/model/edh_model.py	2026-12-27 16:21:00.471974876 +0000
 @@ -22,6 +22,7 @@
  OFFSET_INK_LIMIT = 0x34
  OFFSET_LATE_CHANGE = 0x35
@@ -89,8 +83,8 @@ diff -ruN base/model/edh_model.py patched/model/edh_model.py
      def line(self, pixels, user=False):
          """Process one whole line of 32-bit pixels and return its codes."""
 diff -ruN base/ref/edh_lane_ref.sv patched/ref/edh_lane_ref.sv
---- base/ref/edh_lane_ref.sv	2026-12-26 09:20:20.284971267 +0000
-+++ patched/ref/edh_lane_ref.sv	2026-12-26 09:20:20.303438957 +0000
+--- base/ref/edh_lane_ref.sv	2026-12-27 16:21:00.452014745 +0000
++++ patched/ref/edh_lane_ref.sv	2026-12-27 16:21:00.472312618 +0000
 @@ -85,6 +85,7 @@
    logic [9:0]             ink_limit;
    logic                   late_enable;
@@ -118,8 +112,8 @@ diff -ruN base/ref/edh_lane_ref.sv patched/ref/edh_lane_ref.sv
      .m_tready (m_tready),
      .m_tdata  (m_tdata),
 diff -ruN base/rtl/edh_lane.sv patched/rtl/edh_lane.sv
---- base/rtl/edh_lane.sv	2026-12-26 09:20:20.284777714 +0000
-+++ patched/rtl/edh_lane.sv	2026-12-26 09:20:20.303665431 +0000
+--- base/rtl/edh_lane.sv	2026-12-27 16:21:00.451792950 +0000
++++ patched/rtl/edh_lane.sv	2026-12-27 16:21:00.472565010 +0000
 @@ -88,6 +88,7 @@
    logic [9:0]             ink_limit;
    logic                   late_enable;
@@ -147,8 +141,8 @@ diff -ruN base/rtl/edh_lane.sv patched/rtl/edh_lane.sv
      .m_tready (m_tready),
      .m_tdata  (m_tdata),
 diff -ruN base/rtl/edh_outq.sv patched/rtl/edh_outq.sv
---- base/rtl/edh_outq.sv	2026-12-26 09:20:20.284377224 +0000
-+++ patched/rtl/edh_outq.sv	2026-12-26 09:20:20.303855608 +0000
+--- base/rtl/edh_outq.sv	2026-12-27 16:21:00.451287473 +0000
++++ patched/rtl/edh_outq.sv	2026-12-27 16:21:00.472798067 +0000
 @@ -14,6 +14,7 @@
    input  logic [1:0] c_level,
    input  logic [1:0] m_level,
@@ -184,20 +178,20 @@ diff -ruN base/rtl/edh_outq.sv patched/rtl/edh_outq.sv
          m_tvalid <= 1'b0;
        end
 diff -ruN base/rtl/edh_reg_port.sv patched/rtl/edh_reg_port.sv
---- base/rtl/edh_reg_port.sv	2026-12-26 09:20:20.284448517 +0000
-+++ patched/rtl/edh_reg_port.sv	2026-12-26 09:20:20.304006340 +0000
-@@ -70,7 +70,7 @@
+--- base/rtl/edh_reg_port.sv	2026-12-27 16:21:00.451370449 +0000
++++ patched/rtl/edh_reg_port.sv	2026-12-27 16:21:04.013812128 +0000
+@@ -72,7 +72,7 @@
                        | (reg_addr[7:3] == 5'b00001)
                        | (reg_addr[7:4] == 4'h1)
                        | (reg_addr[7:4] == 4'h2)
 -                      | ((reg_addr[7:3] == 5'b00110) & (reg_addr[2:0] != 3'b111));
 +                      | (reg_addr[7:3] == 5'b00110);
  
-   assign lane_valid = reg_we | (32'(reg_addr[15:12]) < LANES);
- 
+   // A write reaches every lane, whatever the lane field, but a STATUS write
+   // acts in the named lane alone and needs a lane that exists
 diff -ruN base/rtl/edh_tables.sv patched/rtl/edh_tables.sv
---- base/rtl/edh_tables.sv	2026-12-26 09:20:20.284554987 +0000
-+++ patched/rtl/edh_tables.sv	2026-12-26 09:20:20.304182401 +0000
+--- base/rtl/edh_tables.sv	2026-12-27 16:21:00.451486476 +0000
++++ patched/rtl/edh_tables.sv	2026-12-27 16:21:00.473210048 +0000
 @@ -22,7 +22,8 @@
    output logic [3:0][23:0]      volumes,
    output logic [9:0]            ink_limit,
@@ -260,8 +254,8 @@ diff -ruN base/rtl/edh_tables.sv patched/rtl/edh_tables.sv
  
    always_ff @(posedge clk) begin
 diff -ruN base/tb/edh_tb_pkg.sv patched/tb/edh_tb_pkg.sv
---- base/tb/edh_tb_pkg.sv	2026-12-26 09:20:20.285383821 +0000
-+++ patched/tb/edh_tb_pkg.sv	2026-12-26 09:20:20.304398606 +0000
+--- base/tb/edh_tb_pkg.sv	2026-12-27 16:21:00.452294088 +0000
++++ patched/tb/edh_tb_pkg.sv	2026-12-27 16:21:00.473517974 +0000
 @@ -17,6 +17,7 @@
    localparam int OFFSET_INK_LIMIT   = 8'h34;
    localparam int OFFSET_LATE_CHANGE = 8'h35;
@@ -334,8 +328,8 @@ diff -ruN base/tb/edh_tb_pkg.sv patched/tb/edh_tb_pkg.sv
      endfunction
    endclass
 diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
---- base/tb/grapnel_edh_tb.sv	2026-12-26 09:20:20.285611207 +0000
-+++ patched/tb/grapnel_edh_tb.sv	2026-12-26 09:20:20.549605001 +0000
+--- base/tb/grapnel_edh_tb.sv	2026-12-27 16:21:00.452419863 +0000
++++ patched/tb/grapnel_edh_tb.sv	2026-12-27 16:21:00.473893767 +0000
 @@ -316,14 +316,18 @@
      end
    endtask
@@ -371,7 +365,7 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
      else if (survivors.size() != queue.hypotheses.size()) begin
        queue.hypotheses = survivors;
        note_landing(lane);
-@@ -1361,7 +1365,7 @@
+@@ -1478,7 +1482,7 @@
      // Reads of absent lanes, and accesses outside the map
      for (int lane = LANES; lane < 16; lane++)
        reg_read(lane, map_offset(random.range(0, MAP_SIZE - 1)));
@@ -380,7 +374,7 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
                 8'hFF};
      foreach (unused[index]) begin
        reg_checked(1'b1, {4'(random.range(0, 15)), 4'h0, unused[index]}, random.next());
-@@ -1381,12 +1385,22 @@
+@@ -1498,12 +1502,22 @@
      for (int lane = 0; lane < LANES; lane++)
        reg_read(lane, OFFSET_LATE_CHANGE);
  
@@ -403,7 +397,7 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
      reg_write(OFFSET_STATUS, 32'hFFFF_FFFE);
      check_status_all();
      reg_write(OFFSET_STATUS, 32'h1);
-@@ -1504,6 +1518,7 @@
+@@ -1623,6 +1637,7 @@
      reg_write(OFFSET_THRESH_M + 3, 32'h0070_5030);
      reg_write(SPARE_ROW_CORE, 32'h0012_3456);
      reg_write(OFFSET_LATE_CHANGE, 32'h0000_0031);
@@ -411,7 +405,7 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
      resume_traffic();
      repeat (random.range(200, 400))
        @(posedge core_clk);
-@@ -1513,12 +1528,14 @@
+@@ -1632,12 +1647,14 @@
        @(posedge core_clk);
      pause_traffic();
      read_map(0);
@@ -428,7 +422,7 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
      repeat (random.range(50, 150))
        @(posedge core_clk);
      @(negedge reg_clk);
-@@ -1526,6 +1543,7 @@
+@@ -1645,6 +1662,7 @@
      reg_reset_pulse();
      reg_read(random.range(0, LANES - 1), OFFSET_THRESH_C, 0);
      reg_read(random.range(0, LANES - 1), OFFSET_LATE_CHANGE, 0);
@@ -437,9 +431,9 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
      // A reset before each reg_clk edge of an access
      measure_access();
 diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compare/edh_lane_bench_tb.sv
---- base/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-26 09:20:20.287373371 +0000
-+++ patched/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-26 09:20:20.305077068 +0000
-@@ -17,6 +17,8 @@
+--- base/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-27 16:21:00.454625040 +0000
++++ patched/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-27 16:21:00.474380298 +0000
+@@ -62,6 +62,8 @@
    // Ink n of a pixel accepted in cycle t resolves in cycle t+3+n and sees
    // every table write presented in cycle t+1+n or earlier. The coverage grows
    // ink by ink, and each volume is read in the cycle of the ink that adds it.
@@ -448,7 +442,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
    typedef struct {
      bit          valid;
      int          accepted;
-@@ -27,6 +29,8 @@
+@@ -72,6 +74,8 @@
      int          above_length;
      int          coverage;
      logic [1:0]  level [4];
@@ -457,7 +451,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
    } pixel_t;
  
    // Tables as they stand in the current cycle
-@@ -36,6 +40,7 @@
+@@ -81,6 +85,7 @@
    bit          model_overlong;
    bit          model_late_enable;
    logic [3:0]  model_late_level;
@@ -465,7 +459,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
  
    // Pixels by acceptance cycle, and those not yet handed over
    pixel_t      in_flight [8];
-@@ -60,6 +65,7 @@
+@@ -105,6 +110,7 @@
    int          carry [4];
    logic [31:0] expected_rdata;
    int          late_capped;
@@ -473,7 +467,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
  
    function automatic int share(input int error, input int weight);
      return (error * weight) >>> 4;
-@@ -76,6 +82,7 @@
+@@ -121,6 +127,7 @@
      model_overlong    = 1'b0;
      model_late_enable = 1'b0;
      model_late_level  = '0;
@@ -481,7 +475,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
      next_column       = 0;
      previous_length   = 0;
      line_above_length = 0;
-@@ -104,6 +111,8 @@
+@@ -149,6 +156,8 @@
        data[7:0] = {model_late_level, 3'd0, model_late_enable};
      else if (address == 8'h36)
        data[0] = model_overlong;
@@ -490,7 +484,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
      return data;
    endfunction
  
-@@ -126,6 +135,13 @@
+@@ -171,6 +180,13 @@
        model_late_level  = data[7:4];
      end else if (address == 8'h36 && data[0] && !overlong_now)
        model_overlong = 1'b0;
@@ -504,7 +498,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
    endfunction
  
    function automatic int volume_of(input int ink, input logic [1:0] level);
-@@ -239,8 +255,8 @@
+@@ -284,8 +300,8 @@
          `CHECK(1'b0, $sformatf("cycle %0d unexpected output", cycle))
        end else begin
          pixel  = expected.pop_front();
@@ -515,7 +509,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
                && outputs.m_tlast == pixel.last && outputs.m_tuser == pixel.user,
                $sformatf("cycle %0d output %b last %b user %b, model %b last %b user %b (column %0d)",
                          cycle, outputs.m_tdata, outputs.m_tlast, outputs.m_tuser,
-@@ -261,6 +277,16 @@
+@@ -306,6 +322,16 @@
        end
      end
  
@@ -532,7 +526,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
      rdata_next = model_read(address_before);
  
      // Register updates and acceptance
-@@ -386,8 +412,8 @@
+@@ -431,8 +457,8 @@
    endfunction
  
    // Mostly thresholds, volumes and the limit, with a few other offsets. Half
@@ -543,7 +537,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
    function automatic void random_write(output logic [7:0] address, output logic [31:0] data);
      int pick;
      pick = $urandom_range(99);
-@@ -396,8 +422,10 @@
+@@ -441,8 +467,10 @@
        address = 8'($urandom_range(8'h00, 8'h2F));
      else if (pick < 65)
        address = 8'($urandom_range(8'h30, 8'h33));
@@ -555,7 +549,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
      else if (pick < 94)
        address = 8'h35;
      else if (pick < 96)
-@@ -408,6 +436,8 @@
+@@ -453,6 +481,8 @@
        data[9:0] = 10'($urandom_range(600, 1023));
      if (address == 8'h35 && pick[1:0] != 2'd0)
        data[0] = 1'b1;
@@ -564,7 +558,7 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
    endfunction
  
    // ==========================================================================
-@@ -510,8 +540,9 @@
+@@ -565,8 +595,9 @@
  
      `CHECK(expected.size() == 0, $sformatf("%0d pixels never handed over", expected.size()))
      `CHECK(late_capped > 0, "the late change never capped a yellow drop")
@@ -577,8 +571,8 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
    end
  
 diff -ruN base/tests/model/test_edh_model.py patched/tests/model/test_edh_model.py
---- base/tests/model/test_edh_model.py	2026-12-26 09:20:20.287859353 +0000
-+++ patched/tests/model/test_edh_model.py	2026-12-26 09:20:20.305331135 +0000
+--- base/tests/model/test_edh_model.py	2026-12-27 16:21:00.455146186 +0000
++++ patched/tests/model/test_edh_model.py	2026-12-27 16:21:00.474766692 +0000
 @@ -3,6 +3,7 @@
  # ============================================================================
  

@@ -16,7 +16,7 @@ module edh_cfg_engine #(
   output logic                ack,
   output logic [31:0]         rdata,
 
-  output logic                cfg_we,
+  output logic [LANES-1:0]    cfg_we,
   output logic [7:0]          cfg_addr,
   output logic [31:0]         cfg_wdata,
   input  logic [32*LANES-1:0] cfg_rdata
@@ -31,11 +31,14 @@ module edh_cfg_engine #(
     READ_CAPTURE = 3'd5
   } state_t;
 
+  localparam logic [7:0] OFFSET_STATUS = 8'h36;
+
   state_t      state;
   logic        request_seen;
   logic        accept;
   logic [3:0]  lane_select;
   logic [31:0] lane_rdata;
+  logic        status_write;
 
   // ==========================================================================
   // Request synchronizer
@@ -61,12 +64,18 @@ module edh_cfg_engine #(
   // The held fields are stable from the rise of request until this side's
   // acknowledge has been seen low, so they are taken here without a
   // synchronizer.
+  assign status_write = held_offset == OFFSET_STATUS;
+
+  // A STATUS write clears sticky bits of the named lane alone. Every other
+  // write sets the same value in every lane.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_we   <= 1'b0;
+      cfg_we   <= '0;
       cfg_addr <= 8'h0;
     end else begin
-      cfg_we <= accept & held_we;
+      for (int lane = 0; lane < LANES; lane++) begin
+        cfg_we[lane] <= accept & held_we & (~status_write | (32'(held_lane) == lane));
+      end
       if (accept) begin
         cfg_addr <= held_offset;
       end

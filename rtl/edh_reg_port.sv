@@ -32,6 +32,8 @@ module edh_reg_port #(
     RESPOND = 2'd2
   } state_t;
 
+  localparam logic [7:0] OFFSET_STATUS = 8'h36;
+
   state_t state;
   logic   ack_seen;
   logic   core_in_reset;
@@ -72,7 +74,9 @@ module edh_reg_port #(
                       | (reg_addr[7:4] == 4'h2)
                       | ((reg_addr[7:3] == 5'b00110) & (reg_addr[2:0] != 3'b111));
 
-  assign lane_valid = reg_we | (32'(reg_addr[15:12]) < LANES);
+  // A write reaches every lane, whatever the lane field, but a STATUS write
+  // acts in the named lane alone and needs a lane that exists
+  assign lane_valid = (reg_we & (reg_addr[7:0] != OFFSET_STATUS)) | (32'(reg_addr[15:12]) < LANES);
 
   assign refused = ~offset_valid
                  | (reg_addr[11:8] != 4'h0)

@@ -49,7 +49,7 @@ module grapnel_edh #(
   logic                core_ack;
   logic [31:0]         core_rdata;
 
-  logic                cfg_we;
+  logic [LANES-1:0]    cfg_we;
   logic [7:0]          cfg_addr;
   logic [31:0]         cfg_wdata;
   logic [32*LANES-1:0] cfg_rdata;
@@ -141,7 +141,7 @@ module grapnel_edh #(
       .m_tdata   (m_tdata[8*n +: 8]),
       .m_tlast   (m_tlast[n]),
       .m_tuser   (m_tuser[n]),
-      .cfg_we    (cfg_we),
+      .cfg_we    (cfg_we[n]),
       .cfg_addr  (cfg_addr),
       .cfg_wdata (cfg_wdata),
       .cfg_rdata (cfg_rdata[32*n +: 32]),

@@ -648,7 +648,7 @@ module grapnel_edh_tb;
   function automatic bit register_legal(bit we, logic [15:0] addr);
     if (addr[11:8] != 0 || !tables.in_map(int'(addr[7:0])))
       return 1'b0;
-    return we || addr[15:12] < LANES;
+    return (we && addr[7:0] != OFFSET_STATUS) || addr[15:12] < LANES;
   endfunction
 
   function automatic bit overlong_bit(int lane);
@@ -669,14 +669,13 @@ module grapnel_edh_tb;
     edh_lane_queues queue;
     edh_lane_model  model;
     if (addr[7:0] == OFFSET_STATUS) begin
-      if (wdata[0])
-        for (int lane = 0; lane < LANES; lane++) begin
-          queue = queues[lane];
-          foreach (queue.hypotheses[index]) begin
-            model          = queue.hypotheses[index];
-            model.overlong = 1'b0;
-          end
+      if (wdata[0]) begin
+        queue = queues[int'(addr[15:12])];
+        foreach (queue.hypotheses[index]) begin
+          model          = queue.hypotheses[index];
+          model.overlong = 1'b0;
         end
+      end
     end else begin
       tables.write(int'(addr[7:0]), wdata);
     end
@@ -892,6 +891,10 @@ module grapnel_edh_tb;
     reg_checked(1'b0, {4'(lane), 4'h0, offset}, 32'h0, idle);
   endtask
 
+  task automatic reg_write_lane(int lane, logic [7:0] offset, logic [31:0] wdata, int idle = 1);
+    reg_checked(1'b1, {4'(lane), 4'h0, offset}, wdata, idle);
+  endtask
+
   function automatic logic [7:0] map_offset(int index);
     int position;
     position = index;
@@ -1027,6 +1030,11 @@ module grapnel_edh_tb;
   task automatic check_status_all();
     for (int lane = 0; lane < LANES; lane++)
       reg_read(lane, OFFSET_STATUS);
+  endtask
+
+  task automatic clear_status_all();
+    for (int lane = 0; lane < LANES; lane++)
+      reg_write_lane(lane, OFFSET_STATUS, 32'h1);
   endtask
 
   // ==========================================================================
@@ -1288,7 +1296,7 @@ module grapnel_edh_tb;
 
       for (int lane = 0; lane < LANES; lane++)
         reg_read(lane, OFFSET_STATUS);
-      reg_write(OFFSET_STATUS, 32'h1);
+      clear_status_all();
     end
     check_status_all();
   endtask
@@ -1400,6 +1408,8 @@ module grapnel_edh_tb;
     reg_write(OFFSET_STATUS, 32'hFFFF_FFFE);
     check_status_all();
     reg_write(OFFSET_STATUS, 32'h1);
+    check_status_all();
+    clear_status_all();
     check_status_all();
     if (overlong_bit(2))
       fail("STATUS write model out of step");
@@ -1575,8 +1585,17 @@ module grapnel_edh_tb;
     end
     wait_idle(4 * MAX_COLUMNS);
     check_status_all();
-    reg_write(OFFSET_STATUS, 32'h1);
+    reg_write_lane(0, OFFSET_STATUS, 32'h1);
     check_status_all();
+    if (!overlong_bit(1) || !overlong_bit(3) || !overlong_bit(4))
+      fail("STATUS clear of lane 0 model out of step");
+    reg_write_lane(random.range(LANES, 15), OFFSET_STATUS, 32'h1);
+    check_status_all();
+    clear_status_all();
+    check_status_all();
+    for (int lane = 0; lane < LANES; lane++)
+      if (overlong_bit(lane))
+        fail("STATUS clear of every lane model out of step");
 
     set_flow(60, 1'b0);
     queue_line(0, 1600, 1'b0, 1, 10, 3);

@@ -103,10 +103,11 @@ module top_smoke_tb;
     overlong_model = '0;
   endtask
 
-  task automatic model_write(input logic [7:0] offset, input logic [31:0] data);
+  // A STATUS write acts in the named lane alone
+  task automatic model_write(input int lane, input logic [7:0] offset, input logic [31:0] data);
     if (offset == 8'h36) begin
       if (data[0]) begin
-        overlong_model = '0;
+        overlong_model[lane] = 1'b0;
       end
     end else begin
       model[offset] = data & write_mask(offset);
@@ -192,12 +193,26 @@ module top_smoke_tb;
     return {4'(lane), 4'h0, offset};
   endfunction
 
-  // Writes an offset of the map through a random lane field and mirrors it
+  // Writes an offset of the map through a random lane field and mirrors it.
+  // A STATUS write takes a lane that exists.
   task automatic write_checked(input logic [7:0] offset, input logic [31:0] data);
     bit err;
-    reg_write({4'($urandom_range(15)), 4'h0, offset}, data, err);
-    check(!err, $sformatf("write of offset 0x%02h accepted", offset));
-    model_write(offset, data);
+    int lane;
+    lane = offset == 8'h36 ? $urandom_range(LANES - 1) : $urandom_range(15);
+    reg_write(lane_address(lane, offset), data, err);
+    check(!err, $sformatf("write of offset 0x%02h through lane %0d accepted", offset, lane));
+    model_write(lane, offset, data);
+  endtask
+
+  task automatic write_status(input int lane, input logic [31:0] data);
+    bit err;
+    reg_write(lane_address(lane, 8'h36), data, err);
+    if (lane < LANES) begin
+      check(!err, $sformatf("STATUS write through lane %0d accepted", lane));
+      model_write(lane, 8'h36, data);
+    end else begin
+      check(err, $sformatf("STATUS write through lane %0d refused", lane));
+    end
   endtask
 
   task automatic read_checked(input int lane, input logic [7:0] offset);
@@ -371,7 +386,7 @@ module top_smoke_tb;
       attempts++;
       if (!err) begin
         accepted = 1'b1;
-        model_write(offset, data);
+        model_write(0, offset, data);
       end else if ($realtime - rise > limit) begin
         break;
       end
@@ -446,7 +461,7 @@ module top_smoke_tb;
         if (offset_in_map(8'(offset))) begin
           check(!err, $sformatf("offset 0x%02h in the map accepted", offset));
           if (we == 1) begin
-            model_write(8'(offset), reg_wdata);
+            model_write(int'(addr[15:12]), 8'(offset), reg_wdata);
           end
         end else begin
           check(err && rdata == 32'h0, $sformatf("offset 0x%02h refused with zero data", offset));
@@ -468,6 +483,7 @@ module top_smoke_tb;
       check(outcome == DONE && err && rdata == 32'h0,
             $sformatf("read of lane %0d refused with zero data", lane));
       write_checked(8'(8'h10 + lane), $urandom);
+      write_status(lane, 32'h0000_0001);
     end
 
     read_all_lanes();
@@ -491,7 +507,7 @@ module top_smoke_tb;
       line_length[lane] = 64;
     end
     repeat (1700) @(posedge core_clk);
-    overlong_model = pattern;
+    overlong_model = overlong_model | pattern;
     @(posedge reg_clk);
     #0.5;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -501,7 +517,19 @@ module top_smoke_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       read_checked(lane, 8'h36);
     end
-    write_checked(8'h36, 32'h0000_0001);
+    write_status(LANES + $urandom_range(15 - LANES), 32'h0000_0001);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_checked(lane, 8'h36);
+    end
+    for (int cleared = 0; cleared < LANES; cleared++) begin
+      write_status($urandom_range(LANES - 1), 32'h0000_0001);
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_checked(lane, 8'h36);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_status(lane, 32'h0000_0001);
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       read_checked(lane, 8'h36);
     end
