@@ -113,8 +113,8 @@ cycle in which it falls (``s_tready`` and ``m_tvalid`` for ``core_rst_n``,
 ``reg_ack`` for ``reg_rst_n``), so no transfer completes while the logic
 behind a port is in reset.
 
-The resets carry no clocked budget. Their paths are bounded to 1,176 ps
-from the pin (``set_max_delay`` in both modes), so that an assertion closes
+The resets carry no clocked budget. Their paths are bounded to one ``core_clk`` period
+of the grade (1,176 or 1,000 ps) from the pin (``set_max_delay`` in both modes), so that an assertion closes
 the ports within one ``core_clk`` period, and hold is not checked on them,
 because their release is synchronized.
 
@@ -122,7 +122,9 @@ because their release is synchronized.
 =============
 
 The tables come out of reset with usable values (Grapnel-EDH specification,
-section 5). A write reaches every lane at once. Because a write cannot be
+section 5). A write reaches every lane at once,
+except a write of ``STATUS``, which clears ``OVERLONG`` in the named lane
+alone. Because a write cannot be
 placed on a given pixel from the register port, tables should be written
 between pages, while no lane holds a pixel in flight. Reads name one lane and
 return that lane's copy, so a read-back of every lane shows that all copies

@@ -67,7 +67,8 @@ Each lane's ``s_tready`` is low:
 
 * while the core domain is in reset, from the cycle in which ``core_rst_n``
   falls (it falls asynchronously),
-* while the output queue and the pixels in flight could fill the queue,
+* in a cycle that begins with 8 of the lane's pixels accepted and not yet
+  transferred,
 * for at most 16 cycles after the last pixel of a line of fewer than 16
   columns is accepted.
 
@@ -77,9 +78,8 @@ accepts one pixel in every cycle.
 2.2 Drop-code stream
 --------------------
 
-A pixel accepted in cycle ``t`` is offered on ``m_tdata`` in cycle ``t + 7``
-when that lane's output queue is empty, and in the same order as accepted
-otherwise. Lanes are independent: each lane's ``m_tready`` holds only that
+A pixel accepted in cycle ``t`` is offered on ``m_tdata`` in cycle ``t + 7``,
+or in the cycle after the transfer of the pixel before it if that is later. Lanes are independent: each lane's ``m_tready`` holds only that
 lane's queue. ``m_tvalid`` is low while the core domain is in reset, from the
 cycle in which ``core_rst_n`` falls.
 
@@ -96,13 +96,23 @@ one cycle, with ``reg_rdata`` and ``reg_err`` valid in that cycle. If
 complete one at a time in the order issued. A write returns ``reg_rdata`` of
 zero.
 
+At the rated clocks an access completes within 6 ``reg_clk`` cycles, and the
+first access after ``reg_rst_n`` rises within 12. The count starts at the
+first ``reg_clk`` edge that samples ``reg_req`` high, which is the first edge
+after the rise of ``reg_rst_n`` for a request held through that reset and the
+first edge after the one that samples the previous ``reg_ack`` for a request
+held from one access to the next. It ends at the edge that samples
+``reg_ack`` high. Both bounds follow from the handshake of the Grapnel-EDH
+specification, section 6.
+
 3.2 Address map
 ---------------
 
 Registers are 32 bits wide and each takes one address. ``reg_addr[15:12]``
 names a lane, ``reg_addr[11:8]`` must be zero, and ``reg_addr[7:0]`` is the
 offset of the register in the lane. A write goes to every lane, whatever the
-lane field. A read returns the named lane's register. The following table
+lane field, except a write of ``STATUS``, which acts only in the named lane. A
+read returns the named lane's register. The following table
 gives the offsets.
 
 =============  ====================  ======  ==================================================
@@ -127,14 +137,15 @@ values are those of the Grapnel-EDH specification, section 5.
 
 The following table gives the outcome of every kind of access.
 
-=================================================  ===========  ==========  ==================================
-Access                                             ``reg_err``  Read data   Effect
-=================================================  ===========  ==========  ==================================
-Read or write of a register in the map             0            Register    Write: every lane
-Read with a lane field of ``LANES`` or more        1            0           None
-Any offset not in the map, or ``[11:8]`` not 0     1            0           None
-Any access while the core domain is in reset       1            0           None
-=================================================  ===========  ==========  ==================================
+=================================================================  ===========  =========  =================================
+Access                                                             ``reg_err``  Read data  Effect
+=================================================================  ===========  =========  =================================
+Read or write of a register in the map                             0            Register   Write: every lane, but ``STATUS``
+                                                                                           the named lane alone
+Read, or ``STATUS`` write, with a lane field of ``LANES`` or more  1            0          None
+Any offset not in the map, or ``[11:8]`` not 0                     1            0          None
+Any access while the core domain is in reset                       1            0          None
+=================================================================  ===========  =========  =================================
 
 Requests that meet on one register are settled as follows.
 
@@ -142,10 +153,11 @@ Requests that meet on one register are settled as follows.
   the second ``core_clk`` cycle after the engine presents the write reads the
   new value (Grapnel-EDH specification, section 3.1). The host cannot place a write on a
   given pixel, so it should write tables between pages.
-* A write of 1 to ``OVERLONG`` and an overlong column in the same cycle: the
-  bit stays set.
+* A write of 1 to ``OVERLONG`` that the engine presents in cycle ``t``, and an
+  overlong column accepted in cycle ``t``: the bit stays set.
 * Two accesses never overlap, because the port takes one at a time.
-* A write reaches every lane in the same ``core_clk`` cycle, before its
+* A write reaches every lane (a ``STATUS`` write its named lane) in the same
+  ``core_clk`` cycle, before its
   acknowledge is raised, so a read that follows the acknowledge returns the
   new value.
 
@@ -259,14 +271,18 @@ Reset            Behaviour
 ===============  ==================================================================================
 ``core_rst_n``   ``s_tready`` and ``m_tvalid`` fall in the cycle it falls. Pixels in flight and in
                  the output queues are dropped, the tables return to their reset values, and the
-                 next line is the first of a page. A register access that has not completed
+                 next pixel accepted is column 0 of a new line, the first of a page. A register access that has not completed
                  completes with ``reg_err`` high and no effect, or with its true result if the
-                 acknowledge crossed first. While the core domain is in reset, and for up to
-                 40 ns after ``core_rst_n`` rises, every access completes with ``reg_err``
-                 high, because the register side sees the release through a synchronizer.
+                 acknowledge crossed first. While the core domain is in reset, every access
+                 completes with ``reg_err`` high. An access whose ``reg_req`` is first
+                 sampled by ``reg_clk`` less than 40 ns after ``core_rst_n`` rises may
+                 complete with ``reg_err`` high, and a later one is served, because the
+                 register side sees the release through a synchronizer.
 ``reg_rst_n``    ``reg_ack`` falls in the cycle it falls, and an access that has not completed is
                  dropped with no acknowledge. A write that was dropped is done whole or not at
-                 all, and the host must write again. The core domain and its streams run on.
+                 all, and the host must write again. A request that is still high when
+                 ``reg_rst_n`` rises is served as a new access. The core domain and its
+                 streams run on.
 ===============  ==================================================================================
 
 The minimum lengths are given below. A shorter reset may leave a handshake

@@ -170,8 +170,8 @@ Each lane has an output queue of 8 entries behind its pipeline, the output
 register included. ``m_tready``
 drives only this queue. An empty queue adds no cycle: the pixel leaving S5
 loads the output register directly. The lane counts the pixels in S0 to S5
-and in the queue, and holds ``s_tready`` low when one more pixel could
-overflow the queue. With ``m_tready`` held high a lane accepts one pixel in
+and in the queue, and holds ``s_tready`` low in a cycle that begins with 8 of
+the lane's pixels accepted and not yet transferred. With ``m_tready`` held high a lane accepts one pixel in
 every cycle, apart from the line-turnaround stall of section 4.3.
 
 4 Line buffer
@@ -230,14 +230,15 @@ still queued never takes stale data from the SRAM.
 
 A column at or beyond 1,536 is resolved with zero line-above terms, its error
 is not written, and it sets the sticky ``OVERLONG`` bit of the lane's status
-register. The recorded length of that line is 1,536, so the next line reads
+register from the second cycle after it is accepted, whether or not its codes
+have left the lane. The recorded length of that line is 1,536, so the next line reads
 no column beyond 1,535.
 
 5 Tables
 ========
 
 Every lane holds its own copy of every table, and a write reaches every lane
-at once. The following table gives their contents and reset values.
+at once. A write of 1 to ``OVERLONG`` clears it in the named lane alone. The following table gives their contents and reset values.
 
 =================  ==========================================  ======  ==================
 Table              Contents                                    Bits    Reset value
@@ -265,7 +266,10 @@ acknowledge handshake with two-stage synchronizers on both sides. The
 address and data are held stable in ``reg_clk`` registers while the request
 is up. The configuration engine in the ``core_clk`` domain then presents the
 write to every lane through one register stage (``cfg_we``, ``cfg_addr``,
-``cfg_wdata``).
+``cfg_wdata``). The engine registers one write enable for each lane, and a
+``STATUS`` write enables only the lane that its address names. The register
+port refuses a ``STATUS`` write to a lane of ``LANES`` or more, as it refuses a
+read.
 
 A read names one lane in its address. The engine presents the address to all
 lanes, captures the named lane's ``cfg_rdata`` after its fixed read latency,
@@ -1258,9 +1262,7 @@ instances), static IR drop (1.5% a level, 3% summed), ``reg_clk`` at 100 MHz
 and scan shift at 100 MHz are the same at both grades. The lane's
 stream-port budgets of section 10.3 keep their values in ps, since they are
 the top's budgets plus the top's wire. Its configuration ports and ``rst``
-take half the period each way, 500 ps at 1 GHz. The lane's 1 GHz shift mode
-keeps the 588 ps in its constraints, which is within a 500 ps bar that only
-tightens what the functional mode needs.
+take half the period each way, 500 ps at 1 GHz.
 
 11.2 Release 1.2 at 1.000 ns
 ----------------------------
