@@ -128,10 +128,12 @@ while {[llength $queue]} {
 }
 puts "ink mask top: [dict size $cone] gates in the offset decode's cone, [dict size $observed] inputs observed"
 
-# First pass: random states, with the offset at 0x36 and then at 0x38, to
+# First pass: random states, with the offset at 0x35 and then at 0x38, to
 # find the states in which the decode shows at a register. Most states hide
 # it, because an access also needs a request, an idle port, lane bits in
-# range and the core out of reset.
+# range and the core out of reset. STATUS at 0x36 is not the accepted
+# offset here, since its writes also need lane bits in range and so show
+# in fewer states.
 proc sim_offset_leaves {offsets} {
     global address sim_leaves sim_width
     for {set bit 0} {$bit < 8} {incr bit} {
@@ -159,7 +161,7 @@ proc sim_observe {} {
 set sim_held ""
 set sim_width 4096
 set sim_mask [expr {(1 << $sim_width) - 1}]
-sim_offset_leaves {0x36}
+sim_offset_leaves {0x35}
 set accepted [sim_observe]
 sim_offset_leaves {0x38}
 set shown 0
