@@ -1,6 +1,6 @@
 diff -ruN base/model/edh_model.py patched/model/edh_model.py
---- base/model/edh_model.py	2026-12-27 16:21:00.452176548 +0000
-+++ patched/model/edh_model.py	2026-12-27 16:21:00.471974876 +0000
+--- base/model/edh_model.py	2026-12-27 18:34:23.802317699 +0000
++++ patched/model/edh_model.py	2026-12-27 18:34:23.817895567 +0000
 @@ -22,6 +22,7 @@
  OFFSET_INK_LIMIT = 0x34
  OFFSET_LATE_CHANGE = 0x35
@@ -83,8 +83,8 @@ diff -ruN base/model/edh_model.py patched/model/edh_model.py
      def line(self, pixels, user=False):
          """Process one whole line of 32-bit pixels and return its codes."""
 diff -ruN base/ref/edh_lane_ref.sv patched/ref/edh_lane_ref.sv
---- base/ref/edh_lane_ref.sv	2026-12-27 16:21:00.452014745 +0000
-+++ patched/ref/edh_lane_ref.sv	2026-12-27 16:21:00.472312618 +0000
+--- base/ref/edh_lane_ref.sv	2026-12-27 18:34:23.802151418 +0000
++++ patched/ref/edh_lane_ref.sv	2026-12-27 18:34:23.818281229 +0000
 @@ -85,6 +85,7 @@
    logic [9:0]             ink_limit;
    logic                   late_enable;
@@ -112,8 +112,8 @@ diff -ruN base/ref/edh_lane_ref.sv patched/ref/edh_lane_ref.sv
      .m_tready (m_tready),
      .m_tdata  (m_tdata),
 diff -ruN base/rtl/edh_lane.sv patched/rtl/edh_lane.sv
---- base/rtl/edh_lane.sv	2026-12-27 16:21:00.451792950 +0000
-+++ patched/rtl/edh_lane.sv	2026-12-27 16:21:00.472565010 +0000
+--- base/rtl/edh_lane.sv	2026-12-27 18:34:23.801901810 +0000
++++ patched/rtl/edh_lane.sv	2026-12-27 18:34:23.818501110 +0000
 @@ -88,6 +88,7 @@
    logic [9:0]             ink_limit;
    logic                   late_enable;
@@ -141,8 +141,8 @@ diff -ruN base/rtl/edh_lane.sv patched/rtl/edh_lane.sv
      .m_tready (m_tready),
      .m_tdata  (m_tdata),
 diff -ruN base/rtl/edh_outq.sv patched/rtl/edh_outq.sv
---- base/rtl/edh_outq.sv	2026-12-27 16:21:00.451287473 +0000
-+++ patched/rtl/edh_outq.sv	2026-12-27 16:21:00.472798067 +0000
+--- base/rtl/edh_outq.sv	2026-12-27 18:34:23.801455074 +0000
++++ patched/rtl/edh_outq.sv	2026-12-27 18:34:23.818694683 +0000
 @@ -14,6 +14,7 @@
    input  logic [1:0] c_level,
    input  logic [1:0] m_level,
@@ -178,9 +178,9 @@ diff -ruN base/rtl/edh_outq.sv patched/rtl/edh_outq.sv
          m_tvalid <= 1'b0;
        end
 diff -ruN base/rtl/edh_reg_port.sv patched/rtl/edh_reg_port.sv
---- base/rtl/edh_reg_port.sv	2026-12-27 16:21:00.451370449 +0000
-+++ patched/rtl/edh_reg_port.sv	2026-12-27 16:21:04.013812128 +0000
-@@ -72,7 +72,7 @@
+--- base/rtl/edh_reg_port.sv	2026-12-27 18:34:23.801540594 +0000
++++ patched/rtl/edh_reg_port.sv	2026-12-27 18:34:27.116768562 +0000
+@@ -74,7 +74,7 @@
                        | (reg_addr[7:3] == 5'b00001)
                        | (reg_addr[7:4] == 4'h1)
                        | (reg_addr[7:4] == 4'h2)
@@ -188,10 +188,10 @@ diff -ruN base/rtl/edh_reg_port.sv patched/rtl/edh_reg_port.sv
 +                      | (reg_addr[7:3] == 5'b00110);
  
    // A write reaches every lane, whatever the lane field, but a STATUS write
-   // acts in the named lane alone and needs a lane that exists
+   // acts in the named lane alone and needs a lane that exists. The STATUS
 diff -ruN base/rtl/edh_tables.sv patched/rtl/edh_tables.sv
---- base/rtl/edh_tables.sv	2026-12-27 16:21:00.451486476 +0000
-+++ patched/rtl/edh_tables.sv	2026-12-27 16:21:00.473210048 +0000
+--- base/rtl/edh_tables.sv	2026-12-27 18:34:23.801634049 +0000
++++ patched/rtl/edh_tables.sv	2026-12-27 18:34:23.819009913 +0000
 @@ -22,7 +22,8 @@
    output logic [3:0][23:0]      volumes,
    output logic [9:0]            ink_limit,
@@ -254,8 +254,8 @@ diff -ruN base/rtl/edh_tables.sv patched/rtl/edh_tables.sv
  
    always_ff @(posedge clk) begin
 diff -ruN base/tb/edh_tb_pkg.sv patched/tb/edh_tb_pkg.sv
---- base/tb/edh_tb_pkg.sv	2026-12-27 16:21:00.452294088 +0000
-+++ patched/tb/edh_tb_pkg.sv	2026-12-27 16:21:00.473517974 +0000
+--- base/tb/edh_tb_pkg.sv	2026-12-27 18:34:23.802414730 +0000
++++ patched/tb/edh_tb_pkg.sv	2026-12-27 18:34:23.819252597 +0000
 @@ -17,6 +17,7 @@
    localparam int OFFSET_INK_LIMIT   = 8'h34;
    localparam int OFFSET_LATE_CHANGE = 8'h35;
@@ -328,8 +328,8 @@ diff -ruN base/tb/edh_tb_pkg.sv patched/tb/edh_tb_pkg.sv
      endfunction
    endclass
 diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
---- base/tb/grapnel_edh_tb.sv	2026-12-27 16:21:00.452419863 +0000
-+++ patched/tb/grapnel_edh_tb.sv	2026-12-27 16:21:00.473893767 +0000
+--- base/tb/grapnel_edh_tb.sv	2026-12-27 18:34:23.802529675 +0000
++++ patched/tb/grapnel_edh_tb.sv	2026-12-27 18:34:23.819528844 +0000
 @@ -316,14 +316,18 @@
      end
    endtask
@@ -431,8 +431,8 @@ diff -ruN base/tb/grapnel_edh_tb.sv patched/tb/grapnel_edh_tb.sv
      // A reset before each reg_clk edge of an access
      measure_access();
 diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compare/edh_lane_bench_tb.sv
---- base/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-27 16:21:00.454625040 +0000
-+++ patched/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-27 16:21:00.474380298 +0000
+--- base/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-27 18:34:23.804467422 +0000
++++ patched/tests/lane_compare/edh_lane_bench_tb.sv	2026-12-27 18:34:23.820114180 +0000
 @@ -62,6 +62,8 @@
    // Ink n of a pixel accepted in cycle t resolves in cycle t+3+n and sees
    // every table write presented in cycle t+1+n or earlier. The coverage grows
@@ -571,8 +571,8 @@ diff -ruN base/tests/lane_compare/edh_lane_bench_tb.sv patched/tests/lane_compar
    end
  
 diff -ruN base/tests/model/test_edh_model.py patched/tests/model/test_edh_model.py
---- base/tests/model/test_edh_model.py	2026-12-27 16:21:00.455146186 +0000
-+++ patched/tests/model/test_edh_model.py	2026-12-27 16:21:00.474766692 +0000
+--- base/tests/model/test_edh_model.py	2026-12-27 18:34:23.805019315 +0000
++++ patched/tests/model/test_edh_model.py	2026-12-27 18:34:23.820442084 +0000
 @@ -3,6 +3,7 @@
  # ============================================================================
  

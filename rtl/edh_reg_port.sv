@@ -38,6 +38,8 @@ module edh_reg_port #(
   logic   ack_seen;
   logic   core_in_reset;
   logic   offset_valid;
+  (* keep *)
+  logic   status_offset;
   logic   lane_valid;
   logic   refused;
   logic   start;
@@ -75,8 +77,15 @@ module edh_reg_port #(
                       | ((reg_addr[7:3] == 5'b00110) & (reg_addr[2:0] != 3'b111));
 
   // A write reaches every lane, whatever the lane field, but a STATUS write
-  // acts in the named lane alone and needs a lane that exists
-  assign lane_valid = (reg_we & (reg_addr[7:0] != OFFSET_STATUS)) | (32'(reg_addr[15:12]) < LANES);
+  // acts in the named lane alone and needs a lane that exists. The STATUS
+  // compare is kept as its own net: synthesis would otherwise take offset
+  // 0x37, which this revision refuses, as a don't-care of it, and the
+  // ink-mask revision's metal-only change, which accepts 0x37 by cutting one
+  // term of the offset decode, would then refuse writes of 0x37 to lanes of
+  // LANES or more.
+  assign status_offset = reg_addr[7:0] == OFFSET_STATUS;
+
+  assign lane_valid = (reg_we & ~status_offset) | (32'(reg_addr[15:12]) < LANES);
 
   assign refused = ~offset_valid
                  | (reg_addr[11:8] != 4'h0)
