@@ -261,6 +261,31 @@ report_stage tree $report_dir/4_cts_tree_summary.rpt
 # Repair
 # ============================================================================
 repair_after_tree 10
+
+# The hold repair leaves the m_tready pins of the lanes nearest the
+# drop-code pins under its margin and inserts nothing there (RSZ-0064, T34),
+# so each such pin gets a delay cell of its own
+unset_dont_use {HB*xp67_ASAP7_75t_R}
+set lane_pins [get_pins {g_lane[*].u_lane/m_tready}]
+if {[llength $lane_pins] != 5} {
+  error "cts: [llength $lane_pins] lane m_tready pins found, expected 5"
+}
+set delayed 0
+foreach pin $lane_pins {
+  set path  [find_timing_paths -to $pin -path_delay min -scenes ff]
+  set slack [get_property $path slack]
+  if {$slack < 10.0 && [regexp {g_lane\[(\d+)\]} [get_full_name $pin] -> lane]} {
+    insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R \
+      -buffer_name hold_m_tready_$lane -net_name hold_m_tready_net_$lane
+    puts [format "cts: delay cell on lane %d's m_tready, hold %.1f ps at ff" $lane $slack]
+    incr delayed
+  }
+}
+set_flow_dont_use
+if {$delayed} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 write_db $build/4_cts.odb
 
 # ============================================================================

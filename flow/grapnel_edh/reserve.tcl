@@ -18,3 +18,9 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 460 [get_ports {m_tready[*]}]
 # 10.6 ps. Their hold is repaired with 20 ps less minimum input delay.
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[31]}]
 set_input_delay {*}[at_mean_arrival reg_clk] -min -20 $reg_inputs
+
+# m_tready reaches each lane's output queue with no register at the top, and
+# since the lanes take a 30 ps minimum on it the top's wire must supply that
+# hold. The flow's view of lane 4 read +18.6 ps at FF where flat timing of
+# both netlists read -0.02 ps (T33), so these inputs get the same 20 ps.
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports {m_tready[*]}]
