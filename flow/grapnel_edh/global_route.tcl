@@ -31,6 +31,18 @@ foreach entry $clock_nets {
   [lindex $entry 0] setDoNotTouch 1
 }
 global_route_and_repair $report_dir 10 $target(max_wire_length_um)
+
+# A weak gate whose net runs along the south margin below a lane reads far
+# less slew on the global route than once routed (T38: an OR3x1 of the
+# register port driving 94 um on M4 below lane 1, 351 ps routed against
+# the 320 ps limit, with no pin over 80% of it at global route). Slew is
+# repaired once more with half the limit as margin.
+repair_design -slew_margin 50 -cap_margin 10 -max_wire_length $target(max_wire_length_um)
+global_route -start_incremental
+spare_keep_flops
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_slew.rpt
+estimate_parasitics -global_routing
 foreach entry $clock_nets {
   [lindex $entry 0] setDoNotTouch 0
 }
