@@ -633,14 +633,17 @@ clock sink and no scan link. Only their ``D`` input moves from the tie cell
 to the new logic, and their ``QN`` output gains loads beside the next
 flip-flop's scan input.
 
-At the top, the offset decode accepts ``0x37``. In T10's netlist the term
-that refuses it is an ``AND4x1`` of ``reg_addr`` bits 0, 1, 4 and 5 on input
-``A2`` of the ``OA21x2`` that ANDs it with bit 2. That input moves to the
-``TIELOx1`` of the nearest island in the gap between lanes 0 and 1, about
-11 um from where T10 places the gate. This removes the term, and the
-``AND4x1`` is left without a load. Offsets ``0x38`` to ``0x3F`` stay refused
-by a second term, which ANDs bits 3, 4 and 5, and ``0x77``, ``0xB7`` and
-``0xF7`` by the terms on bits 6 and 7.
+At the top, the offset decode accepts ``0x37``. In T39's netlist the term
+that refuses it is an ``AND3x1`` of ``reg_addr`` bits 0, 1 and 2 on input
+``A2`` of the ``OA211x2`` that ORs it with bit 3 and ANDs the result with
+bits 4 and 5. That input moves to the ``TIELOx1`` of the nearest island in
+the gap between lanes 0 and 1, 7.4 um from the gate. This removes the term,
+and the ``AND3x1`` is left without a load. Offsets ``0x38`` to ``0x3F`` stay
+refused through bit 3 of the same gate. The register port's compare against
+``STATUS`` carries a keep attribute, so that synthesis cannot take ``0x37``
+as a don't-care of it, and a write of ``0x37`` to a lane field of ``LANES``
+or more is accepted after the change, as the patched RTL has it (run IM9
+showed the fault without the attribute).
 
 The metal-only stage finds every object by query on the ECO revision's
 databases: ``take`` from the output register's data gates, the literals,
@@ -796,7 +799,10 @@ levels, half the 10 ns period, and the stream ports keep their functional
 budgets. The contone inputs, ``m_tready`` and ``scan_in`` have a minimum
 delay of 30 ps,
 the least that the top's input buffer and wire give at FF, and the top's
-hold repair keeps it against the lane's view. With a minimum of 0, the
+hold repair keeps it against the lane's view. The top's flow reads
+``m_tready`` 20 ps early at FF, and a lane's ``m_tready`` pin that its
+repair leaves under the 10 ps margin gets a delay cell of its own (runs T34
+and T35). With a minimum of 0, the
 lane's hold repair put delay cells of 126 to 229 ps at SS on these inputs
 (L25), which flat timing at 1.000 ns could not afford (section 11.6). Every
 other minimum delay is 0. Every input is driven by ``BUFx2_ASAP7_75t_L``
@@ -1229,7 +1235,9 @@ One layout of each revision is signed off at two grades of ``core_clk``:
 850 MHz (1.176 ns), the grade of releases 1.0 to 1.2, and 1 GHz (1.000 ns)
 from release 2.0. The 1 GHz grade is a drop-in part with the same outline,
 notch, pins, pin order, register map and cycle behaviour (latency 7, the
-line-buffer schedule, the table timing and flow control). The flow closes
+line-buffer schedule, the table timing and flow control). Release 2.0's
+RTL, at both grades, clears ``OVERLONG`` only in the lane that a ``STATUS``
+write names, where releases 1.0 to 1.2 clear it in every lane. The flow closes
 every revision at 1.000 ns, and the functional constraints take the period
 from ``EDH_PERIOD_PS`` (1000 or 1176), which each sign-off configuration sets
 for its grade.
@@ -1375,39 +1383,35 @@ It was not tried in release 2.0, whose lane keeps release 1.2's tree.
 ------------------------
 
 The following table gives the base revision's results at both grades from
-the working sign-off run of commit ``6caf11d`` (lane L26, top T32), which
-the run record "Closure at 1.000 ns" describes.
-Slack is at SS with OCV for setup and at FF for hold.
+the working sign-off run of commit ``594ff41`` (lane L27, top T39), which
+the run record "STATUS clear in the named lane, runs L27 to IM11"
+describes. Slack is at SS with OCV for setup and at FF for hold.
 
 ================================  ==============  ==============
 Item                              850 MHz         1 GHz
 ================================  ==============  ==============
-Lane setup, sign-off              +194.6 ps       +19.0 ps
-Lane hold, sign-off               +11.8 ps        +11.8 ps
-Top setup, sign-off               +232.5 ps       +56.5 ps
-Top hold, sign-off                +11.0 ps        +11.0 ps
-Flat setup, both netlists         +167.1 ps       -8.9 ps
-Flat hold, both netlists          +0.9 ps         +0.9 ps
-Resolve loops, least (M)          +196.8 ps       +20.8 ps
+Lane setup, sign-off              +187.9 ps       +11.9 ps
+Lane hold, sign-off               +11.7 ps        +11.7 ps
+Top setup, sign-off               +231.4 ps       +55.4 ps
+Top hold, sign-off                +11.3 ps        +11.3 ps
+Flat setup, both netlists         +200.4 ps       +24.4 ps
+Flat hold, both netlists          +3.2 ps         +3.2 ps
+Resolve loops, least (M)          +201.5 ps       +25.5 ps
 SLVT share of the block           13.6%           13.6%
 Static IR drop, lane and top      0.75%           0.84%
-Port-register skew, flat          21.0 ps         21.0 ps
-Power, block at TT                102.1 mW        114.2 mW
+Port-register skew, flat          21.7 ps         21.7 ps
+Power, block at TT                102.2 mW        114.2 mW
 Throughput                        4,251.7         5,000
                                   Mpixel/s        Mpixel/s
 ================================  ==============  ==============
 
-Flat setup at 1 GHz misses on the paths from ``m_tready`` into lane 3's
-output queue (``fifo_count[2]``, -8.9 ps, and ``s_tready``, -7.9 ps),
-which pass a 128 ps delay cell that the lane's hold repair put on its
-``m_tready`` input for a minimum input delay of 0. The contone and scan
-inputs had the same fault on L25 and take a 30 ps minimum from L26 on
-(section 10.3). The same minimum on ``m_tready`` is in the constraints
-after that run and has not been built.
+The thinnest flat hold is ``s_tvalid`` into the ``s_tready`` register of
+lanes 0 and 3, whose minimum the top's input buffer and wire supply
+against the lanes' 30 ps (section 10.3).
 
 The reach check of section 10.7.3 passes at 1.176 ns and fails at
-1.000 ns, in the lane for 353 cells above the SRAM row and 16 beside it,
-and at the top for three repeaters. A cell's reach is the wire that a
+1.000 ns, in the lane for 337 cells above the SRAM row and 16 beside it,
+and at the top for eight repeaters. A cell's reach is the wire that a
 quarter of its slack buys, 0.117 um a ps, and no lane cell has its
 fourth-nearest island closer than 4.3 um, so a cell with less than about
 37 ps of slack has no four islands within reach however they are placed.

@@ -200,7 +200,8 @@ both levels of each revision. Every own script passed at 1.176 ns.
 ==========
 
 * The lanes' 30 ps minimum on ``m_tready``, which removes the delay cell
-  behind the flat misses, is committed after the run and not built.
+  behind the flat misses, was committed after the run and first built as
+  L27 (run record "STATUS clear in the named lane, runs L27 to IM11").
 * No island was added for the reach check at 1.000 ns.
 * No clean release run, in a new clone with an empty build folder, was
   made of any commit of this work.

@@ -725,6 +725,86 @@ commit names the sources of the run, where they were committed.
      - 0
      - 0
      - flat setup at 1.000 ns -8.9 ps (``m_tready`` into lane 3)
+   * - L27
+     - edh_lane
+     - ``03c12fa``: 30 ps minimum on ``m_tready``
+     - full sign-off at both grades with ``--record``, PASS
+     - +11.9
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 1.000 ns figures; reach check fails at 1.000 ns
+   * - T33
+     - grapnel_edh
+     - ``03c12fa``: ``STATUS`` cleared by lane, on L27's views
+     - full sign-off at both grades, PASS
+     - +35.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - flat setup -1.1 ps at 1.000 ns (lane 0), flat hold -0.02 ps
+   * - T34
+     - grapnel_edh
+     - T33 with 20 ps less minimum on ``m_tready`` in the flow
+     - final
+     - +35.8 (flow)
+     - 0
+     - +5.6 (flow)
+     - 0
+     - not run
+     - cell for cell T33: the hold repair inserted nothing (RSZ-0064)
+   * - T35
+     - grapnel_edh
+     - T34 with a delay cell at lane 4's ``m_tready`` pin
+     - final, flat timing
+     - +36.1 (flow)
+     - 0
+     - +6.0 (flow)
+     - 0
+     - not run
+     - flat hold +3.1 ps; flat setup -1.2 ps at 1.000 ns
+   * - T36
+     - grapnel_edh
+     - T35 with every ``m_tready`` repeater spaced along its net
+     - global route, stopped
+     - -41.5 (flow, with the reserve)
+     - -41.5
+     - +10.2 (flow)
+     - 0
+     - not run
+     - the port's BUFx3 drove a third of the wire
+   * - T37
+     - grapnel_edh
+     - T35 with the later repeaters spaced
+     - global route, stopped
+     - -34.2 (flow, with the reserve)
+     - -34.2
+     - +10.2 (flow)
+     - 0
+     - not run
+     - worse than T35's -15.5 ps at the same stage
+   * - T38
+     - grapnel_edh
+     - ``a3a0127``: T35's flow, kept ``STATUS`` compare
+     - full sign-off at both grades, FAIL (electrical)
+     - +48.9 (flow)
+     - 0
+     - +10.6 (flow)
+     - 0
+     - 0
+     - 351 ps of slew at a register-port flip-flop; flat timing passes
+   * - T39
+     - grapnel_edh
+     - ``594ff41``: second slew repair at global route
+     - full sign-off at both grades with ``--record``, PASS
+     - +55.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - flat setup +24.4 ps at 1.000 ns, flat hold +3.2 ps; reach check fails at 1.000 ns
 
 2 Records
 =========
@@ -763,6 +843,9 @@ The records below give the cause and the fix behind each change of course.
   links at placement, T27 and T28"
 * Closure at 1.000 ns (L24 to L26, T29 to T32, E15, E16, IM6, IM7):
   "Closure at 1.000 ns"
+* ``STATUS`` cleared by lane, and the layouts after it (L27, T33 to T39,
+  E17 to E20, IM8 to IM11): "STATUS clear in the named lane, runs L27 to
+  IM11"
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 level; ``signoff run --record`` writes it, and sign-off's check ``record``

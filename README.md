@@ -7,31 +7,35 @@ is hardened once as the partition `edh_lane`, with one 256x64 SRAM per ink as
 its error line buffer, and placed five times in the L-shaped top
 `grapnel_edh`, whose north-east notch is left for the head-data formatter.
 
-![Routed top level: five lanes in two rows around the channel, notch at north-east](runs/top_final.png)
+![Routed top level: five lanes in two rows around the channel, notch at north-east](runs/top_final_1ghz.png)
 
 Release 2.0, the 1 GHz grade, is in progress on `main` and not yet
 released. Each revision is built once and closed at 1.000 ns in release
-1.2's outline, pins and RTL, and signed off with the limits of both grades
-(Grapnel-EDH specification, section 11). A working sign-off run of commit
-`6caf11d` (`make signoff STEP_JOBS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`
-on the working build folder, runs L26, T32, E15, E16, IM6 and IM7) gave
-SIGNOFF PASS at all twelve configurations (with `--record`, which
-writes `runs/signoff.csv`), and 65 of its 74 steps passed. The nine that
-failed are flat timing at 1 GHz of each revision (setup -8.9, -9.4 and
--11.4 ps, all from `m_tready` into lane 3's output queue) and the reach
-checks at 1 GHz of both levels of each revision. `make views` then wrote
-the views of all three revisions with each mode's SDC at each grade. The
-fix for the flat misses (a 30 ps minimum input delay on the lanes'
-`m_tready`) was committed after that run and has not been built. The clean release run of a release commit, in a new clone with an
-empty build folder, has not been made.
+1.2's outline and pins, and signed off with the limits of both grades
+(Grapnel-EDH specification, section 11). Its RTL differs from release
+1.2's in one rule: a write of 1 to `STATUS` clears `OVERLONG` in the lane
+that the address names alone, and a `STATUS` write to a lane of `LANES`
+or more is refused (Grapnel-EDH interface, sections 3.2 and 3.3). Releases
+1.0 to 1.2 clear `OVERLONG` in every lane on such a write.
 
-To build release 1.2 again, check out `2840bec` in a new clone and copy
-`signoff/edh_lane_g1000.limits.toml` and `signoff/grapnel_edh_g1000.limits.toml`
-from `main` into its `signoff/` folder, since sign-off's lock now holds the
-1 GHz grade's limits too. Release 1.2's configurations do not include
-them. On a clone of `2840bec`, `signoff run signoff/edh_lane.toml --only
-lock` failed without the two files ("2 of 8 locked files are missing")
-and passed with them; the rest of release 1.2's run was not repeated.
+A working sign-off run of commit `594ff41` (`make signoff STEP_JOBS=5
+SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` on the working build folder, runs
+L27, T39, E17, E20, IM8 and IM11) gave SIGNOFF PASS at all twelve
+configurations (with `--record`, which writes `runs/signoff.csv`), and 68
+of its 74 steps passed in 1.6 hours. Flat timing passes at both grades in
+every revision. The six steps that failed are the reach checks at 1 GHz of
+both levels of each revision, each listed in `signoff/pending` with its
+figure. The clean release run of a release commit, in a new clone with an
+empty build folder, has not been made, and `make views` has not been run
+on this commit.
+
+Sign-off's lock now holds the 1 GHz grade's limits and a top bench that
+models the per-lane rule. A clone of release 1.2 (`2840bec`) with the two
+1 GHz limits of `main` copied into `signoff/` fails `signoff run
+signoff/edh_lane.toml --only lock` ("1 of 8 locked files are missing or
+changed: tb/grapnel_edh_tb.sv"), and with `main`'s bench its RTL fails the
+bench runs `test=overlong`, `test=registers` and `test=vectors`, so
+release 1.2 can no longer be signed off as it stands.
 
 Release 1.2 is commit `2840bec` with the documents of later commits. It
 keeps release 1.1's lane, revisions and RTL, and adds three spare islands
@@ -70,7 +74,7 @@ scripted stage on the routed base lane; the top of that revision is placed
 on the ECO lane's views. The ink-mask revision edits both levels of the
 ECO revision in the metal and via layers alone.
 
-The RTL is frozen at commit `e790c79` (the last commit that changed
+The RTL is frozen at commit `523e92c` (the last commit that changed
 `rtl/`). The late change and the ink mask are patches on copies of the RTL
 (`eco/`), so `make` still rebuilds the base revision.
 
@@ -87,32 +91,32 @@ The following table gives each release and the run that signed it off.
 ## Targets and results
 
 The following table gives each target of the specification against the
-working sign-off run of commit `6caf11d` (not a release run) for the base
-revision (L26 for the lane, T32 for the top), the ECO revision (E15, E16)
-and the ink-mask revision (IM6, IM7), all closed at 1.000 ns. Slack is at
+working sign-off run of commit `594ff41` (not a release run) for the base
+revision (L27 for the lane, T39 for the top), the ECO revision (E17, E20)
+and the ink-mask revision (IM8, IM11), all closed at 1.000 ns. Slack is at
 the slow corner with 5% OCV for setup, at the fast corner for hold, first
 at 850 MHz and then at 1 GHz. Flat timing, loops, targets, reach and scan
 come from the project's own scripts in the same run. Release 1.2's
 figures are in the runs table, section 5.
 
-| Target | Specification | Base revision (L26, T32) | ECO revision (E15, E16) | Ink-mask revision (IM6, IM7) |
+| Target | Specification | Base revision (L27, T39) | ECO revision (E17, E20) | Ink-mask revision (IM8, IM11) |
 |---|---|---|---|---|
-| Clock, `core_clk`, 850 MHz | 1.176 ns at SS, 0.63 V, 100 C | setup: lane +194.6 ps, top +232.5 ps; flat +167.1 ps | lane +193.4 ps, top +232.7 ps; flat +166.6 ps | lane +191.9 ps, top +233.6 ps; flat +164.6 ps |
-| Clock, `core_clk`, 1 GHz | 1.000 ns at SS | setup: lane +19.0 ps, top +56.5 ps; flat **-8.9 ps** (fails, `m_tready[3]` into lane 3) | lane +18.9 ps, top +56.7 ps; flat **-9.4 ps** (fails, same paths) | lane +18.9 ps, top +57.6 ps; flat **-11.4 ps** (fails, same paths) |
-| Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive; least +196.8 ps (M) at 850 MHz, +20.8 ps at 1 GHz | every loop endpoint positive; least +20.7 ps (M) at 1 GHz, Y +47.4 ps | every loop endpoint positive; least +20.2 ps (M) at 1 GHz |
-| Hold | no violation at FF or SS | lane +11.8 ps, top +11.0 ps; flat +0.9 ps | lane +11.8 ps, top +10.5 ps; flat +1.2 ps | lane +11.6 ps, top +10.5 ps; flat +1.6 ps |
+| Clock, `core_clk`, 850 MHz | 1.176 ns at SS, 0.63 V, 100 C | setup: lane +187.9 ps, top +231.4 ps; flat +200.4 ps | lane +186.3 ps, top +231.6 ps; flat +201.1 ps | lane +186.0 ps, top +229.5 ps; flat +198.4 ps |
+| Clock, `core_clk`, 1 GHz | 1.000 ns at SS | setup: lane +11.9 ps, top +55.4 ps; flat +24.4 ps | lane +10.3 ps, top +55.6 ps; flat +25.1 ps | lane +10.0 ps, top +53.5 ps; flat +22.4 ps |
+| Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive; least +201.5 ps (M) at 850 MHz, +25.5 ps at 1 GHz | every loop endpoint positive; least +25.8 ps (M) at 1 GHz, Y +54.5 ps | every loop endpoint positive; least +24.9 ps (M) at 1 GHz |
+| Hold | no violation at FF or SS | lane +11.7 ps, top +11.3 ps; flat +3.2 ps | lane +11.7 ps, top +11.3 ps; flat +3.3 ps | lane +11.5 ps, top +11.3 ps; flat +3.8 ps |
 | Throughput | 4,250 Mpixel/s at 850 MHz, 5,000 at 1 GHz | 4,251.7 and 5,000 Mpixel/s | the same | the same |
 | Latency | at most 8 cycles | 7 cycles, checked on every pixel | 7 cycles | 7 cycles |
-| Cells | about 48,000 | 16,019 per lane at synthesis; 20,055 lane instances after routing | 43 logic cells added per lane | no cell added; spares taken |
+| Cells | about 48,000 | 16,019 per lane at synthesis; 20,053 lane instances after routing, 7,431 at the top | 43 logic cells added per lane | no cell added; spares taken |
 | ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block) | 0 cells changed |
-| Utilization | 54% over the L | 55.1% over the L | 55.1% | 55.1% |
+| Utilization | 54% over the L | 55.1% over the L | 55.2% | 55.2% |
 | SLVT share | at most 35% of instances | 13.6% of the block's cells (lane 14.0%, top 0%) | 13.6% (lane 13.9%) | 13.6% (lane 13.9%) |
 | Scan | full scan, 32 chains, at most 550 each | every chain shifts in the final netlists at both periods | every chain shifts | every chain shifts |
 | Static IR drop | 1.5% per level, 3% summed | 0.75% summed at 850 MHz, 0.84% at 1 GHz (lane 0.31%, top 0.52%) | 0.75% and 0.84% summed | 0.75% and 0.84% summed |
-| Clock-pin slew | 60 ps at TT | lane 42.6 ps, top 25.8 ps | lane 42.6 ps, top 25.8 ps | lane 42.6 ps, top 26.1 ps |
-| Port-register skew | 58.8 ps at 850 MHz, 50.0 ps at 1 GHz | flat 21.0 ps off the mean at most | flat 21.0 ps | flat 21.4 ps |
-| Spare reach | four islands within a quarter of the slack | passes at 850 MHz; **fails at 1 GHz**: 369 lane cells, 3 top repeaters | passes at 850 MHz; fails at 1 GHz (383 lane cells, 3 top repeaters) | passes at 850 MHz (free spares); fails at 1 GHz (476 lane cells, 2 top repeaters) |
-| Power | none | block 102.1 mW at 850 MHz, 114.2 mW at 1 GHz, at TT on the workload | block 102.2 mW and 114.3 mW | block 102.2 mW and 114.3 mW |
+| Clock-pin slew | 60 ps at TT | lane 41.7 ps, top 30.2 ps | lane 41.7 ps, top 30.2 ps | lane 41.7 ps, top 30.2 ps |
+| Port-register skew | 58.8 ps at 850 MHz, 50.0 ps at 1 GHz | flat 21.7 ps off the mean at most | flat 21.7 ps | flat 22.3 ps |
+| Spare reach | four islands within a quarter of the slack | passes at 850 MHz; **fails at 1 GHz**: 353 lane cells, 8 top repeaters | passes at 850 MHz; fails at 1 GHz (365 lane cells, 8 top repeaters) | passes at 850 MHz (free spares); fails at 1 GHz (455 lane cells, 9 top repeaters) |
+| Power | none | block 102.2 mW at 850 MHz, 114.2 mW at 1 GHz, at TT on the workload | block 102.2 mW and 114.3 mW | block 102.2 mW and 114.3 mW |
 | Gate-level simulation | every bench run on both netlists | passes at both levels and grades | passes at both levels and grades | passes at both levels and grades |
 
 ## Tools
@@ -165,18 +169,27 @@ grades. It took 16 minutes on 15 cores beside other runs.
 
 The following items are open or weak, and each is also in its run record.
 
-- Release 2.0 is not released. Its items open at the working run of
-  `6caf11d`: flat setup at 1 GHz misses by 8.9 ps on `m_tready` into lane
-  3's output queue, through a delay cell of the lane's hold repair; the
-  lane's 30 ps minimum on `m_tready` that removes it is committed after
-  that run and not yet built. The reach check at 1 GHz fails in the lane
-  (353 cells above the SRAM row, 16 beside it) and at the top (three
-  repeaters), since cells with under about 37 ps of slack have no four
-  islands within reach at any spacing (specification, section 11.6). No
-  island was added, so at 1 GHz the spare plan does not serve those paths.
-  The clean release run and `make views` at both grades have not been run
-  on a release commit, and `runs/signoff.csv`'s rows come from the
-  working run's `--record` sign-off runs.
+- Release 2.0 is not released. At the working run of `594ff41` the reach
+  check at 1 GHz fails in the lane (337 cells above the SRAM row and 16
+  beside it in the base) and at the top (eight repeaters) in every
+  revision, since cells with under about 37 ps of slack have no four
+  islands within reach at any spacing (specification, section 11.6). Each
+  miss stands in `signoff/pending` with its figure. No island was added,
+  so at 1 GHz the spare plan does not serve those paths. The clean release
+  run and `make views` have not been run on a release commit, and
+  `runs/signoff.csv`'s rows come from the working run's `--record`
+  sign-off runs.
+- The top's flow reads the lanes' `m_tready` paths about 41 ps better
+  than flat timing at 1 GHz (T35), and lanes 0 and 3 are clocked 10.5 to
+  12.2 ps before lanes 1, 2 and 4 at SS (T39). The far lane's `m_tready` path passes flat
+  timing at +24.4 ps only since the second slew repair at global routing
+  (T39). Spacing that net's repeaters along it made the path worse (T36,
+  T37), and the lanes' clock arrivals were not balanced.
+- The ink-mask stage of the top checks its one tie by simulation of the
+  offset decode and not against the patched RTL. On IM9 it kept a tie that
+  left writes of `0x37` to lanes 5 to 15 refused, which only sign-off's
+  equivalence and gate-level runs showed. The register port's `STATUS`
+  compare carries a keep attribute since then.
 - The top's flow reads the lanes' contone and scan input paths
   34 to 42 ps better than flat timing of both netlists at 1 GHz (T29),
   and closing the top's inputs with more input delay did not help (T30).
@@ -208,8 +221,8 @@ The following items are open or weak, and each is also in its run record.
   register, not an SRAM pin as its documents said; its SRAM inputs had
   +9.4 ps. The 1 GHz base gives the SRAM inputs 15 ps more hold margin in
   the flow (+25.2 ps on L26), and its thinnest hold is flat timing's
-  +0.9 ps on `s_tvalid` into lanes 0 and 3, where the top's part just
-  covers the lane's new 30 ps input minimum.
+  +3.2 ps on `s_tvalid` into lanes 0 and 3 (L27 with T39), where the top's
+  part just covers the lane's 30 ps input minimum.
 - A spare flip-flop that repair upsizes is set back to `SDFHx1`, so a spare
   on a long scan link can end over the slew limit (T22, 333 ps). The
   floorplan check holds those links below 90 um from placement on, and the
@@ -221,9 +234,10 @@ The following items are open or weak, and each is also in its run record.
   top bench now kills every lane mutant of the default and `--seed 1`
   draws; mutant 6 of the `--seed 3` draw (C's previous-word register on the
   falling edge) is killed only by the lane comparison's clock-gate watch.
-- The flow's own clock report read 66.0 ps at TT at two `clk_regs` leaf
-  buffers of L21 (sign-off's register clock pins: 37.4 ps on L23c); it was
-  not read again on L23.
+- The flow's own clock report of L27 reads up to 66.8 ps at TT at seven
+  tree-buffer inputs (six `clk_regs` leaf buffers and one SRAM clock
+  buffer), over the 60 ps that sign-off holds the register clock pins to
+  (41.7 ps on L27). The tree buffers' inputs are not mended.
 - The resolve loops keep over 100 ps at SS; unrelated changes move their
   worst slack by about 10 ps (L18 to L21 to L23). A placement region for
   each ink's loop cone was not tried.
