@@ -197,6 +197,9 @@ The figures are in ps. Against L26 with T32, the lane's setup at
 1.000 ns fell from +19.0 to +11.9 ps and flat setup at 1.000 ns rose from
 -8.9 to +24.4 ps.
 
+``make views`` then wrote and checked the views of all three revisions
+from the run's databases, with each mode's SDC at each grade.
+
 The pictures ``top_final_1ghz.png`` and ``lane_final_1ghz.png`` show T39
 and L27, routed, with the lane's supply layers hidden.
 
@@ -210,4 +213,4 @@ and L27, routed, with the lane's supply layers hidden.
 * The ink-mask stage of the top does not compare its edit with the patched
   RTL. Sign-off does.
 * No clean release run, in a new clone with an empty build folder, was
-  made of any commit of this work, and ``make views`` was not run.
+  made of any commit of this work.

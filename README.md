@@ -25,9 +25,10 @@ configurations (with `--record`, which writes `runs/signoff.csv`), and 68
 of its 74 steps passed in 1.6 hours. Flat timing passes at both grades in
 every revision. The six steps that failed are the reach checks at 1 GHz of
 both levels of each revision, each listed in `signoff/pending` with its
-figure. The clean release run of a release commit, in a new clone with an
-empty build folder, has not been made, and `make views` has not been run
-on this commit.
+figure. `make views` then wrote and checked the views of all three
+revisions with each mode's SDC at each grade. The clean release run of a
+release commit, in a new clone with an empty build folder, has not been
+made.
 
 Sign-off's lock now holds the 1 GHz grade's limits and a top bench that
 models the per-lane rule. A clone of release 1.2 (`2840bec`) with the two
@@ -176,7 +177,7 @@ The following items are open or weak, and each is also in its run record.
   islands within reach at any spacing (specification, section 11.6). Each
   miss stands in `signoff/pending` with its figure. No island was added,
   so at 1 GHz the spare plan does not serve those paths. The clean release
-  run and `make views` have not been run on a release commit, and
+  run has not been made on a release commit, and
   `runs/signoff.csv`'s rows come from the working run's `--record`
   sign-off runs.
 - The top's flow reads the lanes' `m_tready` paths about 41 ps better
