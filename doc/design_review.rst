@@ -116,9 +116,13 @@ of the restructured lane with the frozen plain-loop lane.
        address or data.
      - Medium
      - The assertion passes two more flip-flops before it drives any
-       synchronous reset. Only the port gating uses the asynchronous copy.
+       synchronous reset. Only the port gating uses the asynchronous copy:
+       ``s_tready``, ``m_tvalid``, ``reg_ack`` and the register port's
+       request input, so that a request raised in the two cycles before the
+       synchronous reset acts is not taken.
      - ``test=resets``, ``top-smoke`` (each reset swept across an access in
-       0.7 ns steps)
+       0.7 ns steps; a write raised in the first and in the second
+       ``reg_clk`` cycle of a register reset and held through it)
    * - S3
      - Lines of ``6k+1`` or ``6k+2`` columns back to back need two held
        writes at a line change, and one holding register loses a word.

@@ -110,8 +110,8 @@ the block. Hold each reset low for at least the minimum length in the
 Grapnel-EDH interface, section 4, with both clocks running. The two resets
 may be asserted and released in any order. A reset closes its ports in the
 cycle in which it falls (``s_tready`` and ``m_tvalid`` for ``core_rst_n``,
-``reg_ack`` for ``reg_rst_n``), so no transfer completes while the logic
-behind a port is in reset.
+``reg_ack`` for ``reg_rst_n``), so no transfer is accepted or completes while the
+logic behind a port is in reset.
 
 The resets carry no clocked budget. Their paths are bounded to one ``core_clk`` period
 of the grade (1,176 or 1,000 ps) from the pin (``set_max_delay`` in both modes), so that an assertion closes

@@ -279,10 +279,10 @@ Reset            Behaviour
                  complete with ``reg_err`` high, and a later one is served, because the
                  register side sees the release through a synchronizer.
 ``reg_rst_n``    ``reg_ack`` falls in the cycle it falls, and an access that has not completed is
-                 dropped with no acknowledge. A write that was dropped is done whole or not at
-                 all, and the host must write again. A request that is still high when
-                 ``reg_rst_n`` rises is served as a new access. The core domain and its
-                 streams run on.
+                 dropped with no acknowledge. A request raised while ``reg_rst_n`` is low has
+                 no effect. A write that was dropped is done whole or not at all, and the
+                 host must write again. A request that is still high when ``reg_rst_n``
+                 rises is served as a new access. The core domain and its streams run on.
 ===============  ==================================================================================
 
 The minimum lengths are given below. A shorter reset may leave a handshake

@@ -83,6 +83,7 @@ module grapnel_edh #(
     .LANES (LANES)
   ) u_reg_port (
     .clk         (reg_clk),
+    .rst_async   (reg_rst_async),
     .rst         (reg_rst),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
@@ -160,7 +161,11 @@ module grapnel_edh #(
   // ==========================================================================
 
   // The asynchronously asserted resets close the ports at once, because the
-  // synchronous resets behind them act only some cycles later.
+  // synchronous resets behind them act only some cycles later. The register
+  // port also takes no new request from then on. A pixel that a lane takes,
+  // or a code that it lets go, in those cycles is cleared by the lane's own
+  // reset, which empties the line above as well, and so is a table write that
+  // the engine makes then.
   assign s_tready = lane_s_tready & {LANES{~core_rst_async}};
   assign m_tvalid = lane_m_tvalid & {LANES{~core_rst_async}};
   assign reg_ack  = port_ack & ~reg_rst_async;

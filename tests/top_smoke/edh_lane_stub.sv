@@ -124,8 +124,37 @@ module edh_lane (
     end
   end
 
+  // A dark pixel (every channel 255) reaches every threshold of any table, so
+  // its levels follow from the volumes and the ink limit alone, by the
+  // specification's resolve rule with no error carried. The stub gives those
+  // codes, so that a change of the ink limit shows at the port. Other pixels
+  // get a mix of their channels.
+  function automatic logic [7:0] dark_code();
+    logic [7:0] code;
+    int         coverage;
+    int         level;
+    coverage = 0;
+    for (int ink = 0; ink < 4; ink++) begin
+      level = 0;
+      for (int candidate = 3; candidate > 0 && level == 0; candidate--) begin
+        if (coverage + int'(table_q[48 + ink][8*candidate-1 -: 8]) <= int'(ink_limit)) begin
+          level = candidate;
+        end
+      end
+      if (level > 0) begin
+        coverage += int'(table_q[48 + ink][8*level-1 -: 8]);
+      end
+      code[7-2*ink -: 2] = 2'(level);
+    end
+    return code;
+  endfunction
+
   always_ff @(posedge clk) begin
-    m_tdata <= s_tdata[31:24] ^ s_tdata[23:16] ^ s_tdata[15:8] ^ s_tdata[7:0];
+    if (s_tdata == 32'hFFFF_FFFF) begin
+      m_tdata <= dark_code();
+    end else begin
+      m_tdata <= s_tdata[31:24] ^ s_tdata[23:16] ^ s_tdata[15:8] ^ s_tdata[7:0];
+    end
     m_tlast <= s_tlast;
     m_tuser <= s_tuser;
   end

@@ -241,6 +241,7 @@ module top_smoke_tb;
   // ==========================================================================
 
   int               line_length [LANES];
+  bit               dark_pixels;
   logic [11:0]      column      [LANES];
   int               core_up_cycles;
 
@@ -259,7 +260,7 @@ module top_smoke_tb;
         column[lane] <= s_tlast[lane] ? '0 : column[lane] + 12'd1;
       end
     end
-    s_tdata <= {$urandom, $urandom, $urandom, $urandom, $urandom};
+    s_tdata <= dark_pixels ? '1 : {$urandom, $urandom, $urandom, $urandom, $urandom};
     if (!core_rst_n) begin
       core_up_cycles <= 0;
     end else if (core_up_cycles < 1000) begin
@@ -668,6 +669,115 @@ module top_smoke_tb;
              RESET_LENGTH, kind, dropped, completed, written);
   endtask
 
+  // Codes that every lane offers while watch_codes is set must equal
+  // code_expected. Sampled just after each edge, when the outputs have
+  // settled; m_tready stays high, so each one offered is taken.
+  bit         watch_codes;
+  logic [7:0] code_expected;
+  int         codes_watched [LANES];
+
+  always @(posedge core_clk) begin
+    #0.01;
+    if (watch_codes) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (m_tvalid[lane] && m_tready[lane]) begin
+          codes_watched[lane]++;
+          if (m_tdata[8*lane +: 8] !== code_expected) begin
+            monitor_fail($sformatf("lane %0d code 0x%02h, expected 0x%02h", lane,
+                                   m_tdata[8*lane +: 8], code_expected));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic watch(input logic [7:0] code);
+    code_expected = code;
+    for (int lane = 0; lane < LANES; lane++) begin
+      codes_watched[lane] = 0;
+    end
+    watch_codes = 1'b1;
+  endtask
+
+  task automatic check_watched(input string what, input int least);
+    watch_codes = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(codes_watched[lane] >= least,
+            $sformatf("%s: lane %0d offered %0d codes, at least %0d expected", what, lane,
+                      codes_watched[lane], least));
+    end
+  endtask
+
+  // A host that is not reset with the block raises a write of INK_LIMIT = 0
+  // in the first or the second reg_clk cycle after reg_rst_n falls and holds
+  // it until reg_ack. The request must have no effect while reg_rst_n is
+  // low, and is served as a new access after the release. Dark pixels at
+  // the tables' reset values take the large level of every ink (4 x 255 =
+  // 1,020 is within the limit of 1,023), so their codes are 0xFF; with an
+  // ink limit of 0 they take none (0x00).
+  task automatic test_request_in_reg_reset(input int cycle_after_fall);
+    string   what;
+    int      cycles;
+    int      lane;
+    realtime length;
+    what   = $sformatf("write raised in reg_clk cycle %0d of a register reset", cycle_after_fall);
+    lane   = $urandom_range(15);
+    length = RESET_LENGTH + 20.0;
+
+    // The tables at their reset values, and dark pixels streaming
+    pulse_core_reset(0.0, RESET_LENGTH);
+    wait_for_rise_of_core_reset();
+    model_reset();
+    dark_pixels = 1'b1;
+    repeat (40) @(posedge core_clk);
+    @(posedge reg_clk);
+    #0.5;
+
+    // The reset falls between two reg_clk edges, E1 being the next
+    pulse_reg_reset(0.3 * REG_PERIOD, length);
+    #(0.3 * REG_PERIOD + 0.01);
+    watch(8'hFF);
+    if (cycle_after_fall == 1) begin
+      #(0.2 * REG_PERIOD);
+    end else begin
+      @(posedge reg_clk);
+      #0.5;
+    end
+    reg_req   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = lane_address(lane, WITNESS_OFFSET);
+    reg_wdata = 32'h0;
+
+    // Codes resolved before the release keep the old limit
+    while (!reg_rst_n) begin
+      @(posedge core_clk);
+    end
+    check_watched({what, ": codes during the reset"}, int'((length - 15.0) / CORE_PERIOD));
+
+    cycles = 0;
+    while (cycles < ACK_TIMEOUT) begin
+      @(posedge reg_clk);
+      #0.5;
+      if (ack_edge) begin
+        break;
+      end
+      cycles++;
+    end
+    check(ack_edge && !err_edge, {what, ": served after the release with reg_err low"});
+    reg_req = 1'b0;
+    model_write(lane, WITNESS_OFFSET, 32'h0);
+
+    // The write takes effect once served
+    repeat (20) @(posedge core_clk);
+    watch(8'h00);
+    repeat (40) @(posedge core_clk);
+    check_watched({what, ": codes after the write"}, 30);
+    dark_pixels = 1'b0;
+    for (int other = 0; other < LANES; other++) begin
+      read_checked(other, WITNESS_OFFSET);
+    end
+  endtask
+
   task automatic test_both_resets();
     bit          err;
     outcome_t    outcome;
@@ -743,6 +853,8 @@ module top_smoke_tb;
     test_core_reset_sweep(1'b0, 2.2 * REG_PERIOD, 1.3);
     test_reg_reset_sweep(1'b1);
     test_reg_reset_sweep(1'b0);
+    test_request_in_reg_reset(1);
+    test_request_in_reg_reset(2);
     test_both_resets();
     read_all_lanes();
     if (stub_lane) begin
