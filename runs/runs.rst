@@ -805,6 +805,16 @@ commit names the sources of the run, where they were committed.
      - 0
      - 0
      - flat setup +24.4 ps at 1.000 ns, flat hold +3.2 ps; reach check fails at 1.000 ns
+   * - T40
+     - grapnel_edh
+     - ``7cd2e93``: no request taken in register reset, on L27's views
+     - full sign-off at both grades with ``--record``, PASS
+     - +62.1
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - flat setup +23.1 ps at 1.000 ns, flat hold +0.9 ps (a spare scan link); reach check fails at 1.000 ns
 
 2 Records
 =========
@@ -846,6 +856,8 @@ The records below give the cause and the fix behind each change of course.
 * ``STATUS`` cleared by lane, and the layouts after it (L27, T33 to T39,
   E17 to E20, IM8 to IM11): "STATUS clear in the named lane, runs L27 to
   IM11"
+* No request taken while ``reg_rst_n`` is low, and the top after it (T40,
+  E21, IM12): "Request raised in register reset, runs T40, E21 and IM12"
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 level; ``signoff run --record`` writes it, and sign-off's check ``record``

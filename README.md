@@ -13,16 +13,20 @@ Release 2.0, the 1 GHz grade, is in progress on `main` and not yet
 released. Each revision is built once and closed at 1.000 ns in release
 1.2's outline and pins, and signed off with the limits of both grades
 (Grapnel-EDH specification, section 11). Its RTL differs from release
-1.2's in one rule: a write of 1 to `STATUS` clears `OVERLONG` in the lane
+1.2's in two rules. A write of 1 to `STATUS` clears `OVERLONG` in the lane
 that the address names alone, and a `STATUS` write to a lane of `LANES`
-or more is refused (Grapnel-EDH interface, sections 3.2 and 3.3). Releases
-1.0 to 1.2 clear `OVERLONG` in every lane on such a write.
+or more is refused (Grapnel-EDH interface, sections 3.2 and 3.3). A
+request raised while `reg_rst_n` is low has no effect (interface, section
+4). Releases 1.0 to 1.2 clear `OVERLONG` in every lane on such a write, and
+their register port, with the same start condition as the one mended here,
+takes a request raised in the first two `reg_clk` cycles of a register
+reset and has the core domain carry it out.
 
-A working sign-off run of commit `594ff41` (`make signoff STEP_JOBS=5
+A working sign-off run of commit `7cd2e93` (`make signoff STEP_JOBS=5
 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` on the working build folder, runs
-L27, T39, E17, E20, IM8 and IM11) gave SIGNOFF PASS at all twelve
+L27, T40, E17, E21, IM8 and IM12) gave SIGNOFF PASS at all twelve
 configurations (with `--record`, which writes `runs/signoff.csv`), and 68
-of its 74 steps passed in 1.6 hours. Flat timing passes at both grades in
+of its 74 steps passed in 1.8 hours. Flat timing passes at both grades in
 every revision. The six steps that failed are the reach checks at 1 GHz of
 both levels of each revision, each listed in `signoff/pending` with its
 figure. `make views` then wrote and checked the views of all three
@@ -75,7 +79,7 @@ scripted stage on the routed base lane; the top of that revision is placed
 on the ECO lane's views. The ink-mask revision edits both levels of the
 ECO revision in the metal and via layers alone.
 
-The RTL is frozen at commit `523e92c` (the last commit that changed
+The RTL is frozen at commit `7cd2e93` (the last commit that changed
 `rtl/`). The late change and the ink mask are patches on copies of the RTL
 (`eco/`), so `make` still rebuilds the base revision.
 
@@ -92,32 +96,32 @@ The following table gives each release and the run that signed it off.
 ## Targets and results
 
 The following table gives each target of the specification against the
-working sign-off run of commit `594ff41` (not a release run) for the base
-revision (L27 for the lane, T39 for the top), the ECO revision (E17, E20)
-and the ink-mask revision (IM8, IM11), all closed at 1.000 ns. Slack is at
+working sign-off run of commit `7cd2e93` (not a release run) for the base
+revision (L27 for the lane, T40 for the top), the ECO revision (E17, E21)
+and the ink-mask revision (IM8, IM12), all closed at 1.000 ns. Slack is at
 the slow corner with 5% OCV for setup, at the fast corner for hold, first
 at 850 MHz and then at 1 GHz. Flat timing, loops, targets, reach and scan
 come from the project's own scripts in the same run. Release 1.2's
 figures are in the runs table, section 5.
 
-| Target | Specification | Base revision (L27, T39) | ECO revision (E17, E20) | Ink-mask revision (IM8, IM11) |
+| Target | Specification | Base revision (L27, T40) | ECO revision (E17, E21) | Ink-mask revision (IM8, IM12) |
 |---|---|---|---|---|
-| Clock, `core_clk`, 850 MHz | 1.176 ns at SS, 0.63 V, 100 C | setup: lane +187.9 ps, top +231.4 ps; flat +200.4 ps | lane +186.3 ps, top +231.6 ps; flat +201.1 ps | lane +186.0 ps, top +229.5 ps; flat +198.4 ps |
-| Clock, `core_clk`, 1 GHz | 1.000 ns at SS | setup: lane +11.9 ps, top +55.4 ps; flat +24.4 ps | lane +10.3 ps, top +55.6 ps; flat +25.1 ps | lane +10.0 ps, top +53.5 ps; flat +22.4 ps |
+| Clock, `core_clk`, 850 MHz | 1.176 ns at SS, 0.63 V, 100 C | setup: lane +187.9 ps, top +238.1 ps; flat +199.1 ps | lane +186.3 ps, top +238.1 ps; flat +197.5 ps | lane +186.0 ps, top +235.7 ps; flat +198.1 ps |
+| Clock, `core_clk`, 1 GHz | 1.000 ns at SS | setup: lane +11.9 ps, top +62.1 ps; flat +23.1 ps | lane +10.3 ps, top +62.1 ps; flat +21.5 ps | lane +10.0 ps, top +59.7 ps; flat +22.1 ps |
 | Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive; least +201.5 ps (M) at 850 MHz, +25.5 ps at 1 GHz | every loop endpoint positive; least +25.8 ps (M) at 1 GHz, Y +54.5 ps | every loop endpoint positive; least +24.9 ps (M) at 1 GHz |
-| Hold | no violation at FF or SS | lane +11.7 ps, top +11.3 ps; flat +3.2 ps | lane +11.7 ps, top +11.3 ps; flat +3.3 ps | lane +11.5 ps, top +11.3 ps; flat +3.8 ps |
+| Hold | no violation at FF or SS | lane +11.7 ps, top +0.9 ps; flat +0.9 ps | lane +11.7 ps, top +0.9 ps; flat +0.9 ps | lane +11.5 ps, top +1.3 ps; flat +1.3 ps |
 | Throughput | 4,250 Mpixel/s at 850 MHz, 5,000 at 1 GHz | 4,251.7 and 5,000 Mpixel/s | the same | the same |
 | Latency | at most 8 cycles | 7 cycles, checked on every pixel | 7 cycles | 7 cycles |
-| Cells | about 48,000 | 16,019 per lane at synthesis; 20,053 lane instances after routing, 7,431 at the top | 43 logic cells added per lane | no cell added; spares taken |
+| Cells | about 48,000 | 16,019 per lane at synthesis; 20,053 lane instances after routing, 7,436 at the top | 43 logic cells added per lane | no cell added; spares taken |
 | ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block) | 0 cells changed |
 | Utilization | 54% over the L | 55.1% over the L | 55.2% | 55.2% |
 | SLVT share | at most 35% of instances | 13.6% of the block's cells (lane 14.0%, top 0%) | 13.6% (lane 13.9%) | 13.6% (lane 13.9%) |
 | Scan | full scan, 32 chains, at most 550 each | every chain shifts in the final netlists at both periods | every chain shifts | every chain shifts |
 | Static IR drop | 1.5% per level, 3% summed | 0.75% summed at 850 MHz, 0.84% at 1 GHz (lane 0.31%, top 0.52%) | 0.75% and 0.84% summed | 0.75% and 0.84% summed |
-| Clock-pin slew | 60 ps at TT | lane 41.7 ps, top 30.2 ps | lane 41.7 ps, top 30.2 ps | lane 41.7 ps, top 30.2 ps |
-| Port-register skew | 58.8 ps at 850 MHz, 50.0 ps at 1 GHz | flat 21.7 ps off the mean at most | flat 21.7 ps | flat 22.3 ps |
-| Spare reach | four islands within a quarter of the slack | passes at 850 MHz; **fails at 1 GHz**: 353 lane cells, 8 top repeaters | passes at 850 MHz; fails at 1 GHz (365 lane cells, 8 top repeaters) | passes at 850 MHz (free spares); fails at 1 GHz (455 lane cells, 9 top repeaters) |
-| Power | none | block 102.2 mW at 850 MHz, 114.2 mW at 1 GHz, at TT on the workload | block 102.2 mW and 114.3 mW | block 102.2 mW and 114.3 mW |
+| Clock-pin slew | 60 ps at TT | lane 41.7 ps, top 28.2 ps | lane 41.7 ps, top 28.2 ps | lane 41.7 ps, top 28.2 ps |
+| Port-register skew | 58.8 ps at 850 MHz, 50.0 ps at 1 GHz | flat 27.9 ps off the mean at most | flat 27.8 ps | flat 28.4 ps |
+| Spare reach | four islands within a quarter of the slack | passes at 850 MHz; **fails at 1 GHz**: 353 lane cells, 6 top repeaters | passes at 850 MHz; fails at 1 GHz (365 lane cells, 6 top repeaters) | passes at 850 MHz (free spares); fails at 1 GHz (455 lane cells, 6 top repeaters) |
+| Power | none | block 102.1 mW at 850 MHz, 114.2 mW at 1 GHz, at TT on the workload | block 102.2 mW and 114.3 mW | block 102.2 mW and 114.3 mW |
 | Gate-level simulation | every bench run on both netlists | passes at both levels and grades | passes at both levels and grades | passes at both levels and grades |
 
 ## Tools
@@ -170,9 +174,9 @@ grades. It took 16 minutes on 15 cores beside other runs.
 
 The following items are open or weak, and each is also in its run record.
 
-- Release 2.0 is not released. At the working run of `594ff41` the reach
+- Release 2.0 is not released. At the working run of `7cd2e93` the reach
   check at 1 GHz fails in the lane (337 cells above the SRAM row and 16
-  beside it in the base) and at the top (eight repeaters) in every
+  beside it in the base) and at the top (six repeaters) in every
   revision, since cells with under about 37 ps of slack have no four
   islands within reach at any spacing (specification, section 11.6). Each
   miss stands in `signoff/pending` with its figure. No island was added,
@@ -181,10 +185,10 @@ The following items are open or weak, and each is also in its run record.
   `runs/signoff.csv`'s rows come from the working run's `--record`
   sign-off runs.
 - The top's flow reads the lanes' `m_tready` paths about 41 ps better
-  than flat timing at 1 GHz (T35), and lanes 0 and 3 are clocked 10.5 to
-  12.2 ps before lanes 1, 2 and 4 at SS (T39). The far lane's `m_tready` path passes flat
-  timing at +24.4 ps only since the second slew repair at global routing
-  (T39). Spacing that net's repeaters along it made the path worse (T36,
+  than flat timing at 1 GHz (T35), and lanes 0 and 3 are clocked 9.6 to
+  12.2 ps before lanes 1, 2 and 4 at SS (T40). The far lane's `m_tready`
+  path passes flat timing at 1 GHz only since the second slew repair at
+  global routing (T39; +23.1 ps on T40). Spacing that net's repeaters along it made the path worse (T36,
   T37), and the lanes' clock arrivals were not balanced.
 - The ink-mask stage of the top checks its one tie by simulation of the
   offset decode and not against the patched RTL. On IM9 it kept a tie that
@@ -221,9 +225,16 @@ The following items are open or weak, and each is also in its run record.
 - Release 1.2's lane hold at FF of +3.5 ps was the `rst` input's
   register, not an SRAM pin as its documents said; its SRAM inputs had
   +9.4 ps. The 1 GHz base gives the SRAM inputs 15 ps more hold margin in
-  the flow (+25.2 ps on L26), and its thinnest hold is flat timing's
-  +3.2 ps on `s_tvalid` into lanes 0 and 3 (L27 with T39), where the top's
-  part just covers the lane's 30 ps input minimum.
+  the flow (+25.2 ps on L26). The thinnest lane-port hold is flat
+  timing's +1.8 ps on `s_tvalid` into lanes 0 and 3 (L27 with T40), where
+  the top's part just covers the lane's 30 ps input minimum.
+- The thinnest hold of T40, at the top's sign-off and in flat timing, is
+  +0.9 ps at FF on the scan link between two spare flip-flops of the
+  channel, clocked 47 ps apart from two branches of the top's register
+  tree. Global routing's estimate read that path 12.7 ps better than the
+  routed database, above the repair's 10 ps margin, and the top has no
+  hold repair after routing (T39 had +11.3 ps at the top and +3.2 ps
+  flat).
 - A spare flip-flop that repair upsizes is set back to `SDFHx1`, so a spare
   on a long scan link can end over the slew limit (T22, 333 ps). The
   floorplan check holds those links below 90 um from placement on, and the
