@@ -143,7 +143,7 @@ the lane and the top through placement, the floorplan and scan checks with
 their self-tests, the scan shift simulation of the placed lane, the
 self-test of the sign-off step driver, and
 `signoff run --early` at both levels with the configurations of both
-grades. It took 16 minutes on 15 cores beside other runs.
+grades. It took 13 minutes on 15 cores from a clean clone of `51fdf75` with an empty HOME.
 
 | Target | What it does |
 |---|---|
