@@ -117,12 +117,17 @@ of the restructured lane with the frozen plain-loop lane.
      - Medium
      - The assertion passes two more flip-flops before it drives any
        synchronous reset. Only the port gating uses the asynchronous copy:
-       ``s_tready``, ``m_tvalid``, ``reg_ack`` and the register port's
-       request input, so that a request raised in the two cycles before the
-       synchronous reset acts is not taken.
+       ``s_tready``, ``m_tvalid``, ``reg_ack`` and the request toward the
+       core domain, which enters the engine's two-flop synchronizer, so that
+       a request that the register port starts in the two cycles before its
+       synchronous reset acts loads its held fields whole and is not taken.
+       The asynchronous copy reaches the data or load enable of no other
+       register.
      - ``test=resets``, ``top-smoke`` (each reset swept across an access in
        0.7 ns steps; a write raised in the first and in the second
-       ``reg_clk`` cycle of a register reset and held through it)
+       ``reg_clk`` cycle of a register reset and held through it),
+       ``reset-reach`` (what each asynchronous copy reaches in the top's
+       netlist)
    * - S3
      - Lines of ``6k+1`` or ``6k+2`` columns back to back need two held
        writes at a line change, and one holding register loses a word.

@@ -284,11 +284,14 @@ it.
 each clock domain. Each passes through a synchronizer of two flip-flops that
 asserts asynchronously and releases on the second clock edge. That output
 gates the ports at once (``s_tready`` and ``m_tvalid`` for the core reset,
-``reg_ack`` and the register port's request input for the register reset), so
+``reg_ack`` and the request toward the core domain for the register reset), so
 no transfer is accepted or completes from the cycle in which a reset asserts.
 Its assertion then passes through two more flip-flops of the same domain, and
 only that copy drives the synchronous resets, so that no register can load a
-partial value from an asynchronous edge. Each lane registers the core reset once more before use.
+partial value from an asynchronous edge. Apart from those two flip-flops, the
+asynchronous output reaches only the gated ports and, for the register reset,
+the first flip-flop of the configuration engine's two-flop request
+synchronizer. Each lane registers the core reset once more before use.
 
 Logic behind the synchronizers uses synchronous reset, because no ASAP7 scan
 flip-flop has an asynchronous reset. The reset synchronizer flip-flops are

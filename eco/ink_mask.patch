@@ -180,7 +180,7 @@ diff -ruN base/rtl/edh_outq.sv patched/rtl/edh_outq.sv
 diff -ruN base/rtl/edh_reg_port.sv patched/rtl/edh_reg_port.sv
 --- base/rtl/edh_reg_port.sv	2026-12-27 18:34:23.801540594 +0000
 +++ patched/rtl/edh_reg_port.sv	2026-12-27 18:34:27.116768562 +0000
-@@ -76,7 +76,7 @@
+@@ -74,7 +74,7 @@
                        | (reg_addr[7:3] == 5'b00001)
                        | (reg_addr[7:4] == 4'h1)
                        | (reg_addr[7:4] == 4'h2)

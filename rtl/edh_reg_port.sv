@@ -6,7 +6,6 @@ module edh_reg_port #(
   parameter int LANES = 5
 ) (
   input  logic        clk,
-  input  logic        rst_async,
   input  logic        rst,
 
   input  logic        reg_req,
@@ -43,7 +42,6 @@ module edh_reg_port #(
   logic   status_offset;
   logic   lane_valid;
   logic   refused;
-  logic   request_in;
   logic   start;
 
   // ==========================================================================
@@ -94,13 +92,7 @@ module edh_reg_port #(
                  | ~lane_valid
                  | core_in_reset;
 
-  // The asynchronous reset closes the port to new requests in the cycle in
-  // which it falls. The synchronous reset, which returns the state machine to
-  // IDLE, acts only two edges later, and a request taken in between would
-  // be carried out in the core domain, which this reset leaves running.
-  assign request_in = reg_req & ~rst_async;
-
-  assign start = (state == IDLE) & request_in & ~refused & ~ack_seen;
+  assign start = (state == IDLE) & reg_req & ~refused & ~ack_seen;
 
   // ==========================================================================
   // Held request
@@ -133,7 +125,7 @@ module edh_reg_port #(
     end else begin
       case (state)
         IDLE: begin
-          if (request_in & refused) begin
+          if (reg_req & refused) begin
             reg_ack   <= 1'b1;
             reg_err   <= 1'b1;
             reg_rdata <= 32'h0;

@@ -42,6 +42,7 @@ module grapnel_edh #(
 
   logic                port_ack;
   logic                request;
+  logic                engine_request;
   logic                held_we;
   logic [7:0]          held_offset;
   logic [3:0]          held_lane;
@@ -83,7 +84,6 @@ module grapnel_edh #(
     .LANES (LANES)
   ) u_reg_port (
     .clk         (reg_clk),
-    .rst_async   (reg_rst_async),
     .rst         (reg_rst),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
@@ -111,7 +111,7 @@ module grapnel_edh #(
   ) u_cfg_engine (
     .clk         (core_clk),
     .rst         (core_rst),
-    .request     (request),
+    .request     (engine_request),
     .held_we     (held_we),
     .held_offset (held_offset),
     .held_lane   (held_lane),
@@ -161,13 +161,19 @@ module grapnel_edh #(
   // ==========================================================================
 
   // The asynchronously asserted resets close the ports at once, because the
-  // synchronous resets behind them act only some cycles later. The register
-  // port also takes no new request from then on. A pixel that a lane takes,
-  // or a code that it lets go, in those cycles is cleared by the lane's own
-  // reset, which empties the line above as well, and so is a table write that
-  // the engine makes then.
-  assign s_tready = lane_s_tready & {LANES{~core_rst_async}};
-  assign m_tvalid = lane_m_tvalid & {LANES{~core_rst_async}};
-  assign reg_ack  = port_ack & ~reg_rst_async;
+  // synchronous resets behind them act only some cycles later. Their
+  // asynchronous copies gate these outputs and the request toward the core
+  // domain, which enters the engine's two-flop synchronizer, and reach no
+  // other register, so that no register loads part of a value from an
+  // asynchronous edge. A request that the register port starts in those
+  // cycles loads its held fields whole at a reg_clk edge and is cleared by
+  // the port's synchronous reset without reaching the engine. A pixel that a
+  // lane takes, or a code that it lets go, in those cycles of a core reset is
+  // cleared by the lane's own reset, which empties the line above as well,
+  // and so is a table write that the engine makes then.
+  assign s_tready       = lane_s_tready & {LANES{~core_rst_async}};
+  assign m_tvalid       = lane_m_tvalid & {LANES{~core_rst_async}};
+  assign reg_ack        = port_ack & ~reg_rst_async;
+  assign engine_request = request & ~reg_rst_async;
 
 endmodule
