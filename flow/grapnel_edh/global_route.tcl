@@ -30,7 +30,12 @@ set clock_nets [lsearch -all -inline -exact -index 1 \
 foreach entry $clock_nets {
   [lindex $entry 0] setDoNotTouch 1
 }
-global_route_and_repair $report_dir 10 $target(max_wire_length_um)
+# Hold is repaired here with 20 ps of margin. In T40 the worst hold path at
+# ff, a scan link between two spare flip-flops of the channel whose clock
+# branches differ by 47 ps, read 12.7 ps better on the global route than on
+# the extracted wires and passed sign-off by 0.9 ps after a repair with
+# 10 ps of margin. The top has no hold repair after detailed routing.
+global_route_and_repair $report_dir 20 $target(max_wire_length_um)
 
 # A weak gate whose net runs along the south margin below a lane reads far
 # less slew on the global route than once routed (T38: an OR3x1 of the
