@@ -45,6 +45,7 @@ include flow/eco_lane.mk
 include flow/eco_top.mk
 include flow/mask_lane.mk
 include flow/mask_top.mk
+include tests/reset_reach/reset_reach.mk
 
 SIGNOFF       := signoff run
 SIGNOFF_JOBS  ?= 8
@@ -58,8 +59,8 @@ SIGNOFF_FLAGS ?=
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci: grades-check own-tests mask-tests mask-cases function-top function-lane floorplan-check-lane floorplan-check-selftest \
-    floorplan-check-top scan-shift-lane scan-shift-selftest signoff-driver-selftest early-lane early-top early-lane-g1000 \
-    early-top-g1000
+    floorplan-check-top scan-shift-lane scan-shift-selftest signoff-driver-selftest reset-reach reset-reach-synth \
+    reset-reach-selftest early-lane early-top early-lane-g1000 early-top-g1000
 	@echo "ci: every step passed"
 
 # The 1 GHz design descriptions must be what designs/grades.py writes
@@ -163,6 +164,7 @@ endef
 define SIGNOFF_OWN_STEPS
 $(call base_own_steps,1176,)
 $(call base_own_steps,1000,-g1000)
+reset-reach-final           top-final             -                                     $(MAKE) reset-reach-netlist RESET_REACH_NAME=final RESET_REACH_NETLIST=$(TOP_BUILD)/6_final.v
 endef
 
 export SIGNOFF_BUILD_STEPS SIGNOFF_BASE_STEPS SIGNOFF_OWN_STEPS SIGNOFF_ECO_STEPS SIGNOFF_MASK_STEPS

@@ -149,6 +149,7 @@ signoff-top-eco            top-eco               signoff-lane-eco               
 signoff-top-eco-g1000      top-eco               signoff-lane-eco-g1000                  $(call signoff_config,grapnel_edh_eco_g1000)
 $(call eco_own_steps,1176,)
 $(call eco_own_steps,1000,-g1000)
+reset-reach-eco            top-eco               -                                       $(MAKE) reset-reach-netlist RESET_REACH_NAME=eco RESET_REACH_NETLIST=$(TOP_ECO_BUILD)/6_final.v RESET_REACH_LIB=$(LANE_ECO_VIEWS)/edh_lane_tt.lib
 endef
 
 .PHONY: signoff-eco

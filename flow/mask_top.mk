@@ -132,6 +132,7 @@ signoff-top-mask            top-mask              signoff-lane-mask             
 signoff-top-mask-g1000      top-mask              signoff-lane-mask-g1000                   $(call signoff_config,grapnel_edh_mask_g1000)
 $(call mask_own_steps,1176,)
 $(call mask_own_steps,1000,-g1000)
+reset-reach-mask            top-mask              -                                         $(MAKE) reset-reach-netlist RESET_REACH_NAME=mask RESET_REACH_NETLIST=$(TOP_MASK_BUILD)/6_final.v RESET_REACH_LIB=$(LANE_MASK_VIEWS)/edh_lane_tt.lib
 endef
 
 .PHONY: signoff-mask
