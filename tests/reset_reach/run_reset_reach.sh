@@ -64,10 +64,13 @@ netlist)
     for file in "$netlist" "$lane_lib"; do
         [[ -f $file ]] || { echo "ERROR reset-reach: no $file"; exit 2; }
     done
-    # Functional mode: every pin on scan_en is tied low, so that a scan
-    # flip-flop's SI pin, once constant propagation has cut it off, does
-    # not count as a load of the flip-flop before it in its chain
-    sed 's/\(\.[A-Za-z0-9_]*\)(scan_en)/\1(1'"'"'b0)/g' "$netlist" > "$out/functional.v"
+    # Functional mode: every pin on scan_en, and every scan flip-flop's SI
+    # pin, is tied low, so that a flip-flop's load on the next one's SI pin
+    # in its chain does not count. With SE low the kit's scan flip-flops
+    # take D alone, but Yosys's cells of their functions keep SI in the
+    # cone of the stored value (seen on T41's final netlist).
+    sed -e 's/\(\.[A-Za-z0-9_]*\)(scan_en)/\1(1'"'"'b0)/g' -e 's/\.SI([^)]*)/.SI(1'"'"'b0)/g' \
+        "$netlist" > "$out/functional.v"
     {
         for lib in "${libs[@]}"; do
             echo "read_liberty -ignore_miss_func $lib"
