@@ -50,6 +50,11 @@ from   = ["u_reset_core.assert_stage[1]"]
 reason = "the core reset's asserted copy passes two more flip-flops before any synchronous reset"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_reset_reg.release_stage[1]"]
+reason = "the register reset's asynchronous copy gates the request toward the core domain at the first stage of the engine's two-stage request synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.held_lane", "u_reg_port.held_we", "u_reg_port.held_wdata", "u_reg_port.held_offset"]
 reason = "address and data held in reg_clk registers while the synchronized request is up"
