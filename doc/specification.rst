@@ -636,11 +636,11 @@ clock sink and no scan link. Only their ``D`` input moves from the tie cell
 to the new logic, and their ``QN`` output gains loads beside the next
 flip-flop's scan input.
 
-At the top, the offset decode accepts ``0x37``. In T40's netlist the term
+At the top, the offset decode accepts ``0x37``. In T41's netlist the term
 that refuses it is an ``AND3x1`` of ``reg_addr`` bits 0, 1 and 2 on input
 ``A2`` of the ``OA211x2`` that ORs it with bit 3 and ANDs the result with
 bits 4 and 5. That input moves to the ``TIELOx1`` of the nearest island in
-the gap between lanes 0 and 1, 8.2 um from the gate. This removes the term,
+the gap between lanes 0 and 1, 11.2 um from the gate. This removes the term,
 and the ``AND3x1`` is left without a load. Offsets ``0x38`` to ``0x3F`` stay
 refused through bit 3 of the same gate. The register port's compare against
 ``STATUS`` carries a keep attribute, so that synthesis cannot take ``0x37``
@@ -1386,38 +1386,38 @@ It was not tried in release 2.0, whose lane keeps release 1.2's tree.
 ------------------------
 
 The following table gives the base revision's results at both grades from
-the working sign-off run of commit ``7cd2e93`` (lane L27, top T40), which
-the run record "Request raised in register reset, runs T40, E21 and IM12"
-describes. Slack is at SS with OCV for setup and at FF for hold.
+the working sign-off run of commit ``3ed2b92`` (lane L27, top T41), which
+the run record "Request gated toward the core domain, runs T41, E22 and
+IM13" describes. Slack is at SS with OCV for setup and at FF for hold.
 
 ================================  ==============  ==============
 Item                              850 MHz         1 GHz
 ================================  ==============  ==============
 Lane setup, sign-off              +187.9 ps       +11.9 ps
 Lane hold, sign-off               +11.7 ps        +11.7 ps
-Top setup, sign-off               +238.1 ps       +62.1 ps
-Top hold, sign-off                +0.9 ps         +0.9 ps
-Flat setup, both netlists         +199.1 ps       +23.1 ps
-Flat hold, both netlists          +0.9 ps         +0.9 ps
+Top setup, sign-off               +231.5 ps       +55.5 ps
+Top hold, sign-off                +16.9 ps        +16.9 ps
+Flat setup, both netlists         +196.6 ps       +20.6 ps
+Flat hold, both netlists          +1.8 ps         +1.8 ps
 Resolve loops, least (M)          +201.5 ps       +25.5 ps
 SLVT share of the block           13.6%           13.6%
 Static IR drop, lane and top      0.75%           0.84%
-Port-register skew, flat          27.9 ps         27.9 ps
+Port-register skew, flat          25.8 ps         25.8 ps
 Power, block at TT                102.1 mW        114.2 mW
 Throughput                        4,251.7         5,000
                                   Mpixel/s        Mpixel/s
 ================================  ==============  ==============
 
-The thinnest hold, at the top and in flat timing alike, is a scan link
-between two spare flip-flops of the channel that stand on two branches of
-the top's register tree 47 ps apart, which global routing's estimate read
-12.7 ps better than the routed database. The next is ``s_tvalid`` into the
-``s_tready`` register of lanes 0 and 3 (+1.8 ps), whose minimum the top's
-input buffer and wire supply against the lanes' 30 ps (section 10.3).
+The thinnest hold in flat timing is ``m_tready`` into lane 4's output
+queue (+1.8 ps), whose minimum the top's input buffer, wire and delay cell
+supply against the lanes' 30 ps (section 10.3). The top's own thinnest hold
+is a spare scan link at +16.9 ps, since the top's hold repair at global
+routing keeps 20 ps, above the 12.7 ps by which that stage's estimate read
+one such link better than routed in T40.
 
 The reach check of section 10.7.3 passes at 1.176 ns and fails at
 1.000 ns, in the lane for 337 cells above the SRAM row and 16 beside it,
-and at the top for six repeaters. A cell's reach is the wire that a
+and at the top for three cells. A cell's reach is the wire that a
 quarter of its slack buys, 0.117 um a ps, and no lane cell has its
 fourth-nearest island closer than 4.3 um, so a cell with less than about
 37 ps of slack has no four islands within reach however they are placed.

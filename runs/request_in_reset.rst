@@ -20,11 +20,14 @@ that is not reset with the block and raises a write of ``INK_LIMIT = 0``
 just after the fall therefore made dark pixels lose their drops while
 ``reg_rst_n`` was still low.
 
-The register port now takes its request input through the asynchronous
+The register port then took its request input through the asynchronous
 copy of its reset (``request_in = reg_req & ~rst_async``), so that no
-access starts, and no refusal is raised, from the cycle in which
-``reg_rst_n`` falls. An access that started before the fall keeps its
-outcome, and a request held through the reset is served as a new access
+access started, and no refusal was raised, from the cycle in which
+``reg_rst_n`` fell. That copy reached the load enable of the held fields,
+which it must not, and the gate moved to the request toward the core
+domain in run T41 ("Request gated toward the core domain, runs T41, E22
+and IM13"). An access that started before the fall keeps its
+outcome, and a request held through the reset was served as a new access
 after the release (commit ``7cd2e93``). The core reset's window was read
 as well: a pixel that a lane takes, a code that it lets go, and a table
 write that the engine makes in the two cycles before the core's

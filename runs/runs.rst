@@ -815,6 +815,16 @@ commit names the sources of the run, where they were committed.
      - 0
      - 0
      - flat setup +23.1 ps at 1.000 ns, flat hold +0.9 ps (a spare scan link); reach check fails at 1.000 ns
+   * - T41
+     - grapnel_edh
+     - ``9f13962``: request gated toward the core domain, hold repaired at global routing with 20 ps of margin
+     - full sign-off at both grades with ``--record``, PASS
+     - +55.5
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - flat setup +20.6 ps at 1.000 ns, flat hold +1.8 ps (``m_tready`` into lane 4); reach check fails at 1.000 ns
 
 2 Records
 =========
@@ -858,6 +868,9 @@ The records below give the cause and the fix behind each change of course.
   IM11"
 * No request taken while ``reg_rst_n`` is low, and the top after it (T40,
   E21, IM12): "Request raised in register reset, runs T40, E21 and IM12"
+* The request gated toward the core domain instead of the port's start, and
+  the top after it (T41, E22, IM13): "Request gated toward the core domain,
+  runs T41, E22 and IM13"
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 level; ``signoff run --record`` writes it, and sign-off's check ``record``

@@ -103,103 +103,103 @@ grapnel_edh,bench_cycles,6144
 grapnel_edh,bench_mpixel_per_s,4251.7
 grapnel_edh,bench_workload_end_ns,7631.7
 grapnel_edh,bench_workload_start_ns,396.8
-grapnel_edh,cell_area_um2,331.403
+grapnel_edh,cell_area_um2,330.558
 grapnel_edh,core_area_um2,57232.9
 grapnel_edh,die_area_um2,58301.3
 grapnel_edh,excepted_endpoints,360
 grapnel_edh,exceptions,22
-grapnel_edh,hold_slack_ns,0.000944
+grapnel_edh,hold_slack_ns,0.016863
 grapnel_edh,max_delays_ns,1.176
 grapnel_edh,period_ns,1.176
 grapnel_edh,power_mw,102.144
-grapnel_edh,setup_slack_ns,0.238058
-grapnel_edh,synth_cells,852
+grapnel_edh,setup_slack_ns,0.23147
+grapnel_edh,synth_cells,787
 grapnel_edh,timed_endpoints,1872
-grapnel_edh,wire_length_um,71651
+grapnel_edh,wire_length_um,70543
 grapnel_edh_eco,bench_cycles,6144
 grapnel_edh_eco,bench_mpixel_per_s,4251.7
 grapnel_edh_eco,bench_workload_end_ns,7631.7
 grapnel_edh_eco,bench_workload_start_ns,396.8
-grapnel_edh_eco,cell_area_um2,331.403
+grapnel_edh_eco,cell_area_um2,330.558
 grapnel_edh_eco,core_area_um2,57232.9
 grapnel_edh_eco,die_area_um2,58301.3
 grapnel_edh_eco,excepted_endpoints,360
 grapnel_edh_eco,exceptions,22
-grapnel_edh_eco,hold_slack_ns,0.000944
+grapnel_edh_eco,hold_slack_ns,0.016863
 grapnel_edh_eco,max_delays_ns,1.176
 grapnel_edh_eco,period_ns,1.176
 grapnel_edh_eco,power_mw,102.205
-grapnel_edh_eco,setup_slack_ns,0.238072
-grapnel_edh_eco,synth_cells,852
+grapnel_edh_eco,setup_slack_ns,0.231484
+grapnel_edh_eco,synth_cells,787
 grapnel_edh_eco,timed_endpoints,1872
-grapnel_edh_eco,wire_length_um,71651
+grapnel_edh_eco,wire_length_um,70543
 grapnel_edh_eco_g1000,bench_cycles,6144
 grapnel_edh_eco_g1000,bench_mpixel_per_s,5000
 grapnel_edh_eco_g1000,bench_workload_end_ns,6548.5
 grapnel_edh_eco_g1000,bench_workload_start_ns,396.8
-grapnel_edh_eco_g1000,cell_area_um2,331.403
+grapnel_edh_eco_g1000,cell_area_um2,330.558
 grapnel_edh_eco_g1000,core_area_um2,57232.9
 grapnel_edh_eco_g1000,die_area_um2,58301.3
 grapnel_edh_eco_g1000,excepted_endpoints,360
 grapnel_edh_eco_g1000,exceptions,22
-grapnel_edh_eco_g1000,hold_slack_ns,0.000944
+grapnel_edh_eco_g1000,hold_slack_ns,0.016863
 grapnel_edh_eco_g1000,max_delays_ns,1
 grapnel_edh_eco_g1000,period_ns,1
-grapnel_edh_eco_g1000,power_mw,114.284
-grapnel_edh_eco_g1000,setup_slack_ns,0.062072
-grapnel_edh_eco_g1000,synth_cells,852
+grapnel_edh_eco_g1000,power_mw,114.285
+grapnel_edh_eco_g1000,setup_slack_ns,0.055484
+grapnel_edh_eco_g1000,synth_cells,787
 grapnel_edh_eco_g1000,timed_endpoints,1872
-grapnel_edh_eco_g1000,wire_length_um,71651
+grapnel_edh_eco_g1000,wire_length_um,70543
 grapnel_edh_g1000,bench_cycles,6144
 grapnel_edh_g1000,bench_mpixel_per_s,5000
 grapnel_edh_g1000,bench_workload_end_ns,6548.5
 grapnel_edh_g1000,bench_workload_start_ns,396.8
-grapnel_edh_g1000,cell_area_um2,331.403
+grapnel_edh_g1000,cell_area_um2,330.558
 grapnel_edh_g1000,core_area_um2,57232.9
 grapnel_edh_g1000,die_area_um2,58301.3
 grapnel_edh_g1000,excepted_endpoints,360
 grapnel_edh_g1000,exceptions,22
-grapnel_edh_g1000,hold_slack_ns,0.000944
+grapnel_edh_g1000,hold_slack_ns,0.016863
 grapnel_edh_g1000,max_delays_ns,1
 grapnel_edh_g1000,period_ns,1
-grapnel_edh_g1000,power_mw,114.212
-grapnel_edh_g1000,setup_slack_ns,0.062058
-grapnel_edh_g1000,synth_cells,852
+grapnel_edh_g1000,power_mw,114.213
+grapnel_edh_g1000,setup_slack_ns,0.05547
+grapnel_edh_g1000,synth_cells,787
 grapnel_edh_g1000,timed_endpoints,1872
-grapnel_edh_g1000,wire_length_um,71651
+grapnel_edh_g1000,wire_length_um,70543
 grapnel_edh_mask,bench_cycles,6144
 grapnel_edh_mask,bench_mpixel_per_s,4251.7
 grapnel_edh_mask,bench_workload_end_ns,7631.7
 grapnel_edh_mask,bench_workload_start_ns,396.8
-grapnel_edh_mask,cell_area_um2,331.403
+grapnel_edh_mask,cell_area_um2,330.558
 grapnel_edh_mask,core_area_um2,57232.9
 grapnel_edh_mask,die_area_um2,58301.3
 grapnel_edh_mask,eco_cells_changed,0
 grapnel_edh_mask,excepted_endpoints,360
 grapnel_edh_mask,exceptions,22
-grapnel_edh_mask,hold_slack_ns,0.001255
+grapnel_edh_mask,hold_slack_ns,0.017011
 grapnel_edh_mask,max_delays_ns,1.176
 grapnel_edh_mask,period_ns,1.176
 grapnel_edh_mask,power_mw,102.217
-grapnel_edh_mask,setup_slack_ns,0.235668
-grapnel_edh_mask,synth_cells,817
+grapnel_edh_mask,setup_slack_ns,0.230516
+grapnel_edh_mask,synth_cells,785
 grapnel_edh_mask,timed_endpoints,1872
-grapnel_edh_mask,wire_length_um,71660.1
+grapnel_edh_mask,wire_length_um,70554.5
 grapnel_edh_mask_g1000,bench_cycles,6144
 grapnel_edh_mask_g1000,bench_mpixel_per_s,5000
 grapnel_edh_mask_g1000,bench_workload_end_ns,6548.5
 grapnel_edh_mask_g1000,bench_workload_start_ns,396.8
-grapnel_edh_mask_g1000,cell_area_um2,331.403
+grapnel_edh_mask_g1000,cell_area_um2,330.558
 grapnel_edh_mask_g1000,core_area_um2,57232.9
 grapnel_edh_mask_g1000,die_area_um2,58301.3
 grapnel_edh_mask_g1000,eco_cells_changed,0
 grapnel_edh_mask_g1000,excepted_endpoints,360
 grapnel_edh_mask_g1000,exceptions,22
-grapnel_edh_mask_g1000,hold_slack_ns,0.001255
+grapnel_edh_mask_g1000,hold_slack_ns,0.017011
 grapnel_edh_mask_g1000,max_delays_ns,1
 grapnel_edh_mask_g1000,period_ns,1
-grapnel_edh_mask_g1000,power_mw,114.297
-grapnel_edh_mask_g1000,setup_slack_ns,0.059668
-grapnel_edh_mask_g1000,synth_cells,817
+grapnel_edh_mask_g1000,power_mw,114.298
+grapnel_edh_mask_g1000,setup_slack_ns,0.054516
+grapnel_edh_mask_g1000,synth_cells,785
 grapnel_edh_mask_g1000,timed_endpoints,1872
-grapnel_edh_mask_g1000,wire_length_um,71660.1
+grapnel_edh_mask_g1000,wire_length_um,70554.5

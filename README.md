@@ -18,15 +18,15 @@ that the address names alone, and a `STATUS` write to a lane of `LANES`
 or more is refused (Grapnel-EDH interface, sections 3.2 and 3.3). A
 request raised while `reg_rst_n` is low has no effect (interface, section
 4). Releases 1.0 to 1.2 clear `OVERLONG` in every lane on such a write, and
-their register port, with the same start condition as the one mended here,
-takes a request raised in the first two `reg_clk` cycles of a register
-reset and has the core domain carry it out.
+their top, which does not gate the request toward the core domain, takes
+a request raised in the first two `reg_clk` cycles of a register reset
+and has the core domain carry it out.
 
-A working sign-off run of commit `7cd2e93` (`make signoff STEP_JOBS=5
+A working sign-off run of commit `3ed2b92` (`make signoff STEP_JOBS=5
 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` on the working build folder, runs
-L27, T40, E17, E21, IM8 and IM12) gave SIGNOFF PASS at all twelve
-configurations (with `--record`, which writes `runs/signoff.csv`), and 68
-of its 74 steps passed in 1.8 hours. Flat timing passes at both grades in
+L27, T41, E17, E22, IM8 and IM13) gave SIGNOFF PASS at all twelve
+configurations (with `--record`, which writes `runs/signoff.csv`), and 71
+of its 77 steps passed in 1.9 hours. Flat timing passes at both grades in
 every revision. The six steps that failed are the reach checks at 1 GHz of
 both levels of each revision, each listed in `signoff/pending` with its
 figure. `make views` then wrote and checked the views of all three
@@ -79,7 +79,7 @@ scripted stage on the routed base lane; the top of that revision is placed
 on the ECO lane's views. The ink-mask revision edits both levels of the
 ECO revision in the metal and via layers alone.
 
-The RTL is frozen at commit `7cd2e93` (the last commit that changed
+The RTL is frozen at commit `79ce7a2` (the last commit that changed
 `rtl/`). The late change and the ink mask are patches on copies of the RTL
 (`eco/`), so `make` still rebuilds the base revision.
 
@@ -96,31 +96,31 @@ The following table gives each release and the run that signed it off.
 ## Targets and results
 
 The following table gives each target of the specification against the
-working sign-off run of commit `7cd2e93` (not a release run) for the base
-revision (L27 for the lane, T40 for the top), the ECO revision (E17, E21)
-and the ink-mask revision (IM8, IM12), all closed at 1.000 ns. Slack is at
+working sign-off run of commit `3ed2b92` (not a release run) for the base
+revision (L27 for the lane, T41 for the top), the ECO revision (E17, E22)
+and the ink-mask revision (IM8, IM13), all closed at 1.000 ns. Slack is at
 the slow corner with 5% OCV for setup, at the fast corner for hold, first
 at 850 MHz and then at 1 GHz. Flat timing, loops, targets, reach and scan
 come from the project's own scripts in the same run. Release 1.2's
 figures are in the runs table, section 5.
 
-| Target | Specification | Base revision (L27, T40) | ECO revision (E17, E21) | Ink-mask revision (IM8, IM12) |
+| Target | Specification | Base revision (L27, T41) | ECO revision (E17, E22) | Ink-mask revision (IM8, IM13) |
 |---|---|---|---|---|
-| Clock, `core_clk`, 850 MHz | 1.176 ns at SS, 0.63 V, 100 C | setup: lane +187.9 ps, top +238.1 ps; flat +199.1 ps | lane +186.3 ps, top +238.1 ps; flat +197.5 ps | lane +186.0 ps, top +235.7 ps; flat +198.1 ps |
-| Clock, `core_clk`, 1 GHz | 1.000 ns at SS | setup: lane +11.9 ps, top +62.1 ps; flat +23.1 ps | lane +10.3 ps, top +62.1 ps; flat +21.5 ps | lane +10.0 ps, top +59.7 ps; flat +22.1 ps |
+| Clock, `core_clk`, 850 MHz | 1.176 ns at SS, 0.63 V, 100 C | setup: lane +187.9 ps, top +231.5 ps; flat +196.6 ps | lane +186.3 ps, top +231.5 ps; flat +196.6 ps | lane +186.0 ps, top +230.5 ps; flat +195.7 ps |
+| Clock, `core_clk`, 1 GHz | 1.000 ns at SS | setup: lane +11.9 ps, top +55.5 ps; flat +20.6 ps | lane +10.3 ps, top +55.5 ps; flat +20.6 ps | lane +10.0 ps, top +54.5 ps; flat +19.7 ps |
 | Resolve loops | positive setup slack at SS with OCV | every loop endpoint positive; least +201.5 ps (M) at 850 MHz, +25.5 ps at 1 GHz | every loop endpoint positive; least +25.8 ps (M) at 1 GHz, Y +54.5 ps | every loop endpoint positive; least +24.9 ps (M) at 1 GHz |
-| Hold | no violation at FF or SS | lane +11.7 ps, top +0.9 ps; flat +0.9 ps | lane +11.7 ps, top +0.9 ps; flat +0.9 ps | lane +11.5 ps, top +1.3 ps; flat +1.3 ps |
+| Hold | no violation at FF or SS | lane +11.7 ps, top +16.9 ps; flat +1.8 ps | lane +11.7 ps, top +16.9 ps; flat +1.7 ps | lane +11.5 ps, top +17.0 ps; flat +1.4 ps |
 | Throughput | 4,250 Mpixel/s at 850 MHz, 5,000 at 1 GHz | 4,251.7 and 5,000 Mpixel/s | the same | the same |
 | Latency | at most 8 cycles | 7 cycles, checked on every pixel | 7 cycles | 7 cycles |
-| Cells | about 48,000 | 16,019 per lane at synthesis; 20,053 lane instances after routing, 7,436 at the top | 43 logic cells added per lane | no cell added; spares taken |
+| Cells | about 48,000 | 16,019 per lane at synthesis; 20,053 lane instances after routing, 7,404 at the top | 43 logic cells added per lane | no cell added; spares taken |
 | ECO size | at most 400 added or moved | not applicable | 43 logic cells added per lane (215 for the block) | 0 cells changed |
 | Utilization | 54% over the L | 55.1% over the L | 55.2% | 55.2% |
 | SLVT share | at most 35% of instances | 13.6% of the block's cells (lane 14.0%, top 0%) | 13.6% (lane 13.9%) | 13.6% (lane 13.9%) |
 | Scan | full scan, 32 chains, at most 550 each | every chain shifts in the final netlists at both periods | every chain shifts | every chain shifts |
 | Static IR drop | 1.5% per level, 3% summed | 0.75% summed at 850 MHz, 0.84% at 1 GHz (lane 0.31%, top 0.52%) | 0.75% and 0.84% summed | 0.75% and 0.84% summed |
-| Clock-pin slew | 60 ps at TT | lane 41.7 ps, top 28.2 ps | lane 41.7 ps, top 28.2 ps | lane 41.7 ps, top 28.2 ps |
-| Port-register skew | 58.8 ps at 850 MHz, 50.0 ps at 1 GHz | flat 27.9 ps off the mean at most | flat 27.8 ps | flat 28.4 ps |
-| Spare reach | four islands within a quarter of the slack | passes at 850 MHz; **fails at 1 GHz**: 353 lane cells, 6 top repeaters | passes at 850 MHz; fails at 1 GHz (365 lane cells, 6 top repeaters) | passes at 850 MHz (free spares); fails at 1 GHz (455 lane cells, 6 top repeaters) |
+| Clock-pin slew | 60 ps at TT | lane 41.7 ps, top 21.9 ps | lane 41.7 ps, top 21.9 ps | lane 41.7 ps, top 22.2 ps |
+| Port-register skew | 58.8 ps at 850 MHz, 50.0 ps at 1 GHz | flat 25.8 ps off the mean at most | flat 25.7 ps | flat 25.6 ps |
+| Spare reach | four islands within a quarter of the slack | passes at 850 MHz; **fails at 1 GHz**: 353 lane cells, 3 top cells | passes at 850 MHz; fails at 1 GHz (365 lane cells, 3 top cells) | passes at 850 MHz (free spares); fails at 1 GHz (455 lane cells, 3 top cells) |
 | Power | none | block 102.1 mW at 850 MHz, 114.2 mW at 1 GHz, at TT on the workload | block 102.2 mW and 114.3 mW | block 102.2 mW and 114.3 mW |
 | Gate-level simulation | every bench run on both netlists | passes at both levels and grades | passes at both levels and grades | passes at both levels and grades |
 
@@ -141,7 +141,9 @@ patched copy, then `signoff run --only lock,design,bench,coverage,mutants`
 at both levels,
 the lane and the top through placement, the floorplan and scan checks with
 their self-tests, the scan shift simulation of the placed lane, the
-self-test of the sign-off step driver, and
+self-test of the sign-off step driver, the reset-reach check of the top's
+RTL in all three revisions and of its synthesized netlist with its
+self-test, and
 `signoff run --early` at both levels with the configurations of both
 grades. It took 13 minutes on 15 cores from a clean clone of `51fdf75` with an empty HOME.
 
@@ -151,8 +153,9 @@ grades. It took 13 minutes on 15 cores from a clean clone of `51fdf75` with an e
 | `make bench` | The top-level bench on the RTL |
 | `make lane-place`, `make top-place` | A level through placement |
 | `make lane-final`, `make top-final` | A level through routing and GDS (`TOP_SPARE_MEND=0` builds the top with release 1.1's 30 islands) |
-| `make signoff` | Both levels of all three revisions to GDS, built once at 1.000 ns, the full sign-off run of each of the twelve configurations (both grades, the lane before its top), and the project's own scripts on the final files at both periods: flat timing, targets, resolve loops, scan shift, the four-state reset simulation, the floorplan checks of the final databases and the reach check of the spare islands. Steps of the 1 GHz grade end in `-g1000` and write `build/own_g1000` and folders ending in `_g1000`, those of 850 MHz `build/own`. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed. `STEP_JOBS` steps run side by side (default 3), each as soon as the steps it needs have passed, with its output in `build/signoff_steps/STEP.log`, and `STEP_JOBS=1` runs them one at a time in table order. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run, and `SIGNOFF_JOBS` sets the parallel jobs of each sign-off run (default 8). Keep `STEP_JOBS` times `SIGNOFF_JOBS` near the core count, for example `make signoff STEP_JOBS=3 SIGNOFF_JOBS=5` on 15 cores (1.7 hours of step time for release 1.2 on a 15-core machine, one step at a time with one grade) |
-| `make signoff-steps` | Checks the step tables of `make signoff` and lists its 74 steps without running them |
+| `make signoff` | Both levels of all three revisions to GDS, built once at 1.000 ns, the full sign-off run of each of the twelve configurations (both grades, the lane before its top), and the project's own scripts on the final files at both periods: flat timing, targets, resolve loops, scan shift, the four-state reset simulation, the floorplan checks of the final databases, the reach check of the spare islands and the reset-reach check of each revision's final top netlist. Steps of the 1 GHz grade end in `-g1000` and write `build/own_g1000` and folders ending in `_g1000`, those of 850 MHz `build/own`. It goes on after a failed step, writes each step's result to `build/signoff_summary.txt` and fails at its end if any step failed. `STEP_JOBS` steps run side by side (default 3), each as soon as the steps it needs have passed, with its output in `build/signoff_steps/STEP.log`, and `STEP_JOBS=1` runs them one at a time in table order. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run, and `SIGNOFF_JOBS` sets the parallel jobs of each sign-off run (default 8). Keep `STEP_JOBS` times `SIGNOFF_JOBS` near the core count, for example `make signoff STEP_JOBS=3 SIGNOFF_JOBS=5` on 15 cores (1.7 hours of step time for release 1.2 on a 15-core machine, one step at a time with one grade) |
+| `make signoff-steps` | Checks the step tables of `make signoff` and lists its 77 steps without running them |
+| `make reset-reach`, `make reset-reach-synth`, `make reset-reach-selftest` | What the asynchronous outputs of both reset synchronizers reach in the top (specification, section 7): each path must end at an output port or at the first flip-flop of a two-flop synchronizer. On the top's RTL of each revision, on the synthesized netlist, and the check's five bad inputs; `make reset-reach-netlist RESET_REACH_NETLIST=... RESET_REACH_LIB=...` on any top netlist with the lane view whose ports it reads |
 | `make eco-tests` | The late change's model tests, lane comparison and directed cases on the patched copy |
 | `make mask-tests`, `make mask-cases` | The ink mask's model tests and lane comparison, and its directed cases at the lane and the top in all three revisions |
 | `make signoff-mask` | The ECO and ink-mask revisions on the base's builds: the ink mask's metal-only stages at both levels, their sign-off runs and own scripts at both grades |
@@ -174,9 +177,9 @@ grades. It took 13 minutes on 15 cores from a clean clone of `51fdf75` with an e
 
 The following items are open or weak, and each is also in its run record.
 
-- Release 2.0 is not released. At the working run of `7cd2e93` the reach
+- Release 2.0 is not released. At the working run of `3ed2b92` the reach
   check at 1 GHz fails in the lane (337 cells above the SRAM row and 16
-  beside it in the base) and at the top (six repeaters) in every
+  beside it in the base) and at the top (three cells) in every
   revision, since cells with under about 37 ps of slack have no four
   islands within reach at any spacing (specification, section 11.6). Each
   miss stands in `signoff/pending` with its figure. No island was added,
@@ -185,10 +188,10 @@ The following items are open or weak, and each is also in its run record.
   `runs/signoff.csv`'s rows come from the working run's `--record`
   sign-off runs.
 - The top's flow reads the lanes' `m_tready` paths about 41 ps better
-  than flat timing at 1 GHz (T35), and lanes 0 and 3 are clocked 9.6 to
-  12.2 ps before lanes 1, 2 and 4 at SS (T40). The far lane's `m_tready`
-  path passes flat timing at 1 GHz only since the second slew repair at
-  global routing (T39; +23.1 ps on T40). Spacing that net's repeaters along it made the path worse (T36,
+  than flat timing at 1 GHz (T35), and lanes 0 and 3 are clocked 14.7 to
+  17.8 ps before lanes 1, 2 and 4 at SS (T41; 9.6 to 12.2 ps on T40). The
+  far lane's `m_tready` path passes flat timing at 1 GHz only since the
+  second slew repair at global routing (T39; +20.6 ps on T41). Spacing that net's repeaters along it made the path worse (T36,
   T37), and the lanes' clock arrivals were not balanced.
 - The ink-mask stage of the top checks its one tie by simulation of the
   offset decode and not against the patched RTL. On IM9 it kept a tie that
@@ -225,16 +228,15 @@ The following items are open or weak, and each is also in its run record.
 - Release 1.2's lane hold at FF of +3.5 ps was the `rst` input's
   register, not an SRAM pin as its documents said; its SRAM inputs had
   +9.4 ps. The 1 GHz base gives the SRAM inputs 15 ps more hold margin in
-  the flow (+25.2 ps on L26). The thinnest lane-port hold is flat
-  timing's +1.8 ps on `s_tvalid` into lanes 0 and 3 (L27 with T40), where
-  the top's part just covers the lane's 30 ps input minimum.
-- The thinnest hold of T40, at the top's sign-off and in flat timing, is
-  +0.9 ps at FF on the scan link between two spare flip-flops of the
-  channel, clocked 47 ps apart from two branches of the top's register
-  tree. Global routing's estimate read that path 12.7 ps better than the
-  routed database, above the repair's 10 ps margin, and the top has no
-  hold repair after routing (T39 had +11.3 ps at the top and +3.2 ps
-  flat).
+  the flow (+25.2 ps on L26). The thinnest hold in flat timing is
+  `m_tready` into lane 4's output queue, +1.8 ps at FF (L27 with T41;
+  +1.4 ps in the ink-mask revision), where the top's input buffer, wire
+  and delay cell just cover the lane's 30 ps input minimum.
+- The top has no hold repair after routing. Its repair at global routing
+  keeps 20 ps since T41, because on T40, with 10 ps, a spare scan link on
+  register-tree branches 47 ps apart read 12.7 ps better on that stage's
+  estimate than routed and passed sign-off by 0.9 ps. T41's thinnest top
+  hold is such a link, +16.9 ps at FF.
 - A spare flip-flop that repair upsizes is set back to `SDFHx1`, so a spare
   on a long scan link can end over the slew limit (T22, 333 ps). The
   floorplan check holds those links below 90 um from placement on, and the
