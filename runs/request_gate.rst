@@ -171,7 +171,9 @@ is no longer among the thinnest. Lanes 0 and 3 are clocked 14.7 to 17.8 ps
 before lanes 1, 2 and 4 at SS (``6_final_lane_clock.rpt``: lane pins 194.7
 ps against 209.4 to 212.5 ps), against 9.6 to 12.2 ps in T40.
 
-``make views`` then VIEWS_RESULT
+``make views`` then wrote and checked the views of all three revisions
+from the run's databases, with each mode's SDC at each grade, and ``make
+pin-tables`` wrote the integration notes' tables from T41's database.
 
 The picture ``top_final_1ghz.png`` shows T41, routed.
 

@@ -145,7 +145,7 @@ self-test of the sign-off step driver, the reset-reach check of the top's
 RTL in all three revisions and of its synthesized netlist with its
 self-test, and
 `signoff run --early` at both levels with the configurations of both
-grades. It took 13 minutes on 15 cores from a clean clone of `51fdf75` with an empty HOME.
+grades. It took 17 minutes on 15 cores from a clean clone of `a526e67` with an empty HOME.
 
 | Target | What it does |
 |---|---|
